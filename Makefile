@@ -87,12 +87,20 @@ $(eval $(call tile_stage,11_global_route,global_route,$(TILE)/10_hold.odb,flow/c
 $(eval $(call tile_stage,12_detail_route,detail_route,$(TILE)/11_global_route.odb,flow/common/reports.tcl))
 $(eval $(call tile_stage,13_fill,fill,$(TILE)/12_detail_route.odb,flow/common/reports.tcl))
 
+# ECO on the filled tile, judged on its own extraction
+$(TILE)/13_fill.spef: $(TILE)/13_fill.odb flow/angora_tile/extract.tcl
+	@echo "tile: extraction of 13_fill"
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/13_fill_extract.log flow/angora_tile/extract.tcl | grep '^flow:'
+
+$(eval $(call tile_stage,14_eco,eco,$(TILE)/13_fill.odb,$(TILE)/13_fill.spef flow/common/reports.tcl $(TILE_SDC)))
+$(TILE)/stamps/14_eco: $(TILE)/13_fill.spef
+
 # Final database, DEF and netlist
 TILE_FINAL := $(TILE)/final
-$(TILE_FINAL)/6_final.odb: $(TILE)/13_fill.odb
+$(TILE_FINAL)/6_final.odb: $(TILE)/14_eco.odb
 	@mkdir -p $(TILE_FINAL)
-	cp $(TILE)/13_fill.def $(TILE_FINAL)/6_final.def
-	cp $(TILE)/13_fill.v $(TILE_FINAL)/6_final.v
+	cp $(TILE)/14_eco.def $(TILE_FINAL)/6_final.def
+	cp $(TILE)/14_eco.v $(TILE_FINAL)/6_final.v
 	cp $< $@
 
 # Stream out with the kit's cell layouts
@@ -118,7 +126,7 @@ $(TILE_FINAL)/6_final.gds: $(TILE_FINAL)/6_final.odb
 # Parasitics, extracted apart from the final database
 $(TILE_FINAL)/6_final.spef: $(TILE_FINAL)/6_final.odb flow/angora_tile/extract.tcl
 	@echo "tile: extraction"
-	$(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/extract.log flow/angora_tile/extract.tcl | grep '^flow:'
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/extract.log flow/angora_tile/extract.tcl | grep '^flow:'
 
 # Timing of the final layout, one corner a session
 TILE_CORNERS := SS TT FF
@@ -159,12 +167,13 @@ tile-stitch: $(TILE)/7_scan_stitch.odb
 tile-place-detail: $(TILE)/8_detail_place.odb
 tile-place: tile-place-detail
 
-.PHONY: tile-cts tile-hold tile-route-global tile-route tile-fill tile-final tile-views tile-signoff
+.PHONY: tile-cts tile-hold tile-route-global tile-route tile-fill tile-eco tile-final tile-views tile-signoff
 tile-cts: $(TILE)/9_cts.odb
 tile-hold: $(TILE)/10_hold.odb
 tile-route-global: $(TILE)/11_global_route.odb
 tile-route: $(TILE)/12_detail_route.odb
 tile-fill: $(TILE)/13_fill.odb
+tile-eco: $(TILE)/14_eco.odb
 tile-final: $(TILE_FINAL)/6_final.odb $(TILE_FINAL)/6_final.gds $(foreach corner,$(TILE_CORNERS),$(TILE)/reports/final_$(corner)_timing.rpt)
 tile-views: $(TILE)/logs/views.log
 

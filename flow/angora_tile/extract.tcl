@@ -2,9 +2,11 @@
 
 source flow/common/session.tcl
 
-load_stage $::env(BUILD_DIR)/final/6_final.odb 0
+set input $::env(EXTRACT_ODB)
+set output $::env(EXTRACT_SPEF)
+load_stage $input 0
 
 # Extract with the kit's rules, which hold for every corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/final/6_final.spef
-progress "wrote $::env(BUILD_DIR)/final/6_final.spef"
+write_spef $output
+progress "wrote $output"

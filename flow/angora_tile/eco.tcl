@@ -1,0 +1,182 @@
+# Angora tile ECO on the filled layout
+
+source flow/common/session.tcl
+source flow/common/reports.tcl
+
+set ::clock_tree_built 1
+load_stage $::env(BUILD_DIR)/13_fill.odb 1 {SS FF}
+prepare_optimization
+foreach corner {SS FF} {
+    read_spef -corner $corner $::env(BUILD_DIR)/13_fill.spef
+}
+report_corner_slack 14_eco_before
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set changed_insts {}
+
+# Margins in ps
+# The flow's own timing of the filled tile read 10 ps more setup slack than the sign-off run on the
+# same layout, so endpoints within 15 ps are treated. A removed hold buffer must leave 15 ps of hold,
+# which covers the few ps by which flat timing across both levels reads hold inside the tile worse.
+# The kit's slew limit is 320 ps, and a net is split from 300 ps on.
+set setup_margin 15.0
+set hold_margin 15.0
+set slew_target 300.0
+
+# Find hold buffers that sit on near-failing setup paths
+# A buffer goes when the endpoints behind it keep the hold margin without its own delay at either corner.
+# The paths are read out first, because a property query on a pin can free the path objects.
+set candidates {}
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    foreach point [get_property $path points] {
+        set name [get_full_name [get_property $point pin]]
+        if {[string match hold*/Y $name]} { lappend candidates [list [file dirname $name] $endpoint] }
+    }
+}
+set removals {}
+foreach candidate $candidates {
+    lassign $candidate name endpoint
+    if {[lsearch -exact $removals $name] >= 0} continue
+    set output [get_pins $name/Y]
+    set delay [expr {[get_property $output arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+    set left [expr {[get_property $output slack_min] - $delay}]
+    if {$left >= $hold_margin} {
+        lappend removals $name
+        progress [format "hold buffer %s on a setup path to %s: %.1f ps of hold slack would remain" $name $endpoint $left]
+    } else {
+        progress [format "hold buffer %s on a setup path to %s is kept: %.1f ps of hold slack would remain" $name $endpoint $left]
+    }
+}
+
+# Find the nets whose load slew is near the limit
+set slow_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 24} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $slew_target} {
+        lappend slow_nets [$net getName]
+        progress [format "net %s with %d pins reaches %.1f ps of slew" [$net getName] [llength [$net getITerms]] $worst]
+    }
+}
+if {![llength $removals] && ![llength $slow_nets]} {
+    progress "nothing to change"
+}
+
+# Collect the signal nets of a cell
+proc instance_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [$net getName] }
+    }
+    return $nets
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Remove the hold buffers
+# remove_buffers strips every buffer when it gets no name, so it runs only with a list.
+if {[llength $removals]} {
+    remove_buffers {*}$removals
+}
+
+# Move the far half of each slow net's loads behind a new buffer at their centre
+# The wire sets these slews, not the driver: a larger driver left every load pin's slew unchanged.
+foreach name $slow_nets {
+    set net [$block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
+    }
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+        set iterm [lindex $load 1]
+        set inst [$iterm getInst]
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $far]
+    set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $name -load_pins $pins -location $location \
+        -buffer_name eco_split -net_name eco_split_net
+
+    # Find the new buffer through a load, since the resizer numbers its name
+    set buffer [[[[lindex $far 0 1] getNet] getFirstOutput] getInst]
+    lappend changed_insts [$buffer getName]
+    progress "moved $count loads of $name to [$buffer getName]"
+}
+
+# Legalize the new cells alone
+set locked {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $changed_insts [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set violations [check_placement -verbose]
+if {$violations > 0} {
+    utl::error FLW 981 "$violations placement violations after the changes"
+}
+
+# Route every signal net again along its guides
+# Rerouting only the touched nets left pins of untouched neighbours without an access point (DRT-1231)
+# and then stopped the router in post-processing (DRT-0206). The clock nets keep their wires.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+progress "removed the wires of $destroyed signal nets"
+global_route -end_incremental -congestion_report_file [report_path 14_eco_congestion.rpt]
+
+set_routing_layers -signal M2-M6 -clock M4-M6
+detailed_route -output_drc [report_path 14_eco_drc.rpt] -or_seed $::env(OR_SEED) -verbose 1
+set report [open [report_path 14_eco_drc.rpt]]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+progress "$violations routing violations, see reports/14_eco_drc.rpt"
+check_antennas -report_file [report_path 14_eco_antennas.rpt]
+if {$violations > 0} {
+    save_stage 14_eco_failed
+    utl::error FLW 980 "$violations routing violations left; the database is kept as 14_eco_failed.odb"
+}
+
+# Fill and connect
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+set violations [check_placement -verbose]
+if {$violations > 0} {
+    utl::error FLW 950 "$violations placement violations"
+}
+
+save_stage 14_eco
+write_def $::env(BUILD_DIR)/14_eco.def
+write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] $::env(BUILD_DIR)/14_eco.v
+progress "wrote $::env(BUILD_DIR)/14_eco.def and 14_eco.v"
+report_cells 14_eco
