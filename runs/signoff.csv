@@ -3,16 +3,16 @@ angora_tile,bench_cycles,8210
 angora_tile,bench_latency_cycles,3
 angora_tile,bench_networks,3
 angora_tile,bench_rows_per_cycle,2.99963
-angora_tile,cell_area_um2,3114.38
+angora_tile,cell_area_um2,3114.74
 angora_tile,core_area_um2,5160.97
 angora_tile,die_area_um2,5505.99
 angora_tile,excepted_endpoints,0
 angora_tile,exceptions,2
-angora_tile,hold_slack_ns,0.006004
+angora_tile,hold_slack_ns,0.005838
 angora_tile,period_ns,0.943
-angora_tile,power_mw,16.449
+angora_tile,power_mw,16.4216
 angora_tile,rows_per_network_cycle,0.999877
-angora_tile,setup_slack_ns,-0.001982
+angora_tile,setup_slack_ns,0.008956
 angora_tile,synth_cells,21244
 angora_tile,timed_endpoints,15662
-angora_tile,wire_length_um,162386
+angora_tile,wire_length_um,161739
