@@ -412,6 +412,22 @@ tile   O row and address of each network, lane shift, offset and enable of each
 top    input register row of each tile, packet register
 =====  ============================================================================
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The tiles' clock pins get a branch of their own from the root mux: a binary tree of
+BUFx12 buffers along the tile row, balanced by its shape, since the eight pins stand one
+pitch apart. The tree builder clocks the top's own flops and clock gates. A chain of
+buffers at the root then delays the top's tree until its mean arrival meets the tile
+pins' arrival plus the tile's insertion delay from its slow timing view, so that the
+flops on both sides of the boundary see one clock.
+
+The free-running flops of each input register (full, pending, block and reset copies)
+hang on short branches, and the tree builder clocked them up to 66 ps ahead of the mean,
+which sits with the 3,600 flops behind the row clock gates. The clock tree stage
+therefore puts a buffer beside any such group of flops that arrives more than 25 ps
+early, round by round, until none does.
+
 Scan
 ~~~~
 
@@ -429,6 +445,15 @@ tile holds 459 flops. The tile thus has 7 ``scan_in`` and 7 ``scan_out`` pins. T
 3,675 flops in 8 chains. The top's chains take the low ``scan_in`` and ``scan_out``
 indices, followed by the chains of tile 0 to tile 7, which run straight to the top's
 ports.
+
+Top chain k runs through the input register under tile k. Its ``scan_in`` pin sits on the
+south edge under tile k's keep-out, and its ``scan_out`` pin in the channel east of
+tile k, or at the middle of the south edge where that spot falls among the middle pins.
+The flops are split into eight groups of equal count from west to east, and each group is
+walked in columns 2.5 um wide from west to east. In the functional mode a scan output
+carries the last flop of its chain under the 470 ps budget of every other port, so a
+chain must end beside its pin. With chains in bands across the whole die, ``scan_out[3]``
+missed that budget by 662.6 ps at placement (run A4).
 
 SDFHx1 has only an inverted output, and each flop's QN drives the next flop's scan input.
 A value therefore inverts at every stage of a chain, and a pattern leaves a chain of L
@@ -546,16 +571,19 @@ Bumps
 ~~~~~
 
 The bumps form a square array on a 50 um pitch in both directions, with VDD and VSS
-alternating in both directions. The array's origin is at (25, 25) um from the die's
-lower-left corner and carries VDD, so bump (i, j) at (25 + 50i, 25 + 50j) um is VDD when
-i + j is even. The die is 60.75 um high, so the array puts one row of bumps on it, at
-y = 25 um over the tile row. The row holds 19 bumps from x = 25 to 925 um, 10 VDD and
-9 VSS, which is one VDD bump per 5,900 um2 of die and one VSS bump per 6,500 um2. Each
-bump is fed in the grid analysis through a 16 um square pad on M9 centred on it. The
-top's first sign-off run with these bumps read 3.5% on VDD and 4.0% on VSS against the
-top's 2.0% (run A3 in *Top back end and sign-off*), so this row of bumps alone does not
-hold the drop. A die tall enough for a second bump row, or M9 straps between the bumps,
-is the open change.
+alternating in both directions. The array's origin is at (25, 10) um from the die's
+lower-left corner and carries VDD, so bump (i, j) at (25 + 50i, 10 + 50j) um is VDD when
+i + j is even. The floorplan makes the die at least 68 um high, so that two rows of bumps
+land on it, at y = 10 and 60 um, each with 19 bumps from x = 25 to 925 um. VDD and VSS
+swap between the rows, so each rail has a bump every 50 um along the die, which is one
+bump per rail per 3,400 um2 of die. Each bump is fed in the grid analysis through a
+16 um square pad on M9 centred on it.
+
+The first layout had a die of 60.75 um with the origin at (25, 25) um, which put only the
+row at y = 25 um on the die. Its sign-off run read 3.5% of static drop on VDD and 4.0% on
+VSS against the top's 2.0% (run A3 in *Top back end and sign-off*), because each rail's
+current had to spread up to 50 um along M8 to the nearest bump of its own. The extra
+height goes to the south band.
 
 
 Power grid and IR drop

@@ -118,6 +118,18 @@ routed. The record of each run that decided something is linked in the last colu
      - 3,114
      - 26,702
      - :doc:`tile_signoff`
+   * - T7
+     - tile, routed, ECO stage
+     - a705884
+     - final, sign-off S6 (PASS)
+     - +9.0
+     - 0
+     - +5.8
+     - 0
+     - 0 judged
+     - 3,115
+     - 26,704
+     - :doc:`tile_signoff`
    * - A3
      - top, routed
      - uncommitted flow of A2's commit

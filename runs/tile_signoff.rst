@@ -1,8 +1,8 @@
 Tile sign-off
 =============
 
-Runs S1 to S4 are whole runs of ``signoff run signoff/angora_tile.toml`` on the routed tile
-(T6 in the runs table). Each took about 6 minutes on 8 threads.
+Runs S1 to S6 are whole runs of ``signoff run signoff/angora_tile.toml`` on the routed tile
+(T6 and T7 in the runs table). Each took about 6 minutes on 8 threads. S6 passes.
 
 S1: drop under the clock drivers, shift-mode port paths, slew
 -------------------------------------------------------------
@@ -87,3 +87,65 @@ The first came back with 5, 362 and 515 nets rerouted. With 519 nets rerouted it
 violations fell from 1,482 to 6, then the router stopped in post-processing with the second, and no
 database was written. The flow is unchanged, and both misses stay open. The closing notes' other
 route, destroying every signal wire and keeping the guides, is the next attempt.
+
+E2 and S5, S6: the ECO stage
+----------------------------
+
+The flow now has an ECO stage (``flow/angora_tile/eco.tcl``, ``make tile-eco``) between fill and the
+final database. It reads the filled tile with its own extraction at SS and FF and picks its changes
+by query rather than by name:
+
+* a hold buffer on a setup path within 15 ps is removed when its endpoints keep 15 ps of hold
+  without it,
+* a net whose load pins reach 300 ps of slew has the far half of its loads moved behind a new
+  BUFx6f at their centre.
+
+Then the wires of every signal net are removed and the router runs again along the kept guides,
+because the partial reroutes of E1 stopped on DRT-1231 and DRT-0206. The stage's own lines::
+
+    flow: hold buffer hold5795 on a setup path to networks[2].link.valid_q$_SDFF_PN0_/D is kept: 15.0 ps of hold slack would remain
+    flow: hold buffer hold5797 on a setup path to networks[2].link.valid_q$_SDFF_PN0_/D: 18.2 ps of hold slack would remain
+    flow: net net3096 with 71 pins reaches 324.1 ps of slew
+    flow: net net3116 with 82 pins reaches 317.6 ps of slew
+    flow: net net3051 with 82 pins reaches 325.7 ps of slew
+    flow: removed the wires of 26992 signal nets
+    flow: 0 routing violations, see reports/14_eco_drc.rpt
+    tile: 14_eco took 595 s
+
+S5, the first sign-off run on the new layout, failed only because the two rows of
+``signoff/pending`` had nothing left under them. With the rows removed, S6 gave::
+
+    SIGNOFF PASS angora_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - S4
+     - S6
+   * - setup func/SS
+     - -1.98 ps
+     - +8.96 ps (``out_ready[1]`` to ``rows.previous_gate``)
+   * - hold, worst (FF)
+     - +6.0 ps
+     - +5.8 ps
+   * - worst slew, SS / FF
+     - 325.7 ps (21 pins over at FF)
+     - 259.9 / 262.7 ps (none over 320 ps)
+   * - IR drop VDD / VSS
+     - 0.23% / 0.22%
+     - 0.23% / 0.22% (limit 0.4%)
+   * - clock skew, port skew, clock-pin slew
+     - 33.8 ps, 17.3 ps, not read
+     - 33.0 ps, 16.7 ps, 33.9 ps
+   * - power (TT, workload)
+     - 16.4 mW
+     - 16.4 mW
+   * - DRC, router violations
+     - 0, 0
+     - 0, 0 (20,445 markers in rules that stock blocks break, not judged)
+
+S6 was run with ``--record`` at commit a705884, and its figures are in
+``runs/signoff.csv``. The scan shift check (``make check-scan-tile``) passed on the final netlist,
+7 chains of 459 flops, each inverting at every stage.
+

@@ -148,6 +148,55 @@ if {$chain_length > 0} {
     progress [format "after the root chain: tile flops at %.1f ps, top flops at %.1f ps late mean" \
         [expr {$tile_pins + $insertion}] $register_mean]
 }
+
+# Delay the registers that the tree clocks early
+# Free-running flops, such as each tile's reset, block and full flags, hang on short branches and came
+# 66 ps ahead of the mean arrival, which sits with the 3,600 flops behind the row clock gates. That broke
+# the port skew limit (5% of the period), and the long leaf wires to them gave 190 ps of clock slew.
+# Each round puts one buffer beside the early flops of a leaf net, until every flop is within 25 ps.
+set delay_master BUFx4_ASAP7_75t_L
+set delay_buffers 0
+for {set round 0} {$round < 6} {incr round} {
+    set_case_analysis 0 [get_ports test_mode]
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "angora_tile"} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} { lappend arrivals [list [get_full_name $pin] [sta::sta_to_db_pin $pin] $arrival] }
+    }
+    unset_case_analysis [get_ports test_mode]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 2 }]] / [llength $arrivals]}]
+    set early {}
+    foreach entry $arrivals {
+        lassign $entry name iterm arrival
+        if {$arrival >= $mean - 25.0} continue
+        dict lappend early [[$iterm getNet] getName] [list $name $iterm]
+    }
+    if {![dict size $early]} break
+    dict for {net sinks} $early {
+        set x 0
+        set y 0
+        set pins {}
+        foreach sink $sinks {
+            lassign $sink name iterm
+            lassign [[$iterm getInst] getLocation] pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
+        insert_buffer -buffer_cell $delay_master -net $net -load_pins $pins -location $location \
+            -buffer_name clock_skew_buffer -net_name clock_skew_net
+        incr delay_buffers
+    }
+    progress [format "round %d: %d early leaf groups delayed, mean arrival %.1f ps" $round [dict size $early] $mean]
+    detailed_placement
+    estimate_parasitics -placement
+}
+foreach net [$block getNets] {
+    if {[string match clock_skew_net* [$net getName]]} { $net setSigType CLOCK }
+}
+progress "$delay_buffers buffers delay early registers"
 report_cts -out_file $reports/4_1_clock_tree_cts.rpt
 
 # Read the constraints again against the built tree
@@ -184,7 +233,7 @@ report_tree 4_1_clock_tree
 # Repair setup, then hold at both corners
 # The flow's constraints leave test_mode and scan_en free, so hold is repaired for the functional and
 # shift paths in one run.
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 report_corner_slack "after setup repair"
 # Every input row bit needs hold buffers, because its minimum input delay of 0 counts from the mean
 # arrival while its flop's late clock, with the 5% derate on the tree, lands some 50 to 100 ps after it.

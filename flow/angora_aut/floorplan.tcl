@@ -122,6 +122,19 @@ set south_height [expr {int(ceil($south_area / ($core_width * $band_utilization)
 set north_height [expr {int(ceil($north_area / ($core_width * $band_utilization) * $dbu / $band_grid)) * $band_grid}]
 progress [format "south band %.0f um2 for [llength $south_ports] ports and the logic, north band %.0f um2 for [llength $north_ports] ports" $south_area $north_area]
 
+# Make the die tall enough for two rows of bumps
+# Bumps stand on a 50 um grid from (25, 10) um with 16 um pads. A die with a single row gave each rail one
+# bump every 100 um along the row and 3.5% of static drop. With two rows a rail has a bump every 50 um,
+# as VDD and VSS alternate between the rows, and the extra height goes to the south band.
+set bump_row_y 10.0
+set bump_pitch 50.0
+set bump_pad 16.0
+set least_height [expr {round(($bump_row_y + $bump_pitch + $bump_pad / 2) * $dbu)}]
+set stack_height [expr {$edge + $south_height + $halo + $tile_height + $halo + $north_height + $edge}]
+if {$stack_height < $least_height} {
+    set south_height [expr {$south_height + ($least_height - $stack_height + $band_grid - 1) / $band_grid * $band_grid}]
+}
+
 # Stack the bands and the tile row
 set tile_y [expr {($edge + $south_height + $halo + $band_grid - 1) / $band_grid * $band_grid}]
 set north_y [expr {$tile_y + $tile_height + $halo}]
@@ -182,9 +195,8 @@ set fence_top [expr {$edge + $fence_height}]
 
 set middle_cells [matching_cells {^(steering|reset_synchronizer|root_mux)/}]
 set middle_ports [concat [bus_bits clk] [bus_bits scan_clk] [bus_bits rst_n] [bus_bits test_mode] [bus_bits scan_en] \
-    [bus_bits cfg_valid] [bus_bits cfg_ready] [bus_bits cfg_tiles] [bus_bits cfg_data] \
-    [lrange [bus_bits scan_in] 0 [expr {$top_chains - 1}]] [lrange [bus_bits scan_out] 0 [expr {$top_chains - 1}]]]
-set middle_area [fence_area $middle_cells [llength $middle_ports]]
+    [bus_bits cfg_valid] [bus_bits cfg_ready] [bus_bits cfg_tiles] [bus_bits cfg_data]]
+set middle_area [fence_area $middle_cells [expr {[llength $middle_ports] + 2 * $top_chains}]]
 set middle_width [expr {int($middle_area / $fence_utilization / (double($fence_height) / $dbu) * $dbu)}]
 set middle_width [expr {($middle_width + 2 * $site_width - 1) / (2 * $site_width) * 2 * $site_width}]
 set channel_left [expr {[lindex [[lindex $tiles [expr {$tile_count / 2 - 1}]] getOrigin] 0] + $tile_width}]
@@ -270,8 +282,31 @@ for {set bit 0} {$bit < [llength [bus_bits scan_in]]} {incr bit} {
     }
 }
 
-# Clocks, reset, test, configuration and the top's own chains at the middle of the south edge
-place_edge_pins $middle_ports south [um $channel_left] [um [expr {$channel_left + $channel + $keepout}]]
+# The top's own chains, each along the input register under one tile
+# Chain k starts under tile k's keep-out, which has no tile pins, and ends in the channel east of the
+# tile, so that the scan stage can run it from west to east through that register. A port that falls
+# at the middle joins the middle ports.
+set middle_low $channel_left
+set middle_high [expr {$channel_left + $channel + $keepout}]
+set die_right [[$block getDieArea] xMax]
+for {set chain 0} {$chain < $top_chains} {incr chain} {
+    set tile [lindex $tiles [expr {$chain * $tile_count / $top_chains}]]
+    set west [lindex [$tile getOrigin] 0]
+    set east [expr {$west + $tile_width}]
+    set ends [list "scan_in\[$chain\]" [expr {$west + $keepout / 2}] \
+        "scan_out\[$chain\]" [expr {min($east + $channel / 2, ($east + $die_right) / 2)}]]
+    foreach {name x} $ends {
+        if {$x > $middle_low && $x < $middle_high} {
+            lappend middle_ports $name
+        } else {
+            place_edge_pins [list $name] south [um [expr {$x - $site_width}]] [um [expr {$x + $site_width}]]
+            incr placed
+        }
+    }
+}
+
+# Clocks, reset, test and configuration at the middle of the south edge
+place_edge_pins $middle_ports south [um $middle_low] [um $middle_high]
 incr placed [llength $middle_ports]
 
 # Check that every port has a place
@@ -290,7 +325,7 @@ file mkdir $::env(BUILD_DIR)/reports
 set summary [open $::env(BUILD_DIR)/reports/floorplan.txt w]
 puts $summary "die [um $die_width] x [um $die_height] um, tile [um $tile_width] x [um $tile_height] um"
 puts $summary "tile pitch [um $tile_pitch] um, channel [um $channel] um"
-puts $summary "offset: tile origin less the first VDD bump column (25 um), modulo 100 um"
+puts $summary "offset: tile origin less the first VDD bump column of the lower row (25 um), modulo 100 um"
 puts $summary [format "%-5s %12s %10s" tile origin_x_um offset_um]
 set first_bump [expr {25 * $dbu}]
 set index 0

@@ -32,7 +32,7 @@ report_corner_slack "after global route"
 # every hold buffer, which had not ended after 15 minutes. The second route and the report below show
 # what is left.
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 estimate_parasitics -placement
 repair_hold
 detailed_placement

@@ -21,8 +21,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump array
-# Bumps stand on a 50 um grid from (25, 25) um at the die's lower-left corner, VDD there, and VDD and
-# VSS alternate along rows and columns. Pads are 16 um square.
+# Bumps stand on a 50 um grid from (25, 10) um at the die's lower-left corner, VDD there, and VDD and
+# VSS alternate along rows and columns, so the die's two rows give each rail a bump every 50 um along
+# the row. Pads are 16 um square.
 set bump_origin 25.0
 set bump_pitch 50.0
 set core [$block getCoreArea]

@@ -77,15 +77,15 @@ progress [format "power at %.2f times the peak estimate: %d top cells %.2f mW, %
     $scale $cells [expr {$scale * $top_power * 1e3}] [llength $tiles] [expr {$scale * $tile_power_mw}] $total_mw]
 
 # Write the bump array as sources
-# Bumps stand on a 50 um grid from (25, 25) um, VDD there, and VDD and VSS alternate along rows and
+# Bumps stand on a 50 um grid from (25, 10) um, VDD there, and VDD and VSS alternate along rows and
 # columns. Each feeds the grid over its 16 um pad. The supply is that of the typical corner.
 set supply 0.70
 set die [$block getDieArea]
 set sources {VDD {} VSS {}}
 for {set column 0} {25.0 + 50.0 * $column < double([$die xMax]) / $dbu} {incr column} {
-    for {set row 0} {25.0 + 50.0 * $row < double([$die yMax]) / $dbu} {incr row} {
+    for {set row 0} {10.0 + 50.0 * $row + 8.0 <= double([$die yMax]) / $dbu} {incr row} {
         set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-        dict lappend sources $net [list [expr {25.0 + 50.0 * $column}] [expr {25.0 + 50.0 * $row}]]
+        dict lappend sources $net [list [expr {25.0 + 50.0 * $column}] [expr {10.0 + 50.0 * $row}]]
     }
 }
 foreach net {VDD VSS} {

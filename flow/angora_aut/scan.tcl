@@ -4,6 +4,34 @@ source flow/angora_aut/session.tcl
 source flow/common/pins.tcl
 source flow/common/scan.tcl
 
+# Order flops by location: groups of equal count from the west, one per chain, and inside a group
+# columns about column_width um wide, walked south to north and back, so that each chain runs from the
+# west end of its group to the east end
+proc chain_order_by_columns {flops chains column_width} {
+    set located {}
+    foreach flop $flops { lappend located [list {*}[flop_centre $flop] $flop] }
+    set located [lsort -real -index 0 $located]
+    set count [llength $located]
+    set order {}
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        set group [lrange $located [expr {$chain * $count / $chains}] [expr {($chain + 1) * $count / $chains - 1}]]
+        set west [lindex $group 0 0]
+        set columns {}
+        foreach entry $group {
+            dict lappend columns [expr {int(([lindex $entry 0] - $west) / $column_width)}] $entry
+        }
+        set walk {}
+        set turn 0
+        foreach column [lsort -integer [dict keys $columns]] {
+            set direction [expr {$turn % 2 ? "-decreasing" : "-increasing"}]
+            foreach entry [lsort -real $direction -index 1 [dict get $columns $column]] { lappend walk [lindex $entry 2] }
+            incr turn
+        }
+        lappend order $walk
+    }
+    return $order
+}
+
 load_top_stage $::env(BUILD_DIR)/3_1_global_place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -57,9 +85,12 @@ if {$needed != $chains || $swapped > $chains * $chain_limit} {
 }
 
 # Order by location, with the reset synchronizer's second stage right after its first
-# A chain that leaves the first stage for any other flop breaks the synchronizer's structure.
+# Each chain takes the flops of one input register and runs west to east, from its scan input under the
+# tile's keep-out to its scan output in the channel beyond the tile, since a scan output is timed like
+# every other port in the functional mode. A chain that leaves the synchronizer's first stage for any
+# other flop breaks the synchronizer's structure.
 set flops [scan_flops]
-set order [chain_order $flops $chains 2.5]
+set order [chain_order_by_columns $flops $chains 2.5]
 set first [$block findInst reset_synchronizer/sample_q\$_DFF_P_]
 set second [$block findInst reset_synchronizer/sync_q\$_DFF_P_]
 if {$first eq "NULL" || $second eq "NULL"} {

@@ -90,8 +90,9 @@ proc report_corner_slack {label} {
 # Repair hold with the kit's delay cells
 # The platform's list bars them with every other *xp* cell, and without them each input row bit took
 # about five BUFx2, 20,000 in all. They are barred again afterwards, so that setup repair never picks them.
+# The margin of 12 ps covers the 7 ps hold miss that sign-off read where this flow's own timing read none.
 proc repair_hold {} {
     unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-    repair_timing -hold -hold_margin 5 -max_buffer_percent 80
+    repair_timing -hold -hold_margin 12 -max_buffer_percent 80
     set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 }

@@ -128,6 +128,13 @@ $(TOP)/final/6_final.odb: $(TOP)/stamps/final
 	echo "top: fill and final views took $$(( $$(date +%s) - start )) s"
 	@grep -h '^flow:' $(TOP)/logs/6_final.log || true
 
+# Parasitics of the final layout, with the tiles as blocks
+$(TOP)/final/6_final.spef: $(TOP)/final/6_final.odb $(TOP_FLOW)/extract.tcl
+	@echo "top: extraction"
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/logs/6_extract.log $(TOP_FLOW)/extract.tcl > /dev/null \
+		|| { tail -20 $(TOP)/logs/6_extract.log; exit 1; }
+	@grep -h '^flow:' $(TOP)/logs/6_extract.log
+
 # Stream out, with the tile's own layout where it exists
 # Until the tile is routed its cell stays empty in the stream, which GDS_ALLOW_EMPTY lets pass.
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -186,7 +193,7 @@ top-place: top-views $(TOP)/reports/place_die.png
 top-cts: top-views $(TOP)/4_1_clock_tree.odb
 top-route-global: top-views $(TOP)/5_1_global_route.odb
 top-route: top-views $(TOP)/5_2_detail_route.odb
-top-final: top-views $(TOP)/final/6_final.odb
+top-final: top-views $(TOP)/final/6_final.odb $(TOP)/final/6_final.spef
 top-gds: top-views $(TOP)/final/6_final.gds
 
 .PHONY: clean-top
