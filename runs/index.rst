@@ -142,3 +142,15 @@ routed. The record of each run that decided something is linked in the last colu
      - not read
      - 31,646
      - :doc:`top_signoff`
+   * - A5
+     - top, routed, two bump rows
+     - 40899a7
+     - final, partial sign-off
+     - -2.6
+     - -2.6
+     - -19.4
+     - 0
+     - 0 router
+     - 4,785
+     - 42,664
+     - :doc:`top_signoff`

@@ -76,3 +76,67 @@ miss::
 In the functional mode a scan output carries the last flop of its chain under the 470 ps budget of
 every other port, and the chains are ordered in bands across the whole die, so a chain can end far
 from its port at the middle. Ordering each chain to end beside its port is the next change.
+
+A5: two bump rows, local chains and the balanced tree
+-----------------------------------------------------
+
+A5 rebuilt the top on the tile of the ECO stage (T7), with the die grown to 69.39 um for two bump
+rows, each top chain run through one input register, and the early free-running flops delayed at the
+clock tree stage (commit 40899a7). The router left no violations, after 4,293 s on 4 threads. A sign-off
+run limited to slack, clocks, electrical, ir, structure, lvs, macros, placement, routing, grid,
+parasitics and crossings gave::
+
+    fail setup/func/SS: -0.002554 ns (at least 0), out_ready[20] to tiles[6].rotation_tile/out_ready[2]; 1 of 11047 endpoints miss
+    fail hold/func/FF: -0.019433 ns (at least 0), tiles[7].tile_block_q$_DFF_P_/QN to tiles[7].input_stage/row_q[0]$_DFF_P_/SI; 55 of 11046 endpoints miss
+    fail slew/func/FF: 14 pins over; worst wire23829/A 0.3255 ns (at most 0.32)
+    fail slew/func/TT: 197.6 ps (at most 60), tiles[4].tile_block_q$_DFF_P_/CLK; 24 of 3675 pins over
+    error drop/VDD: power.sources: ['M9', 19.0, 4.0] lies on no wire of VDD
+    fail drop/VSS: 2.7383 % (at most 2), 19.2 mV at tiles[5].rotation_tile (666.918, 40.473)
+    fail synchroniser/rst_n#2: rst_n: matches no crossing that an earlier entry has not taken
+
+LVS, the tile's LEF, structure, placement, routing, grid and parasitics pass, and port skew is within
+its limit. The pending rows for LVS, macros and structure had nothing left under them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A3
+     - A5
+   * - IR drop, VSS
+     - 4.00%
+     - 2.74%
+   * - port skew
+     - 66.3 ps
+     - within 47.2 ps
+   * - clock-pin slew at TT
+     - 192.5 ps, 25 pins
+     - 197.6 ps, 24 pins
+   * - setup func/SS
+     - -1.3 ps
+     - -2.6 ps
+   * - hold, worst (FF)
+     - -6.9 ps, 47 endpoints
+     - -19.4 ps, 55 endpoints
+   * - LVS, tile LEF
+     - fail
+     - pass
+
+Causes and changes for A6:
+
+* IR drop. The sign-off analysis reported the worst drop at the tile instances, some 6 mV above the
+  top's own cells, and the vertical spread from the pads through M9 and M7 is the other part. The same
+  analysis, run on trial grids of this floorplan with the power of this run, read 2.33% on VSS with
+  3 um M9 straps under the pads and four M9 pairs between columns, 1.81% with the M7 pairs every
+  5.4 um as well, and 1.67% with 1.9 um M8 too. A6 takes all three. The VDD points at y = 4 and 66 um
+  lay just beyond the VDD straps, which end 4.28 um from the die's edges, and now stand at 5 and 65 um.
+* Clock slew. The tree builder put the free-running flops of tiles 0 and 1 on one leaf net about
+  150 um long behind one buffer. A6 limits a leaf cluster to 30 um.
+* Hold and port skew after routing. The gated branches were built against M5 wires and routed partly on
+  M2 and M3, so they came later than the estimate while the short free-running leaves did not, and
+  the scan paths from those flops into the row registers missed hold at FF. A6 routes the clock on M4
+  to M7 and delays early flops again against the global route.
+* Setup and slew. The repairs at global route keep 20 ps of setup margin and 20% of slew and
+  capacitance margin.
+* Crossings. Sign-off searches no crossings in the shift mode, so the shift-mode reset entry matched
+  nothing and is removed.

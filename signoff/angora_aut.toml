@@ -26,50 +26,50 @@ lib = { slow = "build/angora_tile/views/angora_tile_SS.lib", typical = "build/an
 # Bumps stand on a 50 um grid from (25, 10) um, VDD there, alternating with VSS along rows and columns.
 # The 69.39 um high die has two rows of them, at y = 10 and 60 um, so each rail has a bump every 50 um
 # along the die. Each 16 um pad lands on two M9 straps of its own supply, and each strap takes three
-# points under the pad (6 um apart), since a single point a bump overstates the spreading in M9.
+# points under the pad (5 um apart), since a single point a bump overstates the spreading in M9.
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 19.0, 4.0], ["M9", 19.0, 10.0], ["M9", 19.0, 16.0], ["M9", 27.0, 4.0], ["M9", 27.0, 10.0], ["M9", 27.0, 16.0],
-    ["M9", 119.0, 4.0], ["M9", 119.0, 10.0], ["M9", 119.0, 16.0], ["M9", 127.0, 4.0], ["M9", 127.0, 10.0], ["M9", 127.0, 16.0],
-    ["M9", 219.0, 4.0], ["M9", 219.0, 10.0], ["M9", 219.0, 16.0], ["M9", 227.0, 4.0], ["M9", 227.0, 10.0], ["M9", 227.0, 16.0],
-    ["M9", 319.0, 4.0], ["M9", 319.0, 10.0], ["M9", 319.0, 16.0], ["M9", 327.0, 4.0], ["M9", 327.0, 10.0], ["M9", 327.0, 16.0],
-    ["M9", 419.0, 4.0], ["M9", 419.0, 10.0], ["M9", 419.0, 16.0], ["M9", 427.0, 4.0], ["M9", 427.0, 10.0], ["M9", 427.0, 16.0],
-    ["M9", 519.0, 4.0], ["M9", 519.0, 10.0], ["M9", 519.0, 16.0], ["M9", 527.0, 4.0], ["M9", 527.0, 10.0], ["M9", 527.0, 16.0],
-    ["M9", 619.0, 4.0], ["M9", 619.0, 10.0], ["M9", 619.0, 16.0], ["M9", 627.0, 4.0], ["M9", 627.0, 10.0], ["M9", 627.0, 16.0],
-    ["M9", 719.0, 4.0], ["M9", 719.0, 10.0], ["M9", 719.0, 16.0], ["M9", 727.0, 4.0], ["M9", 727.0, 10.0], ["M9", 727.0, 16.0],
-    ["M9", 819.0, 4.0], ["M9", 819.0, 10.0], ["M9", 819.0, 16.0], ["M9", 827.0, 4.0], ["M9", 827.0, 10.0], ["M9", 827.0, 16.0],
-    ["M9", 919.0, 4.0], ["M9", 919.0, 10.0], ["M9", 919.0, 16.0], ["M9", 927.0, 4.0], ["M9", 927.0, 10.0], ["M9", 927.0, 16.0],
-    ["M9", 69.0, 54.0], ["M9", 69.0, 60.0], ["M9", 69.0, 66.0], ["M9", 77.0, 54.0], ["M9", 77.0, 60.0], ["M9", 77.0, 66.0],
-    ["M9", 169.0, 54.0], ["M9", 169.0, 60.0], ["M9", 169.0, 66.0], ["M9", 177.0, 54.0], ["M9", 177.0, 60.0], ["M9", 177.0, 66.0],
-    ["M9", 269.0, 54.0], ["M9", 269.0, 60.0], ["M9", 269.0, 66.0], ["M9", 277.0, 54.0], ["M9", 277.0, 60.0], ["M9", 277.0, 66.0],
-    ["M9", 369.0, 54.0], ["M9", 369.0, 60.0], ["M9", 369.0, 66.0], ["M9", 377.0, 54.0], ["M9", 377.0, 60.0], ["M9", 377.0, 66.0],
-    ["M9", 469.0, 54.0], ["M9", 469.0, 60.0], ["M9", 469.0, 66.0], ["M9", 477.0, 54.0], ["M9", 477.0, 60.0], ["M9", 477.0, 66.0],
-    ["M9", 569.0, 54.0], ["M9", 569.0, 60.0], ["M9", 569.0, 66.0], ["M9", 577.0, 54.0], ["M9", 577.0, 60.0], ["M9", 577.0, 66.0],
-    ["M9", 669.0, 54.0], ["M9", 669.0, 60.0], ["M9", 669.0, 66.0], ["M9", 677.0, 54.0], ["M9", 677.0, 60.0], ["M9", 677.0, 66.0],
-    ["M9", 769.0, 54.0], ["M9", 769.0, 60.0], ["M9", 769.0, 66.0], ["M9", 777.0, 54.0], ["M9", 777.0, 60.0], ["M9", 777.0, 66.0],
-    ["M9", 869.0, 54.0], ["M9", 869.0, 60.0], ["M9", 869.0, 66.0], ["M9", 877.0, 54.0], ["M9", 877.0, 60.0], ["M9", 877.0, 66.0],
+    ["M9", 19.0, 5.0], ["M9", 19.0, 10.0], ["M9", 19.0, 15.0], ["M9", 27.0, 5.0], ["M9", 27.0, 10.0], ["M9", 27.0, 15.0],
+    ["M9", 119.0, 5.0], ["M9", 119.0, 10.0], ["M9", 119.0, 15.0], ["M9", 127.0, 5.0], ["M9", 127.0, 10.0], ["M9", 127.0, 15.0],
+    ["M9", 219.0, 5.0], ["M9", 219.0, 10.0], ["M9", 219.0, 15.0], ["M9", 227.0, 5.0], ["M9", 227.0, 10.0], ["M9", 227.0, 15.0],
+    ["M9", 319.0, 5.0], ["M9", 319.0, 10.0], ["M9", 319.0, 15.0], ["M9", 327.0, 5.0], ["M9", 327.0, 10.0], ["M9", 327.0, 15.0],
+    ["M9", 419.0, 5.0], ["M9", 419.0, 10.0], ["M9", 419.0, 15.0], ["M9", 427.0, 5.0], ["M9", 427.0, 10.0], ["M9", 427.0, 15.0],
+    ["M9", 519.0, 5.0], ["M9", 519.0, 10.0], ["M9", 519.0, 15.0], ["M9", 527.0, 5.0], ["M9", 527.0, 10.0], ["M9", 527.0, 15.0],
+    ["M9", 619.0, 5.0], ["M9", 619.0, 10.0], ["M9", 619.0, 15.0], ["M9", 627.0, 5.0], ["M9", 627.0, 10.0], ["M9", 627.0, 15.0],
+    ["M9", 719.0, 5.0], ["M9", 719.0, 10.0], ["M9", 719.0, 15.0], ["M9", 727.0, 5.0], ["M9", 727.0, 10.0], ["M9", 727.0, 15.0],
+    ["M9", 819.0, 5.0], ["M9", 819.0, 10.0], ["M9", 819.0, 15.0], ["M9", 827.0, 5.0], ["M9", 827.0, 10.0], ["M9", 827.0, 15.0],
+    ["M9", 919.0, 5.0], ["M9", 919.0, 10.0], ["M9", 919.0, 15.0], ["M9", 927.0, 5.0], ["M9", 927.0, 10.0], ["M9", 927.0, 15.0],
+    ["M9", 69.0, 55.0], ["M9", 69.0, 60.0], ["M9", 69.0, 65.0], ["M9", 77.0, 55.0], ["M9", 77.0, 60.0], ["M9", 77.0, 65.0],
+    ["M9", 169.0, 55.0], ["M9", 169.0, 60.0], ["M9", 169.0, 65.0], ["M9", 177.0, 55.0], ["M9", 177.0, 60.0], ["M9", 177.0, 65.0],
+    ["M9", 269.0, 55.0], ["M9", 269.0, 60.0], ["M9", 269.0, 65.0], ["M9", 277.0, 55.0], ["M9", 277.0, 60.0], ["M9", 277.0, 65.0],
+    ["M9", 369.0, 55.0], ["M9", 369.0, 60.0], ["M9", 369.0, 65.0], ["M9", 377.0, 55.0], ["M9", 377.0, 60.0], ["M9", 377.0, 65.0],
+    ["M9", 469.0, 55.0], ["M9", 469.0, 60.0], ["M9", 469.0, 65.0], ["M9", 477.0, 55.0], ["M9", 477.0, 60.0], ["M9", 477.0, 65.0],
+    ["M9", 569.0, 55.0], ["M9", 569.0, 60.0], ["M9", 569.0, 65.0], ["M9", 577.0, 55.0], ["M9", 577.0, 60.0], ["M9", 577.0, 65.0],
+    ["M9", 669.0, 55.0], ["M9", 669.0, 60.0], ["M9", 669.0, 65.0], ["M9", 677.0, 55.0], ["M9", 677.0, 60.0], ["M9", 677.0, 65.0],
+    ["M9", 769.0, 55.0], ["M9", 769.0, 60.0], ["M9", 769.0, 65.0], ["M9", 777.0, 55.0], ["M9", 777.0, 60.0], ["M9", 777.0, 65.0],
+    ["M9", 869.0, 55.0], ["M9", 869.0, 60.0], ["M9", 869.0, 65.0], ["M9", 877.0, 55.0], ["M9", 877.0, 60.0], ["M9", 877.0, 65.0],
 ]
 sources.VSS = [
-    ["M9", 73.0, 4.0], ["M9", 73.0, 10.0], ["M9", 73.0, 16.0], ["M9", 81.0, 4.0], ["M9", 81.0, 10.0], ["M9", 81.0, 16.0],
-    ["M9", 173.0, 4.0], ["M9", 173.0, 10.0], ["M9", 173.0, 16.0], ["M9", 181.0, 4.0], ["M9", 181.0, 10.0], ["M9", 181.0, 16.0],
-    ["M9", 273.0, 4.0], ["M9", 273.0, 10.0], ["M9", 273.0, 16.0], ["M9", 281.0, 4.0], ["M9", 281.0, 10.0], ["M9", 281.0, 16.0],
-    ["M9", 373.0, 4.0], ["M9", 373.0, 10.0], ["M9", 373.0, 16.0], ["M9", 381.0, 4.0], ["M9", 381.0, 10.0], ["M9", 381.0, 16.0],
-    ["M9", 473.0, 4.0], ["M9", 473.0, 10.0], ["M9", 473.0, 16.0], ["M9", 481.0, 4.0], ["M9", 481.0, 10.0], ["M9", 481.0, 16.0],
-    ["M9", 573.0, 4.0], ["M9", 573.0, 10.0], ["M9", 573.0, 16.0], ["M9", 581.0, 4.0], ["M9", 581.0, 10.0], ["M9", 581.0, 16.0],
-    ["M9", 673.0, 4.0], ["M9", 673.0, 10.0], ["M9", 673.0, 16.0], ["M9", 681.0, 4.0], ["M9", 681.0, 10.0], ["M9", 681.0, 16.0],
-    ["M9", 773.0, 4.0], ["M9", 773.0, 10.0], ["M9", 773.0, 16.0], ["M9", 781.0, 4.0], ["M9", 781.0, 10.0], ["M9", 781.0, 16.0],
-    ["M9", 873.0, 4.0], ["M9", 873.0, 10.0], ["M9", 873.0, 16.0], ["M9", 881.0, 4.0], ["M9", 881.0, 10.0], ["M9", 881.0, 16.0],
-    ["M9", 23.0, 54.0], ["M9", 23.0, 60.0], ["M9", 23.0, 66.0], ["M9", 31.0, 54.0], ["M9", 31.0, 60.0], ["M9", 31.0, 66.0],
-    ["M9", 123.0, 54.0], ["M9", 123.0, 60.0], ["M9", 123.0, 66.0], ["M9", 131.0, 54.0], ["M9", 131.0, 60.0], ["M9", 131.0, 66.0],
-    ["M9", 223.0, 54.0], ["M9", 223.0, 60.0], ["M9", 223.0, 66.0], ["M9", 231.0, 54.0], ["M9", 231.0, 60.0], ["M9", 231.0, 66.0],
-    ["M9", 323.0, 54.0], ["M9", 323.0, 60.0], ["M9", 323.0, 66.0], ["M9", 331.0, 54.0], ["M9", 331.0, 60.0], ["M9", 331.0, 66.0],
-    ["M9", 423.0, 54.0], ["M9", 423.0, 60.0], ["M9", 423.0, 66.0], ["M9", 431.0, 54.0], ["M9", 431.0, 60.0], ["M9", 431.0, 66.0],
-    ["M9", 523.0, 54.0], ["M9", 523.0, 60.0], ["M9", 523.0, 66.0], ["M9", 531.0, 54.0], ["M9", 531.0, 60.0], ["M9", 531.0, 66.0],
-    ["M9", 623.0, 54.0], ["M9", 623.0, 60.0], ["M9", 623.0, 66.0], ["M9", 631.0, 54.0], ["M9", 631.0, 60.0], ["M9", 631.0, 66.0],
-    ["M9", 723.0, 54.0], ["M9", 723.0, 60.0], ["M9", 723.0, 66.0], ["M9", 731.0, 54.0], ["M9", 731.0, 60.0], ["M9", 731.0, 66.0],
-    ["M9", 823.0, 54.0], ["M9", 823.0, 60.0], ["M9", 823.0, 66.0], ["M9", 831.0, 54.0], ["M9", 831.0, 60.0], ["M9", 831.0, 66.0],
-    ["M9", 923.0, 54.0], ["M9", 923.0, 60.0], ["M9", 923.0, 66.0], ["M9", 931.0, 54.0], ["M9", 931.0, 60.0], ["M9", 931.0, 66.0],
+    ["M9", 73.0, 5.0], ["M9", 73.0, 10.0], ["M9", 73.0, 15.0], ["M9", 81.0, 5.0], ["M9", 81.0, 10.0], ["M9", 81.0, 15.0],
+    ["M9", 173.0, 5.0], ["M9", 173.0, 10.0], ["M9", 173.0, 15.0], ["M9", 181.0, 5.0], ["M9", 181.0, 10.0], ["M9", 181.0, 15.0],
+    ["M9", 273.0, 5.0], ["M9", 273.0, 10.0], ["M9", 273.0, 15.0], ["M9", 281.0, 5.0], ["M9", 281.0, 10.0], ["M9", 281.0, 15.0],
+    ["M9", 373.0, 5.0], ["M9", 373.0, 10.0], ["M9", 373.0, 15.0], ["M9", 381.0, 5.0], ["M9", 381.0, 10.0], ["M9", 381.0, 15.0],
+    ["M9", 473.0, 5.0], ["M9", 473.0, 10.0], ["M9", 473.0, 15.0], ["M9", 481.0, 5.0], ["M9", 481.0, 10.0], ["M9", 481.0, 15.0],
+    ["M9", 573.0, 5.0], ["M9", 573.0, 10.0], ["M9", 573.0, 15.0], ["M9", 581.0, 5.0], ["M9", 581.0, 10.0], ["M9", 581.0, 15.0],
+    ["M9", 673.0, 5.0], ["M9", 673.0, 10.0], ["M9", 673.0, 15.0], ["M9", 681.0, 5.0], ["M9", 681.0, 10.0], ["M9", 681.0, 15.0],
+    ["M9", 773.0, 5.0], ["M9", 773.0, 10.0], ["M9", 773.0, 15.0], ["M9", 781.0, 5.0], ["M9", 781.0, 10.0], ["M9", 781.0, 15.0],
+    ["M9", 873.0, 5.0], ["M9", 873.0, 10.0], ["M9", 873.0, 15.0], ["M9", 881.0, 5.0], ["M9", 881.0, 10.0], ["M9", 881.0, 15.0],
+    ["M9", 23.0, 55.0], ["M9", 23.0, 60.0], ["M9", 23.0, 65.0], ["M9", 31.0, 55.0], ["M9", 31.0, 60.0], ["M9", 31.0, 65.0],
+    ["M9", 123.0, 55.0], ["M9", 123.0, 60.0], ["M9", 123.0, 65.0], ["M9", 131.0, 55.0], ["M9", 131.0, 60.0], ["M9", 131.0, 65.0],
+    ["M9", 223.0, 55.0], ["M9", 223.0, 60.0], ["M9", 223.0, 65.0], ["M9", 231.0, 55.0], ["M9", 231.0, 60.0], ["M9", 231.0, 65.0],
+    ["M9", 323.0, 55.0], ["M9", 323.0, 60.0], ["M9", 323.0, 65.0], ["M9", 331.0, 55.0], ["M9", 331.0, 60.0], ["M9", 331.0, 65.0],
+    ["M9", 423.0, 55.0], ["M9", 423.0, 60.0], ["M9", 423.0, 65.0], ["M9", 431.0, 55.0], ["M9", 431.0, 60.0], ["M9", 431.0, 65.0],
+    ["M9", 523.0, 55.0], ["M9", 523.0, 60.0], ["M9", 523.0, 65.0], ["M9", 531.0, 55.0], ["M9", 531.0, 60.0], ["M9", 531.0, 65.0],
+    ["M9", 623.0, 55.0], ["M9", 623.0, 60.0], ["M9", 623.0, 65.0], ["M9", 631.0, 55.0], ["M9", 631.0, 60.0], ["M9", 631.0, 65.0],
+    ["M9", 723.0, 55.0], ["M9", 723.0, 60.0], ["M9", 723.0, 65.0], ["M9", 731.0, 55.0], ["M9", 731.0, 60.0], ["M9", 731.0, 65.0],
+    ["M9", 823.0, 55.0], ["M9", 823.0, 60.0], ["M9", 823.0, 65.0], ["M9", 831.0, 55.0], ["M9", 831.0, 60.0], ["M9", 831.0, 65.0],
+    ["M9", 923.0, 55.0], ["M9", 923.0, 60.0], ["M9", 923.0, 65.0], ["M9", 931.0, 55.0], ["M9", 931.0, 60.0], ["M9", 931.0, 65.0],
 ]
 
 # Reset pin
@@ -78,12 +78,6 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the cluster reset is asynchronous to clk and passes the two-flop reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode the same synchronizer runs on the test clock through the root clock mux"
 
 # Scan
 [[inserted]]

@@ -26,9 +26,11 @@ foreach tile [tiles_in_order] {
 progress "[llength $block_clocks] tile clock pins taken off the root net"
 
 # Build the tree below the root mux, to the top's flops and clock gates
+# Leaf clusters span at most 30 um. With the default span, the free-running flops of two input
+# registers shared one leaf net 150 um long, whose far pins saw 198 ps of clock slew at TT.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -balance_levels -repair_clock_nets
+    -sink_clustering_enable -sink_clustering_max_diameter 30 -balance_levels -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

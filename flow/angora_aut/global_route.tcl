@@ -7,10 +7,11 @@ load_top_corners $::env(BUILD_DIR)/4_1_clock_tree.odb
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 
-# Signals and the clock route on M2 to M7
+# Signals route on M2 to M7 and the clock on M4 to M7
 # M1 holds the cells' pins and rails, and M8 and M9 carry power alone. The keep-outs keep the M1 to M5
-# obstructions of the floorplan.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# obstructions of the floorplan. The clock tree was built against M5 wires, and on M2 and M3 its gated
+# branches came out later than that, so the free-running flops missed hold and port skew after routing.
+set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Route
@@ -27,12 +28,48 @@ close $summary
 estimate_parasitics -global_routing
 report_corner_slack "after global route"
 
+# Delay the registers that the routed tree clocks early
+# Each group of flops on a leaf net that arrives more than 25 ps ahead of the mean gets a chain of
+# buffers, one for each 22 ps of lag, the delay of a lightly loaded BUFx4 at SS.
+set_case_analysis 0 [get_ports test_mode]
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "angora_tile"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} { lappend arrivals [list [sta::sta_to_db_pin $pin] $arrival] }
+}
+unset_case_analysis [get_ports test_mode]
+set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+set early {}
+foreach entry $arrivals {
+    lassign $entry iterm arrival
+    set lag [expr {$mean - $arrival}]
+    if {$lag > 25.0} { dict lappend early [list [[$iterm getNet] getName] [expr {int(round($lag / 22.0))}]] $iterm }
+}
+set dbu [$block getDbUnitsPerMicron]
+set delay_buffers 0
+dict for {key sinks} $early {
+    lassign $key net count
+    set pins [lmap iterm $sinks { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lassign [[[lindex $sinks 0] getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name route_clock_skew -net_name route_clock_skew_net
+        set net [[[lindex $sinks 0] getNet] getName]
+        [[lindex $sinks 0] getNet] setSigType CLOCK
+        incr delay_buffers
+    }
+}
+progress [format "mean register arrival %.1f ps at SS, %d early groups delayed by %d buffers" $mean [dict size $early] $delay_buffers]
+detailed_placement
+
 # Repair against the routed wires, then route again
 # Hold is repaired against the placement estimate, because the resizer reroutes the changed nets after
 # every hold buffer, which had not ended after 15 minutes. The second route and the report below show
 # what is left.
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20 -repair_tns 100
 estimate_parasitics -placement
 repair_hold
 detailed_placement

@@ -30,25 +30,32 @@ set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $dbu}]
 
 # Rails and straps
-# M7 straps (0.544 um, a pair every 10.8 um) cross every M6 supply strap of each tile and every rail
-# stack of the bands. M8 spreads the bump current along the row, 50 um either way from a bump column,
-# and takes most of the drop. The IR run with the real bumps at the first placement read 1.80% at 1.25
-# times the peak estimate with a pair every 8 um, so the pair now repeats every 6 um. Their 1.4 um
-# spacing stays above the 1.0 um that the technology asks of wide M8.
+# M7 straps (0.544 um, the widest that M7 allows, a pair every 5.4 um) cross every M6 supply strap of
+# each tile and every rail stack of the bands. M8 (1.9 um, a pair every 6 um) spreads the bump current
+# along the row, and its 1.1 um spacing stays above the 1.0 um that the technology asks of wide M8.
+# With two bump rows the drop sat between the grid and the tile pins and in M9 above the pads: the
+# sign-off run with M7 pairs every 10.8 um, 1.6 um M8 and 1.6 um M9 read 2.74% on VSS against 2.0%.
+# The same analysis on trial grids of this floorplan read 2.33% with the wider and added M9 below,
+# 1.81% with M7 pairs every 5.4 um as well, and 1.67% with the wider M8 too.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.4 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 1.0
 
-# M9 under the bump columns
-# Each column gets four straps, VDD and VSS alternating over 13.6 um, inside the 16 um pad, so that a
-# pad of either supply, in any row, lands on two straps of its own. The offsets are strap centres.
-set strap_width 1.6
-set strap_spacing 2.4
+# M9 under the bump columns and between them
+# Each column gets four 3 um straps, VDD and VSS alternating over 15.6 um, inside the 16 um pad, so that
+# a pad of either supply, in any row, lands on two straps of its own. Four pairs of 1.6 um straps fill
+# the 36 um between columns and carry the current up and down the die. The offsets are strap centres.
+set strap_width 3.0
+set strap_spacing 1.2
 set strap_pitch [expr {$strap_width + $strap_spacing}]
 foreach centre [list [expr {-1.5 * $strap_pitch}] [expr {0.5 * $strap_pitch}]] {
     add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $strap_spacing -pitch $bump_pitch \
+        -offset [expr {$bump_origin + $centre - $core_x}] -starts_with POWER
+}
+foreach centre {12 20 28 36} {
+    add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch $bump_pitch \
         -offset [expr {$bump_origin + $centre - $core_x}] -starts_with POWER
 }
 

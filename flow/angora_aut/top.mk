@@ -6,8 +6,8 @@ TOP_FLOW_SDC := $(TOP_FLOW)/angora_aut.sdc
 TOP_SDC := $(TOP_FLOW_SDC) constraints/angora_aut_func.sdc constraints/angora_aut_shift.sdc
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-# The top runs on four threads, whatever the tile uses.
-TOP_THREADS := 4
+# The top runs on eight threads, whatever the tile uses.
+TOP_THREADS := 8
 
 # Tile views
 # They are written from the placed tile. TOP_TILE_ODB can name an earlier stage of the tile to start sooner.
