@@ -524,8 +524,8 @@ thermal sensor and a droop detector there. Tiles route on M1 to M6.
 Top floorplan
 ~~~~~~~~~~~~~
 
-The eight tiles sit in one row, all R0, on a pitch P = 121.248 um (a 113.184 um tile and
-an 8.064 um channel). The channels hold no cells. The pitch and the tile origins are
+The eight tiles sit in one row, all R0, on a pitch P = 121.248 um (a 113.292 um tile and
+a 7.956 um channel). The channels hold no cells. The pitch and the tile origins are
 multiples of 0.144 um, the grid common to the M3 and M5 tracks, so every tile pin lies on
 a track of the top. A rail's bumps repeat every 100 um along a row, and tile k sits at an
 offset of kP mod 100 um from them. These offsets are distinct for the eight tiles when
@@ -534,8 +534,8 @@ gives 3,125 distinct offsets. The floorplan script takes, on the 0.144 um grid, 
 nearest to an 8 um channel among those that give eight distinct offsets, with the channel
 at most 10 um.
 
-The last column below is the tile's west edge less the first VDD bump column (x = 25 um),
-modulo 100 um.
+The last column below is the tile's west edge less the first VDD bump column of the lower
+row (x = 25 um), modulo 100 um. In the upper row the VDD bumps stand 50 um further along.
 
 ======  ===========================  ====================  ======================
 Tile    West edge from the die edge  kP mod 100            Offset to VDD bumps
@@ -550,8 +550,9 @@ Tile    West edge from the die edge  kP mod 100            Offset to VDD bumps
 7       852.768 um                   48.736 um             27.768 um
 ======  ===========================  ====================  ======================
 
-The die is 969.984 x 60.750 um, and tile k's lower-left corner is at
-(4.032 + 121.248k, 8.640) um. South of the tiles is a band of 7.29 um. Each tile's input
+The die is 970.092 x 69.390 um, and tile k's lower-left corner is at
+(4.032 + 121.248k, 17.280) um. South of the tiles is a band of 15.93 um, which the two bump
+rows set (see *Bumps*). Each tile's input
 register, with its pending flag and its block and reset copies, is fenced under its own
 tile. The configuration steering, the reset synchronizer and the clock mux are fenced at
 the middle, over the channel between tiles 3 and 4 and the keep-out east of it, where
@@ -593,9 +594,22 @@ The tile's grid is M1 and M2 rails, vertical M5 straps and horizontal M6 straps,
 M6 straps are the tile's supply pins. The top adds vertical M7 straps that drop onto every
 M6 strap of every tile, horizontal M8 straps and the M9 pads under the bumps. The tile's M5
 straps are 2.7 um apart, halved after its first sign-off run read 0.55% on VSS under the
-clock drivers (*Tile sign-off*, S1), and the top's M8 pairs are 6 um apart after its first
-IR run. The same tile grid must
-serve all eight bump offsets, including the thinned corner at the keep-out.
+clock drivers (*Tile sign-off*, S1). The same tile grid must serve all eight bump offsets,
+including the thinned corner at the keep-out.
+
+==========  ===============================================  ==========================
+Top layer   Straps                                           Pitch of a VDD, VSS pair
+==========  ===============================================  ==========================
+M7          0.544 um, vertical, over every tile M6 strap     5.4 um
+M8          1.9 um, horizontal                               6 um
+M9          3 um, four under each bump column                50 um
+M9          1.6 um, four pairs between bump columns          8 um
+==========  ===============================================  ==========================
+
+With two bump rows, the drop sits in the vertical spread from the pads through M9 and M7 and
+between the grid and the tile pins. The sign-off analysis read 2.74% on VSS with M7 pairs
+every 10.8 um, 1.6 um M8 and four 1.6 um M9 straps per column (run A5), and 1.67% on a
+trial placement with the grid above.
 
 Static drop is limited to 3% of the supply per rail, bump to cell, at 1.25 times the peak
 workload's power, with at most 1.5% in the tile. Each rail has at most one bump per

@@ -116,8 +116,17 @@ $(eval $(call top_stage,4_1_clock_tree,clock_tree,$(TOP)/3_2_detail_place.odb,$(
 $(eval $(call top_stage,5_1_global_route,global_route,$(TOP)/4_1_clock_tree.odb,))
 $(eval $(call top_stage,5_2_detail_route,detail_route,$(TOP)/5_1_global_route.odb,))
 
-$(TOP)/stamps/final: $(TOP)/5_2_detail_route.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_2_detail_route.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/session.tcl
+# ECO on the routed top, judged on its own extraction
+$(TOP)/5_2_detail_route.spef: $(TOP)/5_2_detail_route.odb $(TOP_FLOW)/extract.tcl
+	@echo "top: extraction of 5_2_detail_route"
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/logs/5_2_extract.log $(TOP_FLOW)/extract.tcl > /dev/null \
+		|| { tail -20 $(TOP)/logs/5_2_extract.log; exit 1; }
+
+$(eval $(call top_stage,5_3_eco,eco,$(TOP)/5_2_detail_route.odb,$(TOP)/5_2_detail_route.spef))
+$(TOP)/stamps/5_3_eco: $(TOP)/5_2_detail_route.spef
+
+$(TOP)/stamps/final: $(TOP)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/session.tcl
 
 $(TOP)/final/6_final.odb: $(TOP)/stamps/final
 	@echo "top: fill and final views"
@@ -189,10 +198,11 @@ top-grid: $(TOP)/reports/check_tile_straps.log
 top-place-global: $(TOP)/3_1_global_place.odb
 top-place: top-views $(TOP)/reports/place_die.png
 
-.PHONY: top-cts top-route-global top-route top-final top-gds
+.PHONY: top-cts top-route-global top-route top-eco top-final top-gds
 top-cts: top-views $(TOP)/4_1_clock_tree.odb
 top-route-global: top-views $(TOP)/5_1_global_route.odb
 top-route: top-views $(TOP)/5_2_detail_route.odb
+top-eco: top-views $(TOP)/5_3_eco.odb
 top-final: top-views $(TOP)/final/6_final.odb $(TOP)/final/6_final.spef
 top-gds: top-views $(TOP)/final/6_final.gds
 

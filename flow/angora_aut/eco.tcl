@@ -1,0 +1,122 @@
+# Angora cluster ECO on the routed layout
+
+source flow/angora_aut/session.tcl
+
+set ::clock_tree_built 1
+load_top_corners $::env(BUILD_DIR)/5_2_detail_route.odb
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/5_2_detail_route.spef
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(BUILD_DIR)/reports
+report_corner_slack "before the ECO"
+
+global_route -start_incremental
+
+# Note each cell's master, so that only new and resized cells are legalized afterwards
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+# Delay the registers that the routed tree clocks early
+# The clock tree stage balanced the free-running flops against placement estimates, and the routed
+# tree brings the gated branches later than those estimates. Each group of early flops on a leaf net
+# gets a chain of buffers, one for each 22 ps of lag, the delay of a lightly loaded BUFx4 at SS.
+set_case_analysis 0 [get_ports test_mode]
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "angora_tile"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} { lappend arrivals [list [sta::sta_to_db_pin $pin] $arrival] }
+}
+unset_case_analysis [get_ports test_mode]
+set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+set early {}
+foreach entry $arrivals {
+    lassign $entry iterm arrival
+    set lag [expr {$mean - $arrival}]
+    if {$lag <= 25.0} continue
+    dict lappend early [list [[$iterm getNet] getName] [expr {int(round($lag / 22.0))}]] $iterm
+}
+dict for {key sinks} $early {
+    lassign $key net count
+    set pins [lmap iterm $sinks { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lassign [[[lindex $sinks 0] getInst] getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net -load_pins $pins \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_clock_skew -net_name eco_clock_skew_net
+        set net [[[lindex $sinks 0] getNet] getName]
+        [[lindex $sinks 0] getNet] setSigType CLOCK
+    }
+    progress [format "%d flops on %s delayed by %d buffers" [llength $sinks] [lindex $key 0] $count]
+}
+progress [format "mean register arrival %.1f ps at SS, %d early groups" $mean [dict size $early]]
+
+# Repair slew, hold and setup against the extracted wires
+repair_design -slew_margin 10 -cap_margin 10
+repair_hold
+repair_timing -setup -setup_margin 10 -repair_tns 100
+report_corner_slack "after the repairs"
+
+# Legalize the new and resized cells alone
+set held {}
+set changed 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    } else {
+        incr changed
+    }
+}
+progress "$changed new or resized cells to legalize"
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Reroute the nets of the new and resized cells and of the cells beside them
+# A neighbour keeps its wires only if it is more than 2 um from every changed cell, because a pin
+# next to a moved cell can lose its access point while its old wire stays.
+set halo [expr {2 * $dbu}]
+set boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set reroute {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $boxes {
+        lassign $area x_low y_low x_high y_high
+        if {[$box xMax] < $x_low || [$box xMin] > $x_high || [$box yMax] < $y_low || [$box yMin] > $y_high} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] $net }
+        }
+        break
+    }
+}
+dict for {name net} $reroute {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+progress "[llength $boxes] changed cells, [dict size $reroute] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set markers 0
+foreach marker_category [$block getMarkerCategories] {
+    incr markers [$marker_category getMarkerCount]
+}
+progress "$markers violations left by the router"
+if {$markers > 0} {
+    save_stage 5_3_eco_failed
+    utl::error FLW 985 "$markers routing violations left; the database is kept as 5_3_eco_failed.odb"
+}
+
+save_stage 5_3_eco
