@@ -87,7 +87,9 @@ foreach tile $tiles {
     read_spef -path $tile $tile_spef
 }
 
-# Fail on a driver that no SPEF covers, other than a port that drives nothing yet
+# Fail on a driver that no SPEF covers, other than one that drives nothing
+# A port can drive nothing yet, and the tree builder's dummy loads (clkload) drive a net without loads,
+# which the extraction leaves out.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -96,6 +98,11 @@ foreach line [split $annotation "\n"] {
     if {![regexp {^\s+(\S+)$} $line -> driver]} continue
     set name [string map {\\ {}} $driver]
     if {[get_ports -quiet $name] ne "" && [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]] == 0} continue
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || ([llength [get_pins -quiet -of_objects $net]] <= 1 && [llength [get_ports -quiet -of_objects $net]] == 0)} continue
+    }
     lappend unannotated $driver
 }
 if {[llength $unannotated]} {

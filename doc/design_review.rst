@@ -62,9 +62,11 @@ by their bench and plusargs.
      - serious
      - The tile gets 0.5% and the top 2.5% at 1.25 times peak power (0.4% and 2.0% at the
        workload's own power), within 3% in total and 1.5% for the tile.
-     - ``runs/top_signoff.rst`` (run A3, the real bumps as feed points) and
-       ``runs/tile_signoff.rst`` (S4). The tile holds its share at 0.23%. The top reads
-       3.5% to 4.0% against 2.0%, with one bump row on its die, and stays open.
+     - ``runs/top_signoff.rst`` (runs A3, A5 and A6, the real bumps as feed points) and
+       ``runs/tile_signoff.rst`` (S6). The tile holds its share at 0.23%. The top read
+       3.5% to 4.0% with one bump row on its die (A3) and 2.74% on VSS with two (A5). With
+       the stronger M7, M8 and M9 of A6 VSS reads 1.72% against 2.0%. VDD stays open,
+       because one VDD M9 strap of each bump column is missing from A6's grid.
    * - R7
      - The outline was sized before the scan swap, which takes a 111 x 46 um outline at
        4 networks to 60% utilization, and a tile pitch of 120 um gives only five

@@ -154,3 +154,16 @@ routed. The record of each run that decided something is linked in the last colu
      - 4,785
      - 42,664
      - :doc:`top_signoff`
+   * - A6
+     - top, routed, ECO stage
+     - 90fb36c
+     - final, sign-off (FAIL)
+     - -86.3
+     - -88.4
+     - +9.7
+     - 0
+     - 0 router, 37,727 V6
+     - 4,820
+     - 43,096
+     - :doc:`top_signoff`
+

@@ -140,3 +140,76 @@ Causes and changes for A6:
   capacitance margin.
 * Crossings. Sign-off searches no crossings in the shift mode, so the shift-mode reset entry matched
   nothing and is removed.
+
+A6: the stronger grid, clock routing on M4 to M7 and the ECO stage
+------------------------------------------------------------------
+
+A6 rebuilt the top from its grid with the changes listed under A5 (commit 8dc3b89), then ran the new
+ECO stage (commit 90fb36c). The router left no violations, after 2,951 s on 8 threads. The ECO stage
+read its own extraction of the routed top, where setup was +2.6 ps at SS and hold -13.0 ps at FF at
+one endpoint. It delayed 25 groups of tile 4's row flops by one or two buffers, added hold and repair
+buffers (408 new or resized cells), and routed 15,752 nets again, which took 2,923 s and ended with
+no violations. The whole sign-off run, with ``--record``, gave::
+
+    fail setup/func/SS: -0.086273 ns (at least 0), out_ready[1] to tiles[0].rotation_tile/out_ready[1]; 4 of 11047 endpoints miss
+    fail output_setup/func/SS: -0.013907 ns (at least 0), tiles[0].tile_reset_q$_DFF_P_/QN to in_ready[0]; 1 of 11137 endpoints miss
+    fail port_skew/func/SS/clk: 0.047779 ns (at most 0.04715), steering/ready_q$_DFF_P_/CLK at 0.5816, mean 0.5338
+    fail slew/func/TT: 140.93 ps (at most 60), tiles[0].input_stage/full_q$_SDFFE_PN0P_/CLK; 66 of 3675 pins over
+    fail rule/V6.S.1-2-3: 37727 of 'Min. spacing between V6 : 45nm' at (525.01, 5.67) in angora_aut
+    error drop/VDD: power.sources: ['M9', 27.0, 5.0] lies on no wire of VDD
+    pass drop/VSS: 1.7217 % (at most 2), 12.1 mV at tiles[0].rotation_tile (60.678, 40.473)
+    SIGNOFF FAIL angora_aut (not signed off): 25 passed; failed: ir, drc, slack, clocks
+
+LVS, macros, structure, crossings, electrical, gatesim, bench, coverage, mutants, equiv, rtl,
+placement, routing, grid, parasitics, power, sdc, constrained, exceptions, levels and goals pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A5
+     - A6
+   * - IR drop, VSS
+     - 2.74%
+     - 1.72% (limit 2.0%)
+   * - setup func/SS
+     - -2.6 ps
+     - -86.3 ps (4 endpoints)
+   * - hold, worst (FF)
+     - -19.4 ps, 55 endpoints
+     - +9.7 ps
+   * - slew over the limit (SS and FF)
+     - 14 pins, 325.5 ps
+     - none
+   * - clock-pin slew at TT
+     - 197.6 ps, 24 pins
+     - 140.9 ps, 66 pins
+   * - port skew
+     - within 47.15 ps
+     - 47.8 ps at one register
+   * - DRC
+     - not run
+     - 37,727 V6 spacing markers
+
+Causes:
+
+* Setup into the tiles. Flat timing of both levels (``make check-flat-timing``) puts the flops of
+  tiles 0 to 5 45 to 75 ps ahead of the top's flops at SS, against 47.2 ps. The tile clock branch was
+  balanced at the clock tree stage against M5 wires, and routed on M4 to M7 it is 50 to 110 ps
+  faster, while the top's tree, on shorter nets, is not. The ``out_ready`` paths have the least room,
+  since the tile expects them 600 ps after its own clock and the top delivers them 470 ps after its
+  mean plus the port buffer and wire. A stage that delays each tile's clock pin by buffers against
+  the routed wires (2 or 3 BUFx12 a tile) was written and started, and is not part of this landing.
+* Output setup. The path from a tile's reset copy through the tile's ``rst_n`` to ``in_ready`` arc
+  and the top's ready logic to ``in_ready[0]`` misses by 13.9 ps.
+* Clock slew. The free-running flops of two input registers still share one leaf net of about
+  150 um behind a buffer that the tree's wire repair added, so the 30 um cluster limit did not reach
+  them. They need leaf buffers of their own, placed like the tile clock branch.
+* DRC. The V6 markers lie in the M2 to M7 via stacks of the band rails, where pdngen puts the V6
+  cuts 34 nm apart against 45 nm. That connection needs a wider cut pitch, as the tiles' M6 to M7
+  connection already has.
+* IR on VDD. One of the two VDD M9 straps under each bump column (at the column plus 2.1 um) is not
+  in the grid, so the run stopped on a feed point that lay on no VDD wire. VSS, whose straps are all
+  present, reads 1.72% against 2.0%.
+
+Not run in A6: antenna (the kit has no rules), faults (none listed).

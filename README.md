@@ -9,40 +9,55 @@ are built in ASAP7 at a 943 ps core clock (SS, 0.63 V, 100 C).
 
 ![Routed tile](runs/tile_layout.png)
 
-The routed tile (run T6): 113.2 x 48.6 um, input pins on the south edge, the three output groups on
+The routed tile (run T6): 113.3 x 48.6 um, input pins on the south edge, the three output groups on
 the north edge, and the 12 x 12 um keep-out in the southwest corner, crossed only by M6 straps.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (see below). The tile is routed and its whole
-sign-off run (S4) fails only setup by 1.98 ps at one endpoint and slew on two nets by up to 5.7 ps.
-The top is routed (run A3, 0 router violations) and its sign-off run was stopped before drc had
-finished. That run fails IR drop, clocks, small setup and hold misses at the configuration port, and
-LVS and the tile's LEF because the tile's views changed under it. The top must be rebuilt on the
-current tile, and its grid needs a second bump row or M9 straps. Placed with its new scan stage (A4),
-the top misses the functional budget on its scan outputs.
+The design is **not signed off**. The tile is: its whole sign-off run S6 (commit a705884) gives
+`SIGNOFF PASS angora_tile`, after the flow's ECO stage removed one hold buffer from a setup path and
+split three slow nets. The top is routed with no router violations (run A6, commit 90fb36c) and its
+whole sign-off run fails four checks:
 
-Figures name the run and the commit that made them. Runs are recorded in [runs/](runs/index.rst),
-and open items with their figures stand in `signoff/pending`.
+- setup by 86.3 ps on four paths from `out_ready` ports into the tiles, and output setup by 13.9 ps
+  from a tile's reset copy through the tile to `in_ready[0]`. The tile clock branch, balanced
+  against M5 wires at the clock tree stage, reaches the tile pins 50 to 110 ps sooner once routed.
+- clocks: 66 clock pins of free-running flops over the 60 ps slew limit (140.9 ps), on leaf nets up
+  to 150 um long, and port skew 0.6 ps over at one register.
+- DRC: 37,727 V6 spacing markers in the grid's M2 to M7 via stacks, which need a wider cut pitch.
+- IR: VSS passes at 1.72% against 2.0%. VDD was not analysed, because one VDD M9 strap of each
+  bump column is missing from the grid, so some feed points lay on no VDD wire.
+
+Every other check passes, LVS, the tile's LEF, electrical, crossings, gatesim and the benches
+included. The project's own checks pass on the final layouts of both levels (scan shift through all
+71 chains, four-state reset on RTL and netlists, SLVT share, utilization, chain lengths) except
+flat timing across both levels, which passes setup (+46.9 ps) and hold (+16.6 ps) at the boundary
+but puts the flops of tiles 0 to 5 45 to 75 ps ahead of the top's. Open items and their figures
+stand in `signoff/pending`.
+
+Figures name the run and the commit that made them. Runs are recorded in [runs/](runs/index.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup, tile, every mode and corner, extracted, 5% OCV | >= 0 | -1.98 ps (func, SS, one endpoint); shift +4,550 ps | S4, 97bad9d |
-| Hold, tile, every mode and corner | >= 0 | +6.0 ps (FF) | S4, 97bad9d |
-| Slew, tile | at most 320 ps | 325.7 ps (21 pins at FF) | S4, 97bad9d |
-| DRC and LVS, tile | clean | clean (LVS traces metal to pins; the kit has no LVS deck) | S4, 97bad9d |
-| Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | S4, 97bad9d |
-| Setup and hold, top, every mode and corner | >= 0 | -1.3 ps setup (SS), -6.9 ps hold (FF) | A3 |
-| Static IR drop, top | 2.0% at the workload's power | 3.52% VDD, 4.00% VSS | A3 |
-| DRC and LVS, top | clean | drc not finished; LVS fails on a changed tile | A3 |
-| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | A2 |
-| Tile cells, synthesised | nearest 22,000 over 3 to 5 networks | 20,994 at 3 networks (21,244 after the address reset) | first synthesis, edbd5f4; S4 |
-| Tile utilization and aspect | 52% at the scan swap, 2.4 | 52.4%, 2.39 | T6, 97bad9d |
-| Scan chains | at most 500 flops | tile 7 chains of 459; top 8 chains of at most 460 | T6; A4 |
-| SLVT share | at most 25% of cells | 0.1% (tile) | T6, 97bad9d |
-| Latency, input pins to output pins | at most 4 cycles | 4 (top), 3 (tile) | top and tile bench, workload run |
-| Rows per network per cycle | at least 0.999 | 0.99988 | tile bench, workload run, S4 |
-| Coverage, lines and branches | 90% | 100% at both levels | CI |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | S6, a705884 |
+| Sign-off, top | SIGNOFF PASS | FAIL: slack, clocks, drc, ir | A6, 90fb36c |
+| Setup, tile, every mode and corner, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | S6, a705884 |
+| Hold, tile, every mode and corner | >= 0 | +5.8 ps (FF) | S6, a705884 |
+| Setup, top, every mode and corner | >= 0 | -86.3 ps (func, SS, 4 endpoints); shift +4,440 ps | A6, 90fb36c |
+| Hold, top, every mode and corner | >= 0 | +9.7 ps (FF) | A6, 90fb36c |
+| Clock-pin slew at TT | at most 60 ps | tile 33.9 ps; top 140.9 ps on 66 pins | S6; A6 |
+| Port skew | at most 47.15 ps | tile 16.7 ps; top 47.8 ps | S6; A6 |
+| Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | S6, a705884 |
+| Static IR drop, top | 2.0% at the workload's power | VSS 1.72%, VDD not analysed | A6, 90fb36c |
+| DRC and LVS | clean | tile clean; top LVS clean, 37,727 V6 spacing markers | S6; A6 |
+| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | A6 |
+| Tile cells, synthesised | nearest 22,000 over 3 to 5 networks | 20,994 at 3 networks (21,244 after the address reset) | first synthesis, edbd5f4; S6 |
+| Tile utilization and aspect | 52% at the scan swap, 2.4 | 52.4%, 2.33 (113.292 x 48.6 um) | T7 |
+| Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; every chain shifts | T7, A6 |
+| SLVT share | at most 25% of cells | tile 0.0%, top 0.1% | T7, A6 |
+| Latency, input pins to output pins | at most 4 cycles | 4 (top), 3 (tile) | A6 and S6 benches, workload run |
+| Rows per network per cycle | at least 0.999 | 0.99988 | A6 and S6 benches, workload run |
+| Coverage, lines and branches | 90% | 100% at both levels | CI, S6, A6 |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | CI |
 
 ## Tools
@@ -58,8 +73,10 @@ with the flow's platform.
 |---|---|
 | `make ci` | the test command: model self-test, sign-off's function checks (lock, design, bench, mutants, coverage) at both levels, the tile through detailed placement with its floorplan and scan check and a run of that check on a damaged copy, the top through synthesis, and the early sign-off run of each level |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each level, and the project's own checks |
-| `make tile-final` | tile from RTL to the routed database, GDS, netlist, parasitics and the views for the top |
-| `make top-final` | top with the tile's views to its routed database and GDS |
+| `make tile-final` | tile from RTL to the routed database, its ECO stage, GDS, netlist and parasitics |
+| `make tile-views` | the tile's LEF abstract and a Liberty view for each corner, each corner in a session of its own |
+| `make top-final` | top with the tile's views to its routed database, its ECO stages, netlist and parasitics |
+| `make top-gds` | the top's GDS with the tile's layout in it |
 | `make checks` | the project's own checks: scan shift through every chain, four-state reset, flat timing across both levels, SLVT share, utilization, clocks and chain lengths (`make checks-bad` runs each on a bad input) |
 | `make check-floorplan` | floorplan and scan check of the placed tile |
 
