@@ -213,3 +213,8 @@ Causes:
   present, reads 1.72% against 2.0%.
 
 Not run in A6: antenna (the kit has no rules), faults (none listed).
+
+.. image:: top_layout.png
+
+The routed top of A6, 970.1 x 69.4 um, drawn from its GDS: the M8 and M9 grid covers the die, and
+the tiles' keep-outs show at their southwest corners.
