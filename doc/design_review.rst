@@ -65,8 +65,8 @@ by their bench and plusargs.
      - ``runs/top_signoff.rst`` (runs A3, A5 and A6, the real bumps as feed points) and
        ``runs/tile_signoff.rst`` (S6). The tile holds its share at 0.23%. The top read
        3.5% to 4.0% with one bump row on its die (A3) and 2.74% on VSS with two (A5). With
-       the stronger M7, M8 and M9 of A6 VSS reads 1.72% against 2.0%. VDD stays open,
-       because one VDD M9 strap of each bump column is missing from A6's grid.
+       the stronger M7, M8 and M9 of A6 VSS reads 1.72% and VDD 1.81% against 2.0%, VDD
+       through one M9 strap a pad, since the other is missing from A6's grid.
    * - R7
      - The outline was sized before the scan swap, which takes a 111 x 46 um outline at
        4 networks to 60% utilization, and a tile pitch of 120 um gives only five

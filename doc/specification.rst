@@ -610,7 +610,8 @@ With two bump rows, the drop sits in the vertical spread from the pads through M
 between the grid and the tile pins. The sign-off analysis read 2.74% on VSS with M7 pairs
 every 10.8 um, 1.6 um M8 and four 1.6 um M9 straps per column (run A5), 1.67% on a trial
 placement with the grid above, and 1.72% on the routed top with it (run A6). In A6 one of
-the two VDD straps under each bump column is missing, so VDD is not yet analysed.
+the two VDD straps under each bump column is missing, and with each VDD pad fed through its
+one strap VDD reads 1.81%.
 
 Static drop is limited to 3% of the supply per rail, bump to cell, at 1.25 times the peak
 workload's power, with at most 1.5% in the tile. Each rail has at most one bump per

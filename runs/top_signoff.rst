@@ -210,7 +210,13 @@ Causes:
   connection already has.
 * IR on VDD. One of the two VDD M9 straps under each bump column (at the column plus 2.1 um) is not
   in the grid, so the run stopped on a feed point that lay on no VDD wire. VSS, whose straps are all
-  present, reads 1.72% against 2.0%.
+  present, reads 1.72% against 2.0%. With each VDD pad fed through its one strap, a run of the ir
+  check alone (``--only ir``) on the same layout read::
+
+      pass drop/VDD: 1.8107 % (at most 2), 12.7 mV at tiles[7].rotation_tile (909.414, 40.857)
+      pass drop/VSS: 1.7217 % (at most 2), 12.1 mV at tiles[0].rotation_tile (60.678, 40.473)
+
+  Why pdngen leaves that strap out is not yet found.
 
 Not run in A6: antenna (the kit has no rules), faults (none listed).
 

@@ -25,30 +25,31 @@ lib = { slow = "build/angora_tile/views/angora_tile_SS.lib", typical = "build/an
 # Supply feed points
 # Bumps stand on a 50 um grid from (25, 10) um, VDD there, alternating with VSS along rows and columns.
 # The 69.39 um high die has two rows of them, at y = 10 and 60 um, so each rail has a bump every 50 um
-# along the die. Each 16 um pad lands on two M9 straps of its own supply, and each strap takes three
-# points under the pad (5 um apart), since a single point a bump overstates the spreading in M9.
+# along the die. Each strap of a pad's own supply under the pad takes three points (5 um apart), since a
+# single point a bump overstates the spreading in M9. The grid of run A6 lacks the VDD strap at the
+# column plus 2.1 um, so a VDD pad is fed through its one strap at the column less 6.3 um.
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 19.0, 5.0], ["M9", 19.0, 10.0], ["M9", 19.0, 15.0], ["M9", 27.0, 5.0], ["M9", 27.0, 10.0], ["M9", 27.0, 15.0],
-    ["M9", 119.0, 5.0], ["M9", 119.0, 10.0], ["M9", 119.0, 15.0], ["M9", 127.0, 5.0], ["M9", 127.0, 10.0], ["M9", 127.0, 15.0],
-    ["M9", 219.0, 5.0], ["M9", 219.0, 10.0], ["M9", 219.0, 15.0], ["M9", 227.0, 5.0], ["M9", 227.0, 10.0], ["M9", 227.0, 15.0],
-    ["M9", 319.0, 5.0], ["M9", 319.0, 10.0], ["M9", 319.0, 15.0], ["M9", 327.0, 5.0], ["M9", 327.0, 10.0], ["M9", 327.0, 15.0],
-    ["M9", 419.0, 5.0], ["M9", 419.0, 10.0], ["M9", 419.0, 15.0], ["M9", 427.0, 5.0], ["M9", 427.0, 10.0], ["M9", 427.0, 15.0],
-    ["M9", 519.0, 5.0], ["M9", 519.0, 10.0], ["M9", 519.0, 15.0], ["M9", 527.0, 5.0], ["M9", 527.0, 10.0], ["M9", 527.0, 15.0],
-    ["M9", 619.0, 5.0], ["M9", 619.0, 10.0], ["M9", 619.0, 15.0], ["M9", 627.0, 5.0], ["M9", 627.0, 10.0], ["M9", 627.0, 15.0],
-    ["M9", 719.0, 5.0], ["M9", 719.0, 10.0], ["M9", 719.0, 15.0], ["M9", 727.0, 5.0], ["M9", 727.0, 10.0], ["M9", 727.0, 15.0],
-    ["M9", 819.0, 5.0], ["M9", 819.0, 10.0], ["M9", 819.0, 15.0], ["M9", 827.0, 5.0], ["M9", 827.0, 10.0], ["M9", 827.0, 15.0],
-    ["M9", 919.0, 5.0], ["M9", 919.0, 10.0], ["M9", 919.0, 15.0], ["M9", 927.0, 5.0], ["M9", 927.0, 10.0], ["M9", 927.0, 15.0],
-    ["M9", 69.0, 55.0], ["M9", 69.0, 60.0], ["M9", 69.0, 65.0], ["M9", 77.0, 55.0], ["M9", 77.0, 60.0], ["M9", 77.0, 65.0],
-    ["M9", 169.0, 55.0], ["M9", 169.0, 60.0], ["M9", 169.0, 65.0], ["M9", 177.0, 55.0], ["M9", 177.0, 60.0], ["M9", 177.0, 65.0],
-    ["M9", 269.0, 55.0], ["M9", 269.0, 60.0], ["M9", 269.0, 65.0], ["M9", 277.0, 55.0], ["M9", 277.0, 60.0], ["M9", 277.0, 65.0],
-    ["M9", 369.0, 55.0], ["M9", 369.0, 60.0], ["M9", 369.0, 65.0], ["M9", 377.0, 55.0], ["M9", 377.0, 60.0], ["M9", 377.0, 65.0],
-    ["M9", 469.0, 55.0], ["M9", 469.0, 60.0], ["M9", 469.0, 65.0], ["M9", 477.0, 55.0], ["M9", 477.0, 60.0], ["M9", 477.0, 65.0],
-    ["M9", 569.0, 55.0], ["M9", 569.0, 60.0], ["M9", 569.0, 65.0], ["M9", 577.0, 55.0], ["M9", 577.0, 60.0], ["M9", 577.0, 65.0],
-    ["M9", 669.0, 55.0], ["M9", 669.0, 60.0], ["M9", 669.0, 65.0], ["M9", 677.0, 55.0], ["M9", 677.0, 60.0], ["M9", 677.0, 65.0],
-    ["M9", 769.0, 55.0], ["M9", 769.0, 60.0], ["M9", 769.0, 65.0], ["M9", 777.0, 55.0], ["M9", 777.0, 60.0], ["M9", 777.0, 65.0],
-    ["M9", 869.0, 55.0], ["M9", 869.0, 60.0], ["M9", 869.0, 65.0], ["M9", 877.0, 55.0], ["M9", 877.0, 60.0], ["M9", 877.0, 65.0],
+    ["M9", 19.0, 5.0], ["M9", 19.0, 10.0], ["M9", 19.0, 15.0],
+    ["M9", 119.0, 5.0], ["M9", 119.0, 10.0], ["M9", 119.0, 15.0],
+    ["M9", 219.0, 5.0], ["M9", 219.0, 10.0], ["M9", 219.0, 15.0],
+    ["M9", 319.0, 5.0], ["M9", 319.0, 10.0], ["M9", 319.0, 15.0],
+    ["M9", 419.0, 5.0], ["M9", 419.0, 10.0], ["M9", 419.0, 15.0],
+    ["M9", 519.0, 5.0], ["M9", 519.0, 10.0], ["M9", 519.0, 15.0],
+    ["M9", 619.0, 5.0], ["M9", 619.0, 10.0], ["M9", 619.0, 15.0],
+    ["M9", 719.0, 5.0], ["M9", 719.0, 10.0], ["M9", 719.0, 15.0],
+    ["M9", 819.0, 5.0], ["M9", 819.0, 10.0], ["M9", 819.0, 15.0],
+    ["M9", 919.0, 5.0], ["M9", 919.0, 10.0], ["M9", 919.0, 15.0],
+    ["M9", 69.0, 55.0], ["M9", 69.0, 60.0], ["M9", 69.0, 65.0],
+    ["M9", 169.0, 55.0], ["M9", 169.0, 60.0], ["M9", 169.0, 65.0],
+    ["M9", 269.0, 55.0], ["M9", 269.0, 60.0], ["M9", 269.0, 65.0],
+    ["M9", 369.0, 55.0], ["M9", 369.0, 60.0], ["M9", 369.0, 65.0],
+    ["M9", 469.0, 55.0], ["M9", 469.0, 60.0], ["M9", 469.0, 65.0],
+    ["M9", 569.0, 55.0], ["M9", 569.0, 60.0], ["M9", 569.0, 65.0],
+    ["M9", 669.0, 55.0], ["M9", 669.0, 60.0], ["M9", 669.0, 65.0],
+    ["M9", 769.0, 55.0], ["M9", 769.0, 60.0], ["M9", 769.0, 65.0],
+    ["M9", 869.0, 55.0], ["M9", 869.0, 60.0], ["M9", 869.0, 65.0],
 ]
 sources.VSS = [
     ["M9", 73.0, 5.0], ["M9", 73.0, 10.0], ["M9", 73.0, 15.0], ["M9", 81.0, 5.0], ["M9", 81.0, 10.0], ["M9", 81.0, 15.0],

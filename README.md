@@ -25,8 +25,10 @@ whole sign-off run fails four checks:
 - clocks: 66 clock pins of free-running flops over the 60 ps slew limit (140.9 ps), on leaf nets up
   to 150 um long, and port skew 0.6 ps over at one register.
 - DRC: 37,727 V6 spacing markers in the grid's M2 to M7 via stacks, which need a wider cut pitch.
-- IR: VSS passes at 1.72% against 2.0%. VDD was not analysed, because one VDD M9 strap of each
-  bump column is missing from the grid, so some feed points lay on no VDD wire.
+- IR: VSS passed at 1.72% against 2.0%. VDD stopped on feed points that lay on no VDD wire,
+  because one of the two VDD M9 straps under each bump column is missing from the grid. A run of
+  the IR check alone, with each VDD pad fed through its one strap, reads 1.81%, so IR passes on both
+  rails; the missing strap is still a fault of the grid script.
 
 Every other check passes, LVS, the tile's LEF, electrical, crossings, gatesim and the benches
 included. The project's own checks pass on the final layouts of both levels (scan shift through all
@@ -40,7 +42,7 @@ Figures name the run and the commit that made them. Runs are recorded in [runs/]
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | S6, a705884 |
-| Sign-off, top | SIGNOFF PASS | FAIL: slack, clocks, drc, ir | A6, 90fb36c |
+| Sign-off, top | SIGNOFF PASS | FAIL: slack, clocks, drc, ir (ir passes alone after the feed points were corrected) | A6, 90fb36c |
 | Setup, tile, every mode and corner, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | S6, a705884 |
 | Hold, tile, every mode and corner | >= 0 | +5.8 ps (FF) | S6, a705884 |
 | Setup, top, every mode and corner | >= 0 | -86.3 ps (func, SS, 4 endpoints); shift +4,440 ps | A6, 90fb36c |
@@ -48,7 +50,7 @@ Figures name the run and the commit that made them. Runs are recorded in [runs/]
 | Clock-pin slew at TT | at most 60 ps | tile 33.9 ps; top 140.9 ps on 66 pins | S6; A6 |
 | Port skew | at most 47.15 ps | tile 16.7 ps; top 47.8 ps | S6; A6 |
 | Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | S6, a705884 |
-| Static IR drop, top | 2.0% at the workload's power | VSS 1.72%, VDD not analysed | A6, 90fb36c |
+| Static IR drop, top | 2.0% at the workload's power | VDD 1.81%, VSS 1.72% | A6 and its IR run, 90fb36c |
 | DRC and LVS | clean | tile clean; top LVS clean, 37,727 V6 spacing markers | S6; A6 |
 | Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | A6 |
 | Tile cells, synthesised | nearest 22,000 over 3 to 5 networks | 20,994 at 3 networks (21,244 after the address reset) | first synthesis, edbd5f4; S6 |
