@@ -125,8 +125,17 @@ $(TOP)/5_2_detail_route.spef: $(TOP)/5_2_detail_route.odb $(TOP_FLOW)/extract.tc
 $(eval $(call top_stage,5_3_eco,eco,$(TOP)/5_2_detail_route.odb,$(TOP)/5_2_detail_route.spef))
 $(TOP)/stamps/5_3_eco: $(TOP)/5_2_detail_route.spef
 
-$(TOP)/stamps/final: $(TOP)/5_3_eco.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_3_eco.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/session.tcl
+# Tile clock branch against the routed wires
+$(TOP)/5_3_eco.spef: $(TOP)/5_3_eco.odb $(TOP_FLOW)/extract.tcl
+	@echo "top: extraction of 5_3_eco"
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/logs/5_3_extract.log $(TOP_FLOW)/extract.tcl > /dev/null \
+		|| { tail -20 $(TOP)/logs/5_3_extract.log; exit 1; }
+
+$(eval $(call top_stage,5_4_tile_clock,tile_clock,$(TOP)/5_3_eco.odb,$(TOP)/5_3_eco.spef $(TILE_VIEWS)/angora_tile_SS.lib))
+$(TOP)/stamps/5_4_tile_clock: $(TOP)/5_3_eco.spef
+
+$(TOP)/stamps/final: $(TOP)/5_4_tile_clock.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_4_tile_clock.odb $(TOP_FLOW)/final.tcl $(TOP_FLOW)/session.tcl
 
 $(TOP)/final/6_final.odb: $(TOP)/stamps/final
 	@echo "top: fill and final views"
