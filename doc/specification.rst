@@ -428,6 +428,11 @@ which sits with the 3,600 flops behind the row clock gates. The clock tree stage
 therefore puts a buffer beside any such group of flops that arrives more than 25 ps
 early, round by round, until none does.
 
+The balance is made against estimated wires, and the routed tree differs from them. The
+clock routes on M4 to M7, the global route and the ECO stage on the routed top delay early
+groups again, and a last stage puts BUFx12 buffers in front of each tile's clock pin, one
+for each 25 ps by which the tile's flops come ahead of the top's on the extracted layout.
+
 Scan
 ~~~~
 

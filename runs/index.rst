@@ -166,4 +166,16 @@ routed. The record of each run that decided something is linked in the last colu
      - 4,820
      - 43,096
      - :doc:`top_signoff`
+   * - A7
+     - top, tile clock pins aligned
+     - 3a24ed8
+     - final, partial sign-off
+     - -27.9
+     - -27.9
+     - not read
+     - 0
+     - 0 router
+     - not read
+     - not read
+     - :doc:`top_signoff`
 

@@ -198,8 +198,7 @@ Causes:
   balanced at the clock tree stage against M5 wires, and routed on M4 to M7 it is 50 to 110 ps
   faster, while the top's tree, on shorter nets, is not. The ``out_ready`` paths have the least room,
   since the tile expects them 600 ps after its own clock and the top delivers them 470 ps after its
-  mean plus the port buffer and wire. A stage that delays each tile's clock pin by buffers against
-  the routed wires (2 or 3 BUFx12 a tile) was written and started, and is not part of this landing.
+  mean plus the port buffer and wire. Run A7 below adds a stage for this.
 * Output setup. The path from a tile's reset copy through the tile's ``rst_n`` to ``in_ready`` arc
   and the top's ready logic to ``in_ready[0]`` misses by 13.9 ps.
 * Clock slew. The free-running flops of two input registers still share one leaf net of about
@@ -224,3 +223,44 @@ Not run in A6: antenna (the kit has no rules), faults (none listed).
 
 The routed top of A6, 970.1 x 69.4 um, drawn from its GDS: the M8 and M9 grid covers the die, and
 the tiles' keep-outs show at their southwest corners.
+
+A7: each tile's clock pin aligned against the routed wires
+----------------------------------------------------------
+
+A7 is A6 with the new stage ``flow/angora_aut/tile_clock.tcl`` between the ECO stage and the final
+database (commit 3a24ed8). From the ECO stage's layout and its extraction it compares each tile's
+flops (clock pin plus the view's insertion delay of 196.7 ps) with the late mean of the top's flops
+(570.1 ps at SS) and puts one BUFx12 in front of the tile's clock pin for each 25 ps of lag::
+
+    flow: tiles\[0\].rotation_tile: clock pin at 293.0 ps, flops at 489.7 ps, 3 buffers
+    flow: tiles\[7\].rotation_tile: clock pin at 319.3 ps, flops at 516.1 ps, 2 buffers
+    flow: 24 nets to route again
+    flow: 0 violations left by the router
+
+Flat timing (``make check-flat-timing``) now passes in all four corner and mode runs, with every tile
+within 17.3 to 44.2 ps of the top's flops at SS, boundary setup +46.8 ps and hold +12.6 ps at FF.
+A sign-off run limited to slack, clocks, electrical, lvs, routing and macros gave::
+
+    fail setup/func/SS: -0.027945 ns (at least 0), out_ready[1] to tiles[0].rotation_tile/out_ready[1]; 1 of 11047 endpoints miss
+    fail output_setup/func/SS: -0.013199 ns (at least 0), tiles[0].tile_reset_q$_DFF_P_/QN to in_ready[0]; 1 of 11137 endpoints miss
+
+with electrical, lvs, routing and macros passing. The lag was rounded to whole buffers, so tiles 4
+to 7 still sit about 41 to 44 ps ahead, and tile 0's ``out_ready`` path needs its flops a little
+later than the mean rather than 17 ps ahead of it. No whole sign-off run has been made on A7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A6
+     - A7
+   * - setup func/SS
+     - -86.3 ps, 4 endpoints
+     - -27.9 ps, 1 endpoint
+   * - output setup func/SS
+     - -13.9 ps
+     - -13.2 ps
+   * - tile flops against the top's, SS (flat timing)
+     - -45.1 to -75.2 ps
+     - -17.3 to -44.2 ps
+
