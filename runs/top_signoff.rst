@@ -239,12 +239,13 @@ flops (clock pin plus the view's insertion delay of 196.7 ps) with the late mean
 
 Flat timing (``make check-flat-timing``) now passes in all four corner and mode runs, with every tile
 within 17.3 to 44.2 ps of the top's flops at SS, boundary setup +46.8 ps and hold +12.6 ps at FF.
-A sign-off run limited to slack, clocks, electrical, lvs, routing and macros gave::
+A sign-off run limited to slack, clocks, electrical, lvs, routing and macros failed these items::
 
     fail setup/func/SS: -0.027945 ns (at least 0), out_ready[1] to tiles[0].rotation_tile/out_ready[1]; 1 of 11047 endpoints miss
     fail output_setup/func/SS: -0.013199 ns (at least 0), tiles[0].tile_reset_q$_DFF_P_/QN to in_ready[0]; 1 of 11137 endpoints miss
 
-with electrical, lvs, routing and macros passing. The lag was rounded to whole buffers, so tiles 4
+with electrical, lvs, routing and macros passing. In the clocks check port skew now passes, and
+the clock-pin slew of the free-running flops is unchanged (140.9 ps on 66 pins at TT). The lag was rounded to whole buffers, so tiles 4
 to 7 still sit about 41 to 44 ps ahead, and tile 0's ``out_ready`` path needs its flops a little
 later than the mean rather than 17 ps ahead of it. No whole sign-off run has been made on A7.
 
@@ -263,4 +264,10 @@ later than the mean rather than 17 ps ahead of it. No whole sign-off run has bee
    * - tile flops against the top's, SS (flat timing)
      - -45.1 to -75.2 ps
      - -17.3 to -44.2 ps
+   * - port skew
+     - 47.8 ps at one register
+     - within 47.15 ps
+   * - clock-pin slew at TT
+     - 140.9 ps, 66 pins
+     - 140.9 ps, 66 pins
 

@@ -16,26 +16,31 @@ the north edge, and the 12 x 12 um keep-out in the southwest corner, crossed onl
 
 The design is **not signed off**. The tile is: its whole sign-off run S6 (commit a705884) gives
 `SIGNOFF PASS angora_tile`, after the flow's ECO stage removed one hold buffer from a setup path and
-split three slow nets. The top is routed with no router violations (run A6, commit 90fb36c) and its
-whole sign-off run fails four checks:
+split three slow nets. The top is routed with no router violations. Its last whole sign-off run (A6,
+commit 90fb36c) fails four checks, and every other check passes, LVS, the tile's LEF, electrical,
+crossings, gatesim and the benches included:
 
-- setup by 86.3 ps on four paths from `out_ready` ports into the tiles, and output setup by 13.9 ps
-  from a tile's reset copy through the tile to `in_ready[0]`. The tile clock branch, balanced
-  against M5 wires at the clock tree stage, reaches the tile pins 50 to 110 ps sooner once routed.
+- slack: setup by 86.3 ps on four paths from `out_ready` ports into the tiles, because the tile
+  clock branch, balanced against M5 wires at the clock tree stage, reached the tile pins 50 to
+  110 ps sooner once routed; and output setup by 13.9 ps from a tile's reset copy through the tile
+  to `in_ready[0]`.
 - clocks: 66 clock pins of free-running flops over the 60 ps slew limit (140.9 ps), on leaf nets up
   to 150 um long, and port skew 0.6 ps over at one register.
-- DRC: 37,727 V6 spacing markers in the grid's M2 to M7 via stacks, which need a wider cut pitch.
-- IR: VSS passed at 1.72% against 2.0%. VDD stopped on feed points that lay on no VDD wire,
-  because one of the two VDD M9 straps under each bump column is missing from the grid. A run of
-  the IR check alone, with each VDD pad fed through its one strap, reads 1.81%, so IR passes on both
-  rails; the missing strap is still a fault of the grid script.
+- drc: 37,727 V6 spacing markers in the grid's M2 to M7 via stacks, which need a wider cut pitch.
+- ir: VSS passed at 1.72% against 2.0%, and VDD stopped on feed points that lay on no VDD wire,
+  because one of the two VDD M9 straps under each bump column is missing from the grid. A run of the
+  ir check alone, with each VDD pad fed through its one strap, reads 1.81%; the missing strap is
+  still a fault of the grid script.
 
-Every other check passes, LVS, the tile's LEF, electrical, crossings, gatesim and the benches
-included. The project's own checks pass on the final layouts of both levels (scan shift through all
-71 chains, four-state reset on RTL and netlists, SLVT share, utilization, chain lengths) except
-flat timing across both levels, which passes setup (+46.9 ps) and hold (+16.6 ps) at the boundary
-but puts the flops of tiles 0 to 5 45 to 75 ps ahead of the top's. Open items and their figures
-stand in `signoff/pending`.
+The current flow adds a stage that aligns each tile's clock pin against the routed wires (run A7,
+commit 3a24ed8). On it, a sign-off run of slack, clocks, electrical, lvs, routing and macros leaves
+setup at -27.9 ps on one path, output setup at -13.2 ps and the clock-pin slew above; port skew,
+electrical, lvs, routing and macros pass. No whole run has been made on A7.
+
+The project's own checks pass on the final layouts of both levels of A7: scan shift through all 71
+chains, four-state reset on RTL and netlists, flat timing across both levels (boundary setup
++46.8 ps, hold +12.6 ps, tiles within 44.2 ps of the top's flops), SLVT share, utilization and chain
+lengths. Open items and their figures stand in `signoff/pending`.
 
 Figures name the run and the commit that made them. Runs are recorded in [runs/](runs/index.rst).
 
@@ -43,12 +48,13 @@ Figures name the run and the commit that made them. Runs are recorded in [runs/]
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | S6, a705884 |
 | Sign-off, top | SIGNOFF PASS | FAIL: slack, clocks, drc, ir (ir passes alone after the feed points were corrected) | A6, 90fb36c |
+| Setup, top, after the tile clock stage | >= 0 | -27.9 ps (func, SS, 1 endpoint); output setup -13.2 ps | A7, 3a24ed8, partial run |
 | Setup, tile, every mode and corner, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | S6, a705884 |
 | Hold, tile, every mode and corner | >= 0 | +5.8 ps (FF) | S6, a705884 |
 | Setup, top, every mode and corner | >= 0 | -86.3 ps (func, SS, 4 endpoints); shift +4,440 ps | A6, 90fb36c |
 | Hold, top, every mode and corner | >= 0 | +9.7 ps (FF) | A6, 90fb36c |
 | Clock-pin slew at TT | at most 60 ps | tile 33.9 ps; top 140.9 ps on 66 pins | S6; A6 |
-| Port skew | at most 47.15 ps | tile 16.7 ps; top 47.8 ps | S6; A6 |
+| Port skew | at most 47.15 ps | tile 16.7 ps; top 47.8 ps (A6), within the limit (A7) | S6; A6; A7 |
 | Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | S6, a705884 |
 | Static IR drop, top | 2.0% at the workload's power | VDD 1.81%, VSS 1.72% | A6 and its IR run, 90fb36c |
 | DRC and LVS | clean | tile clean; top LVS clean, 37,727 V6 spacing markers | S6; A6 |
