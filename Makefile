@@ -200,16 +200,21 @@ check-floorplan-top: $(TOP)/3_2_detail_place.odb
 
 # ---------------------------------------------------------------- sign-off
 
-# Both levels to GDS, then each level's whole sign-off run and the project's own checks. Every step
-# runs even when an earlier one fails, and the target fails if any did.
+# Both levels to GDS, then each level's whole sign-off run, the project's own checks, the IR maps
+# and the hand-off views. Every step runs even when an earlier one fails, and the target fails if any
+# did. SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) tile-final tile-views
 	$(MAKE) top-final top-gds
 	@status=0; \
-	signoff run signoff/angora_tile.toml -j 8 || status=1; \
-	signoff run signoff/angora_aut.toml -j 4 || status=1; \
+	signoff run signoff/angora_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/angora_aut.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -j 8 ir-maps || status=1; \
+	$(MAKE) -j 4 handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: not every level and check passed"; fi; \
 	exit $$status
 

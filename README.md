@@ -105,7 +105,7 @@ with the flow's platform.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, sign-off's function checks (lock, design, bench, mutants, coverage) at both levels, the tile through detailed placement with its floorplan and scan check and a run of that check on a damaged copy, the top through synthesis, and the early sign-off run of each level |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each level, and the project's own checks |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each level, the project's own checks, the IR maps and the hand-off views (`SIGNOFF_FLAGS=--record` records both runs) |
 | `make tile-final` | tile from RTL to the routed database, its ECO stage, GDS, netlist and parasitics |
 | `make tile-views` | the tile's LEF abstract and a Liberty view for each corner, each corner in a session of its own |
 | `make top-final` | top with the tile's views to its routed database, its ECO stages, netlist and parasitics |
