@@ -1,10 +1,11 @@
 Angora-AUT design review
 ========================
 
-The architecture was reviewed against the requirements before the RTL was written, by
-working concrete cases through it. Each row below is a fault that a case showed, with the
-fix that the specification now states and the test or run that covers it. Tests are named
-by their bench and plusargs.
+Concrete cases worked through the architecture before the RTL was written showed the
+faults below. Each fault is given with the fix that the specification now states and the
+test or run that covers it. Tests are named by their bench and plusargs. The cases were
+worked on the plan at four networks, so some of them name network 3, which the built design
+at three networks does not have.
 
 .. list-table::
    :header-rows: 1
@@ -16,8 +17,8 @@ by their bench and plusargs.
      - Fix
      - Covered by
    * - R1
-     - A limb ends and the next packet disables network 3. The wrap row enters O[3] under
-       the old enable, but the enable clears on the same edge and hid the row, or a later
+     - A limb ends and the next packet disables network 3. The wrap row entered O[3] under
+       the old enable, but the enable cleared on the same edge and hid the row, or a later
        packet that enabled the network again exposed it inside a new limb.
      - serious
      - The O valid flop takes the enable in force when the row is computed. ``out_valid``
@@ -28,7 +29,7 @@ by their bench and plusargs.
        tile. Their valids sat behind the advance-gated clock and were sent twice, and a row
        taken into the skid entry in that cycle was lost.
      - serious
-     - Each register group has its own enable. The link valids run on the free clock, and
+     - Each register group has a separate enable. The link valids run on the free clock, and
        the skid entry loads on a transfer that the main register cannot take.
      - tile and top benches ``test=backpressure +seed=1`` and ``+seed=2``
    * - R3
@@ -73,7 +74,7 @@ by their bench and plusargs.
        4 networks to 60% utilization, and a tile pitch of 120 um gives only five
        distinct bump offsets.
      - minor
-     - The outline is sized after the swap (a die of 113.184 x 48.600 um at 3 networks),
+     - The outline is sized after the swap (a die of 113.292 x 48.600 um at 3 networks),
        and the pitch of 121.248 um gives eight distinct offsets, listed in the
        specification.
      - *First synthesis* (cell counts and outline),

@@ -5,12 +5,13 @@ The Angora-AUT cluster is a hard block of 970.092 x 69.390 um (67,315 um2). Eigh
 (``angora_tile``, 113.292 x 48.6 um each) stand in one row in R0, with tile k's lower-left corner
 at (4.032 + 121.248k, 17.280) um from the lower-left corner of the cluster. The top's logic lies in
 a south band under the tiles, and the port buffers of the output links in a north band above them.
-The cluster has one clock domain, closed for setup at SS (0.63 V, 100 C). Signals route on M1 to
-M7, and M8 and M9 carry only power, across the whole die. The function, the ports and the
-handshakes are given in the specification (*Angora-AUT specification*) and in the interface
-document (*Angora-AUT interface*). A measured figure names the run that made it, and the runs are
-recorded in *Top back end and sign-off* and *Tile sign-off*. The tile is signed off (run S6), and
-the top is not (see Open items).
+The cluster has one clock domain, whose setup is timed at SS (0.63 V, 100 C). Signals route on M1 to
+M7, and M8 and M9 carry only power, across the whole die.
+
+The function, the ports and the handshakes are given in the specification (*Angora-AUT
+specification*) and in the interface document (*Angora-AUT interface*). Each measured figure
+names the run that made it. The runs are recorded in *Top back end and sign-off* and *Tile
+sign-off*. The tile is signed off (run S6), and the top is not (see Open items).
 
 
 Pins
@@ -86,7 +87,7 @@ IR drop
 
 Static drop is limited to 3% of the supply, bump to cell, at 1.25 times the peak workload's power.
 At the workload's own power that is 2.4%, of which 2.0% is the top's share from the bumps to the
-tile pins and 0.4% the tile's, as derived in the specification, section Power grid and IR drop.
+tile pins and 0.4% the tile's, as derived in the specification (*Power grid and IR drop*).
 
 =====  ==========================  ============  ===========================================
 Level  Measured                    Limit         Run
@@ -95,7 +96,8 @@ tile   VDD 0.23%, VSS 0.22%        0.4%          S6
 top    VDD 1.54%, VSS 1.67%        2.0%          A8
 =====  ==========================  ============  ===========================================
 
-The bump-to-cell maps of the eight tile placements (``make ir-maps``) are listed in the README.
+The bump-to-cell maps of the eight tile placements (``make ir-maps``) are listed in the project
+overview (*Angora-AUT*, *Status*).
 
 Another offset against your bumps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,11 +105,11 @@ Another offset against your bumps
 The figures above hold only where your bumps stand on the array above. A shift of the cluster by
 100 um along x or y, or by 50 um along both, keeps each bump on its rail and over its straps. A
 shift by 50 um along one axis alone swaps the rails of the bumps. The straps under a column carry
-both rails and still meet the pads, but the last two changes below are needed. At any other offset
+both rails and still meet the pads, but you need the last two changes below. At any other offset
 the cluster needs all of them before its IR figures hold:
 
 * The M9 straps must be moved under your bump columns. The grid script places them from its bump
-  origin (25 um in x), so that value changes and the top is built again from its grid stage.
+  origin (25 um in x). Change that value and build the top again from its grid stage.
 * Both bump rows must land on the die. The floorplan makes the die at least 68 um high for rows at
   y = 10 and 60 um with their 16 um pads, and another y offset can leave a row off the cluster.
 * The feed points in the top's sign-off configuration must be moved to the new pads.
@@ -213,7 +215,7 @@ first edge that samples it low as edge 1, the handshakes close after edge 3 and 
 registers of the top and the tiles clear at edge 4. Counting the first edge that samples it high as
 edge e, the first transfer can complete at edge e + 3. All networks are disabled after reset, and
 you must send a configuration packet before the first limb. The edges are listed in the
-specification, section Reset.
+specification (*Reset*).
 
 
 Scan
@@ -303,7 +305,7 @@ View                        Contents
 ==========================  ==================================================================
 GDS                         the cluster with the tile's layout merged in
 LEF                         the abstract of the cluster
-Liberty, SS, TT and FF      a timing model at each corner, each written in a session of its own
+Liberty, SS, TT and FF      a timing model at each corner, each written in a separate session
 Verilog                     one netlist for timing and one for LVS
 SPEF                        the parasitics of the routed top
 SDC, func and shift         the constraints of each mode, with the port budgets as plain numbers
@@ -343,10 +345,10 @@ Four clusters draw about 650 mW on this workload.
 Open items
 ----------
 
-The top's last whole sign-off run is A8. Its port skew and output setup misses share one cause:
-the free-running flops of the input registers are clocked 61 to 98 ps after the mean, at the end of
-a long net of the clock tree. The setup miss into the tiles holds a hold buffer on the
-``out_ready`` port net.
+The top's last whole sign-off run is A8. Its port skew and output setup misses share one cause.
+The free-running flops of the input registers are clocked 61 to 98 ps after the mean, at the end
+of a long net of the clock tree. The path of the setup miss into the tiles holds a hold buffer on
+the ``out_ready`` port net.
 
 .. list-table::
    :header-rows: 1

@@ -4,11 +4,12 @@ Angora-AUT interface
 The tile (``angora_tile``) and the cluster top (``angora_aut``) exchange data with their
 neighbours over valid/ready links alone. Each tile has one input link and one output link
 per network, and the top adds one configuration link. The function, the pipeline and the
-reset timing are given in the specification (*Angora-AUT specification*). N is
-``NETWORKS`` (3), ``TILE_CHAINS`` and ``TOP_CHAINS`` are the chain counts from
-``rtl/angora_params.vh`` (7 and 8 at 3 networks), and every port is timed on ``clk`` in
-the functional mode and on the test clock in shift. At 3 networks ``cfg_data`` is 48 bits
-wide and the top has 24 output links.
+reset timing are given in the specification (*Angora-AUT specification*).
+
+N is ``NETWORKS`` (3). ``TILE_CHAINS`` and ``TOP_CHAINS`` are the chain counts from
+``rtl/angora_params.vh``, 7 and 8 at 3 networks. Each port is timed on ``clk`` in the
+functional mode and on the test clock in shift. At 3 networks ``cfg_data`` is 48 bits wide
+and the top has 24 output links.
 
 
 Tile ports
@@ -302,14 +303,14 @@ Registers seen at the ports
      - address = 0, valid = 0
      - drive ``out_data``, ``out_addr`` and ``out_valid`` of link n
 
-The enables of every tile register are listed in the specification (*Register enables*).
+The enables of the tile registers are listed in the specification (*Register enables*).
 
 
 Handshake rules
 ---------------
 
-Every link uses valid and ready. A transfer completes at a rising edge of the clock at
-which both are high. The rules below hold at every link of both levels.
+Each link uses valid and ready. A transfer completes at a rising edge of the clock at
+which both are high. These rules hold at each link of both levels:
 
 * No ready depends on the valid of its own link. ``in_ready`` and ``cfg_ready`` are
   computed from registers only, and the tile's also from ``rst_n``.
@@ -341,13 +342,13 @@ carries in the cycle that the input register takes the packet, and the tile igno
 Configuration link
 ~~~~~~~~~~~~~~~~~~
 
-``cfg_ready`` is high exactly while every pending flag is clear and the reset stage is
-not asserted. An accepted packet loads the packet register, and sets the pending flag of
-every tile named in ``cfg_tiles``. Flag k clears when tile k's input register takes the
-packet, which holds ``in_ready[k]`` low for that one beat. ``cfg_ready`` stays low until
-every tile in the mask has taken the packet. At most one packet is in the top at a time,
-and a packet with a nonzero mask is followed by at least one cycle with ``cfg_ready``
-low.
+``cfg_ready`` is high while all pending flags are clear and the reset stage is not
+asserted, and low otherwise. An accepted packet loads the packet register and sets the
+pending flag of each tile named in ``cfg_tiles``. Flag k clears when tile k's input
+register takes the packet, which holds ``in_ready[k]`` low for that one beat.
+``cfg_ready`` stays low until every tile in the mask has taken the packet. At most one
+packet is in the top at a time, and a packet with a nonzero mask is followed by at least
+one cycle with ``cfg_ready`` low.
 
 
 Requests that meet
@@ -366,7 +367,7 @@ Requests that meet
      - ``in_ready[k]`` is low until tile k's input register takes the packet. The row is
        taken in a later cycle, behind the packet.
    * - Rows for different tiles in the same cycle
-     - Each is taken by its own link. Their order is free.
+     - Each row is taken by the link it is offered on. Their order is free.
    * - A packet is offered while packets are pending
      - ``cfg_ready`` is low until every pending flag is clear. A tile whose link is stalled
        delays every later packet, but never another tile's rows.

@@ -2,7 +2,7 @@ Angora-AUT specification
 ========================
 
 Angora-AUT is the rotation cluster of the accelerator. It contains eight identical
-rotation tiles (``angora_tile``) and a top (``angora_aut``). Each tile owns one limb of a
+rotation tiles (``angora_tile``) and a top (``angora_aut``). Each tile takes one limb of a
 ciphertext, reads each row of it once and rotates it by ``NETWORKS`` rotation indices in
 parallel, one funnel-shift network for each index. The top registers the eight input
 links, steers configuration packets to the tiles, sets the tiles in one row and carries
@@ -11,9 +11,9 @@ core clock at 943 ps (SS, 0.63 V, 100 C).
 
 ``NETWORKS`` is set once in ``rtl/angora_params.vh`` and both levels read it. It is 3,
 the count that brought the tile nearest 22,000 cells at the first synthesis (*Number of
-networks*), and every figure below is for 3 networks unless a table gives the other
-values. The ports, the handshakes and the outcome of every request that meets another are
-given in the interface document (*Angora-AUT interface*).
+networks*). The figures below are for 3 networks unless a table gives the other values.
+The ports, the handshakes and the outcome of requests that meet are given in the
+interface document (*Angora-AUT interface*).
 
 
 Function
@@ -48,20 +48,20 @@ Pairs and the wrap row
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The tile pairs each data row with the row before it. When row m of a half arrives
-(m = 1 to 2,047 within the half), A is row m - 1 and B is row m, and every enabled network
+(m = 1 to 2,047 within the half), A is row m - 1 and B is row m, and each enabled network
 produces output row (m - 1 - q) mod 2,048 of that half.
 
 Row 0 of a half produces nothing when it arrives. It is kept in the first-row register
 for the wrap row (2,047 - q) mod 2,048, whose A is row 2,047 and whose B is row 0 of the
 same half. The wrap row is computed in the cycle after the pair (2,046, 2,047). That
 cycle holds row 0 of the next half, a configuration packet or a bubble, and none of
-these produces a pair. A half thus gives exactly 2,048 output rows per network, and limbs
-can follow each other with no idle cycle.
+these produces a pair. A half thus gives 2,048 output rows per network, and limbs can
+follow each other with no idle cycle.
 
 Output order and addresses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every output row carries a 12-bit address {half, k}, where k is its row index within the
+Each output row carries a 12-bit address {half, k}, where k is its row index within the
 half. In a complete half the rows of a network leave in increasing k modulo 2,048. The
 first is k = (2,048 - q) mod 2,048 from the pair (0, 1), and the last is the wrap row
 k = (2,047 - q) mod 2,048.
@@ -94,9 +94,10 @@ every other bit            ignored
 =========================  ==============================
 
 A packet produces no output row. It is decoded while it sits in the receiver's main
-register, and the lane shift, offset and enable of every network load at the end of that
+register, and the lane shift, offset and enable of each network load at the end of that
 cycle, when the tile advances. The first row that uses them is the pair (0, 1) of the new
-limb, two cycles later when the rows follow at once, so no idle cycle is needed.
+limb. When the rows follow at once, that pair comes two cycles later, and no idle cycle is
+needed.
 
 What a packet does depends on where it falls in the limb:
 
@@ -118,7 +119,7 @@ What a packet does depends on where it falls in the limb:
    * - Right after another packet
      - The second packet overrides the first. Neither produces a row.
    * - It disables a network
-     - Every row computed up to and including the packet's cycle is sent on that network's
+     - Each row computed up to and including the packet's cycle is sent on that network's
        link, the wrap row among them. The network then produces nothing until a packet
        enables it again, and no row it sent before is ever sent again.
    * - It disables a network whose link is stalled
@@ -129,13 +130,13 @@ What a packet does depends on where it falls in the limb:
 Bubbles between beats change nothing, and neither does backpressure. The rows of each
 link, their order and their addresses depend only on the sequence of beats that the tile
 accepts. The reference model (``model/angora_model.py``) follows this rule and gives the
-expected rows of every link for any such sequence.
+expected rows of each link for any such sequence.
 
 Enable rule
 ~~~~~~~~~~~
 
 A row takes the enable of its network that is in force in stage R when the row is
-computed, and that enable becomes the row's valid in stage O. ``out_valid[n]`` and the
+computed. That enable becomes the row's valid in stage O. ``out_valid[n]`` and the
 advance come from the O valid flop alone, and the enable only decides whether a new row
 is loaded. A disabled network's link therefore still drains the row it holds, and a later
 packet that enables the network cannot expose a stale row (design review, R1).
@@ -144,18 +145,18 @@ Reset state
 ~~~~~~~~~~~
 
 After reset every network is disabled with rotation index 0 (s = 0, offset 2,047), the
-row counter is 0, and the wrap flag, the skid entry and every valid are clear. Data rows
-that arrive before the first packet are counted and consumed, but no network is enabled,
-so nothing is sent. Send a packet before the first limb.
+row counter is 0, and the wrap flag, the skid entry and all valids are clear. Data rows
+that arrive before the first packet are counted and consumed. No network is enabled, and
+nothing is sent. Send a packet before the first limb.
 
 Steering at the top
 ~~~~~~~~~~~~~~~~~~~
 
-The top gives each tile its own input link and one input register (stage T). All tiles
+The top gives each tile a separate input link and one input register (stage T). All tiles
 share one configuration link with a tile mask (``cfg_tiles``). An accepted packet waits in
 a pending slot of each tile that the mask names. The tile's input register inserts it into
-that tile's stream behind every row accepted on the tile's link up to and including the
-packet's cycle, and ahead of every later row. It reaches the tile as a beat with
+that tile's stream behind all rows accepted on the tile's link up to and including the
+packet's cycle, and ahead of all later rows. It reaches the tile as a beat with
 ``in_cfg`` high and the packet in ``in_data[16N-1:0]``. The bits above the packet carry
 whatever the top's ``in_data`` pins of that tile carry in that cycle, and the tile ignores
 them. A mask of zeros is accepted and dropped. Output link n of tile k appears at the
@@ -189,7 +190,7 @@ Latency
 A row accepted in cycle t at the top's pins is in T in cycle t + 1 and in the tile's main
 register in cycle t + 2, and its pair row is at the output pins with ``out_valid`` high in
 cycle t + 3. Latency is counted from the acceptance of the newer of an output row's two
-input rows, with every ``out_ready`` high.
+input rows, with all ``out_ready`` high.
 
 =================================================  ========  =========
 Path                                               Pair row  Wrap row
@@ -198,7 +199,7 @@ top input pins to top output pins                  3         4
 tile input pins to tile output pins                2         3
 =================================================  ========  =========
 
-The wrap row is counted from row 2,047 of its half. The requirement of at most 4 cycles
+The wrap row is counted from row 2,047 of its half. The specification's limit of 4 cycles
 leaves no room for another stage on the row path.
 
 Throughput
@@ -206,11 +207,11 @@ Throughput
 
 A tile accepts one beat per cycle and delivers one row per network per cycle, 3 rows per
 cycle at 3 networks. Row 0 of a half yields nothing, and its cycle carries the wrap row of
-the half before, so back-to-back limbs keep every link busy. A packet between two limbs
-takes one beat. For two limbs with one packet between them, each link delivers 8,192 rows
-in 8,193 cycles, counted from its first output row to its last. The tile then delivers
-3 x 8,192 / 8,193 = 2.9996 rows per cycle, or 0.99988 per network, against the goal of
-0.999 rows per network per cycle.
+the half before. Back-to-back limbs therefore keep each link busy. A packet between two
+limbs takes one beat. For two limbs with one packet between them, each link delivers 8,192
+rows in 8,193 cycles, counted from its first output row to its last. The tile then
+delivers 3 x 8,192 / 8,193 = 2.9996 rows per cycle, or 0.99988 per network, against the
+specification's minimum of 0.999 rows per network per cycle.
 
 Register enables
 ~~~~~~~~~~~~~~~~
@@ -219,12 +220,12 @@ The tile advances when no link holds an untaken row::
 
     advance = AND over n of (~o_valid[n] | out_ready[n])
 
-A transfer on the input link is ``in_valid & in_ready``. Every register group has its own
-enable, so that a group that must change while the tile is held does so (design review,
-R2). The advance drives clock-gate enables and the enables of a few single flops, never
-the D-pin enables of a register group. The gates are those of the main register, the
-skid entry (through the inverse of the advance), the previous row, the first row and the
-row counter, and one rotation gate and one output gate per network. The flops are the
+A transfer on the input link is ``in_valid & in_ready``. Each register group has a
+separate enable, and a group that must change while the tile is held can do so (design
+review, R2). The advance drives clock-gate enables and the enables of a few single flops.
+It drives no D-pin enable of a register group. The gates are those of the main register,
+the skid entry (through the inverse of the advance), the previous row, the first row and
+the row counter, and one rotation gate and one output gate per network. The flops are the
 main valid, the skid full flag, the ``in_ready`` flop and the link valids.
 
 .. list-table::
@@ -306,8 +307,8 @@ main valid, the skid full flag, the ``in_ready`` flop and the link valids.
 The rotation gate of each network and the gate of the row counter also open while
 ``rst_n`` is low, because the reset is synchronous and must reach these registers.
 
-A link taken while another link holds the tile clears its own valid, so no row is sent
-twice. A row that arrives while the tile is held goes into the skid entry, and the
+A link whose row is taken while another link holds the tile clears its valid, and no row
+is sent twice. A row that arrives while the tile is held goes into the skid entry, and the
 ``in_ready`` flop falls in the next cycle.
 
 
@@ -321,9 +322,9 @@ registers (valids, full flags, counters, flags, settings, pending flags) are res
 registers (rows, addresses, cfg bits, the packet register) are not, and nothing uses them
 while their valid is low.
 
-A reset clears the whole cluster. Every row and packet in T, R or O is lost, a pending
-packet among them, and the settings return to the reset state. To recover, you send a
-packet and then restart the limb from row 0. No port accepts a transfer while the logic
+A reset clears the whole cluster. All rows and packets in T, R or O are lost, a pending
+packet among them, and the settings return to the reset state. To recover, send a packet
+and then restart the limb from row 0. No port accepts a transfer while the logic
 behind it is in reset, and a transfer offered in the first cycle after reset ends is
 accepted normally (design review, R3).
 
@@ -334,10 +335,10 @@ At the top
 stage. The stage is copied for each tile slot and placed beside the slot's input register.
 Each slot has a block copy, which forces its ``in_ready`` low, and a reset copy, which
 resets both the input register and the tile. The ``cfg_ready`` flop at the middle loads
-the synchronizer's output together with the next state of every pending flag, so it also
-falls with the stage. All of these load from the synchronizer on the same edge, so the top
-and every tile clear together at the next edge. The top's ``out_valid`` pins are the
-tiles' ``out_valid`` through buffers, and each tile ANDs its O valid flops with its own
+the synchronizer's output together with the next state of every pending flag. It therefore
+also falls with the stage. All of these load from the synchronizer on the same edge, and
+the top and all tiles clear together at the next edge. The top's ``out_valid`` pins are
+the tiles' ``out_valid`` through buffers, and each tile ANDs its O valid flops with its
 reset copy. Every handshake is therefore closed in the cycle before the clearing edge.
 
 Edges are the rising edges of the clock at the root, numbered from the first edge that
@@ -359,8 +360,8 @@ e + 3      the first edge at which a transfer can complete
 =========  ==============================================================================
 
 The minimum reset length at the top is 2 clock cycles, that is, ``rst_n`` low at two
-successive rising edges. ``rst_n`` is asynchronous, so the first sample can resolve
-either way, and the second is then certain to see it low.
+successive rising edges. ``rst_n`` is asynchronous. The first sample can resolve either
+way, and the second is then certain to see it low.
 
 At the tile
 ~~~~~~~~~~~
@@ -400,8 +401,8 @@ and FF, in both timed modes.
 Clock gates
 ~~~~~~~~~~~
 
-Each gated register group has its own clock gate, a wrapper around ICGx1_ASAP7_75t_L with
-its test enable on ``scan_en``, so every gated clock runs during shift.
+Each gated register group has a separate clock gate, a wrapper around ICGx1_ASAP7_75t_L
+with its test enable on ``scan_en``. All gated clocks therefore run during shift.
 
 =====  ============================================================================
 Level  Gated groups
@@ -415,57 +416,58 @@ top    input register row of each tile, packet register
 Top clock tree
 ~~~~~~~~~~~~~~
 
-The tiles' clock pins get a branch of their own from the root mux: a binary tree of
-BUFx12 buffers along the tile row, balanced by its shape, since the eight pins stand one
-pitch apart. The tree builder clocks the top's own flops and clock gates. A chain of
+The tiles' clock pins get a separate branch from the root mux. The branch is a binary
+tree of BUFx12 buffers along the tile row, balanced by its shape, since the eight pins
+stand one pitch apart. The tree builder clocks the top's flops and clock gates. A chain of
 buffers at the root then delays the top's tree until its mean arrival meets the tile
-pins' arrival plus the tile's insertion delay from its slow timing view, so that the
-flops on both sides of the boundary see one clock.
+pins' arrival plus the tile's insertion delay from its slow timing view. The flops on both
+sides of the boundary then see one clock.
 
 The two parts are estimated with different wire figures. The branch's long wires route
 on M4 in open channels, where the extraction of run A7 read 18.9 ohm/um and 0.114 fF/um.
-The top's own tree has short leaves among the cells and came within 16 ps of its
-extraction with the platform's M5 figure (19.3 ohm/um, 0.172 fF/um), which puts the branch
+The top's tree has short leaves among the cells and came within 16 ps of its extraction
+with the platform's M5 figure (19.3 ohm/um, 0.172 fF/um). The M5 figure puts the branch
 about 60 ps later than extracted. The clock tree stage therefore times the branch with the
 extracted M4 figure and the top's tree with the M5 figure when it sizes the root chain.
 In run A6 both were timed with the M5 figure, and the routed tiles came 45 to 75 ps
 ahead of the top's flops.
 
-The free-running flops of each input register (full, pending, block and reset copies)
-hang on short branches, and the tree builder clocked them up to 66 ps ahead of the mean,
-which sits with the 3,600 flops behind the row clock gates. The clock tree stage
-therefore puts a buffer beside any such group of flops that arrives more than 25 ps
-early, round by round, until none does. In run A6 the tree builder's net repair left the
-free-running flops of input registers 0 and 1 on one leaf net 150 um long, whose far
-pins saw 141 ps of clock slew at TT. A leaf net whose registers span more than 40 um
-along the row, and every net that drives a clock gate, is now cut where its loads lie
-more than 10 um apart and every 30 um, and each group gets a driver of its own at its
-centre (BUFx4, or BUFx8 from nine sinks up). When a group lies more than 50 um from the
-net's driver, each group driver gets a BUFx12 halfway to it, because in run A8 the
-shared wire in front of the group drivers alone clocked their flops up to 98 ps late.
-The global route and the ECO stage repeat the cut for nets over 60 um.
+The free-running flops of each input register (full, pending, block and reset copies) hang
+on short branches. The tree builder clocked them up to 66 ps ahead of the mean, which lies
+with the 3,600 flops behind the row clock gates. The clock tree stage therefore puts a
+buffer beside any such group of flops that arrives more than 25 ps early, round by round,
+until none does. In run A6 the tree builder's net repair left the free-running flops of
+input registers 0 and 1 on one leaf net 150 um long, whose far pins saw 141 ps of clock
+slew at TT. A leaf net whose registers span more than 40 um along the row is now cut where
+its loads lie more than 10 um apart and every 30 um, and so is each net that drives a
+clock gate. Each group gets a driver at its centre (BUFx4, or BUFx8 from nine sinks up).
+When a group lies more than 50 um from the net's driver, each group driver gets a BUFx12
+halfway to it, because in run A8 the shared wire in front of the group drivers alone
+clocked their flops up to 98 ps late. The global route and the ECO stage repeat the cut
+for nets over 60 um.
 
 The balance is made against estimated wires, and the routed tree differs from them. The
 clock routes on M4 to M7. The global route and the ECO stage delay early groups again.
 Before its repairs, the ECO stage puts buffers in front of each tile's clock pin on the
-extracted layout, so that the repairs see the boundary as it stays: BUFx12 buffers while
-the tile's flops are more than 10 ps ahead of the aim, the top's mean plus 5 ps, and the
-last one sized from BUFx2 to BUFx12 to land nearest the aim. A last stage trims what the
-ECO's routing leaves in the same way, and leaves a tile within 6 ps of the aim alone.
+extracted layout, so that the repairs see the boundary as it stays. The aim is the top's
+mean plus 5 ps. The stage adds BUFx12 buffers while the tile's flops are more than 10 ps
+ahead of the aim, and sizes the last one from BUFx2 to BUFx12 to land nearest the aim. A
+last stage trims what the ECO's routing leaves in the same way, and leaves a tile within
+6 ps of the aim alone.
 
 Scan
 ~~~~
 
 Full scan uses the kit's SDFH flops. The flow replaces each DFFHQNxN by SDFHxN after
-synthesis and stitches the chains by location with the project's own scripts, because
+synthesis and stitches the chains by location with the project's scripts, because
 ``scan_replace`` fails on ASAP7. DFFHQx4 is kept out of synthesis, since it has no scan
 version. The RTL declares ``scan_in`` and ``scan_out`` and ties ``scan_out`` low.
 
 A chain holds at most 500 flops. The chain count of a level is ceil(flops / 480), so that
-a change of a few percent in the flop count keeps every chain under the limit. The flop
+a change of a few percent in the flop count keeps each chain under the limit. The flop
 counts are given in ``rtl/angora_params.vh`` (``TILE_FLOPS`` = 1,782 + 477 N,
 ``TOP_FLOPS`` = 3,627 + 16 N) and match the synthesised netlists. The tile has 3,213
-flops, every one an SDFH after the swap, in 7 chains, and the longest chain of the placed
+flops, all of them SDFH after the swap, in 7 chains, and the longest chain of the placed
 tile holds 459 flops. The tile thus has 7 ``scan_in`` and 7 ``scan_out`` pins. The top has
 3,675 flops in 8 chains. The top's chains take the low ``scan_in`` and ``scan_out``
 indices, followed by the chains of tile 0 to tile 7, which run straight to the top's
@@ -476,7 +478,7 @@ south edge under tile k's keep-out, and its ``scan_out`` pin in the channel east
 tile k, or at the middle of the south edge where that spot falls among the middle pins.
 The flops are split into eight groups of equal count from west to east, and each group is
 walked in columns 2.5 um wide from west to east. In the functional mode a scan output
-carries the last flop of its chain under the 470 ps budget of every other port, so a
+carries the last flop of its chain under the same 470 ps output budget as ``in_ready``, so a
 chain must end beside its pin. With chains in bands across the whole die, ``scan_out[3]``
 missed that budget by 662.6 ps at placement (run A4).
 
@@ -494,15 +496,15 @@ Tile floorplan
 The tile is sized from its cell area after the scan swap. At 3 networks the synthesised
 cell area is 2,446 um2 (*First synthesis*). Each of the 3,213 flops grows by
 0.073 um2 from DFFHQNx1 to SDFHx1, which brings the area to about 2,680 um2. At 52%
-utilization and an aspect ratio of 2.4 the core is 111.024 x 46.440 um (172 rows of
-0.27 um). Four rows of margin on each side hold the pins and the rail ends, so the die is
-113.184 x 48.600 um. The floorplan script derives these sizes again from the netlist at
-every run.
+utilization and an aspect ratio of 2.4 the core is 111.132 x 46.440 um (172 rows of
+0.27 um). Four rows of margin on each side hold the pins and the rail ends, and the die is
+113.292 x 48.600 um. The floorplan script derives these sizes again from the netlist on
+each run.
 
 The height must also carry the row trunks. Operands A and B are built in the row band,
 so 868 trunks (448 of the previous row and 420 of operand B) run east to west across the
-tile and tap the same bit slice in every network column. A vertical cut through the
-middle of the tile can cross every one of them, so the height is never set below 45 um.
+tile and tap the same bit slice in each network column. A vertical cut through the
+middle of the tile can cross all of them. The height is therefore never set below 45 um.
 The placed tile at 49.1 um used at most 32% of the free horizontal tracks at its mid cut. At
 46.4 um the global-route estimate at the cut is (*Tile placement*, run T5):
 
@@ -545,13 +547,13 @@ bands or the columns, so the placer arranges them from the pins and the netlist.
    Cells of the routed tile by unit (run A7), drawn by ``make pictures``.
 
 The routed tile follows the bands but not the columns. The receiver (2,395 cells) lies
-along the south edge at y = 2.0 to 13.4 um, and the row registers (1,967 cells) just above
-it at y = 7.7 to 23.4 um, both across the full width east of the keep-out, with the three
-shift generators (about 105 cells each) in the row band at x = 34 to 67 um. The three
+along the south edge at y = 2.0 to 13.4 um, and the row registers (1,967 cells) lie just
+above it at y = 7.7 to 23.4 um. Both span the full width east of the keep-out. The three
+shift generators (about 105 cells each) sit in the row band at x = 34 to 67 um. The three
 funnels (about 4,040 cells each) share the whole width at y = 14 to 39 um in interleaved
 bit slices, and their centroids lie only 8 um apart (x = 54.1, 58.9 and 62.0 um). The
-output links (about 930 cells each) stand in the north band under their own pin groups,
-with centroids at x = 23.2, 55.2 and 86.8 um, although the link of network 1 spreads over
+output links (about 930 cells each) stand in the north band under their pin groups,
+with centroids at x = 23.2, 55.2 and 86.8 um. The link of network 1 spreads over
 x = 11.7 to 91.8 um. Ranges are the 5th to 95th percentiles of the cell centres.
 
 The keep-out is 12 x 12 um at the southwest corner. It carries a placement blockage and
@@ -568,9 +570,9 @@ multiples of 0.144 um, the grid common to the M3 and M5 tracks, so every tile pi
 a track of the top. A rail's bumps repeat every 100 um along a row, and tile k sits at an
 offset of kP mod 100 um from them. These offsets are distinct for the eight tiles when
 100 / gcd(P, 100) is at least 8. With P in nanometres, gcd(121,248, 100,000) = 32, which
-gives 3,125 distinct offsets. The floorplan script takes, on the 0.144 um grid, the pitch
-nearest to an 8 um channel among those that give eight distinct offsets, with the channel
-at most 10 um.
+gives 3,125 distinct offsets. Among the pitches on the 0.144 um grid that give eight
+distinct offsets, the floorplan script takes the one whose channel is nearest 8 um, with
+the channel at most 10 um.
 
 The last column below is the tile's west edge less the first VDD bump column of the lower
 row (x = 25 um), modulo 100 um. In the upper row the VDD bumps stand 50 um further along.
@@ -589,18 +591,17 @@ Tile    West edge from the die edge  kP mod 100            Offset to VDD bumps
 ======  ===========================  ====================  ======================
 
 The die is 970.092 x 69.390 um, and tile k's lower-left corner is at
-(4.032 + 121.248k, 17.280) um. South of the tiles is a band of 15.93 um, which the two bump
-rows set (see *Bumps*). Each tile's input
-register, with its pending flag and its block and reset copies, is fenced under its own
-tile. The configuration steering, the reset synchronizer and the clock mux are fenced at
-the middle, over the channel between tiles 3 and 4 and the keep-out east of it, where
-their pins are. North of the tiles is a band of 2.16 um with the port buffers of the
-output links, each under its own north pin. Every north pin sits directly above its
-tile's pin on that pin's own layer (M3 or M5), and the south pins of the input links sit
-under their tile's pins in the same way. M7 is left to the grid.
+(4.032 + 121.248k, 17.280) um. South of the tiles is a band 17.28 um high, which the two
+bump rows set (see *Bumps*). Each tile's input register, with its pending flag and its
+block and reset copies, is fenced under its tile. The configuration steering, the reset synchronizer and
+the clock mux are fenced at the middle, over the channel between tiles 3 and 4 and the
+keep-out east of it, where their pins are. North of the tiles is a band of 2.16 um with
+the port buffers of the output links, each under its north pin. Each north pin sits
+directly above its tile's pin on the same layer (M3 or M5), and the south pins of the
+input links sit under their tile's pins in the same way. M7 is left to the grid.
 
 The sign-off checks require a buffer or pad at every switching port, and a port that
-meets only a tile pin has neither. The top's own logic synthesises to 8,372 cells
+meets only a tile pin has neither. The top's logic synthesises to 8,372 cells
 (3,675 flops). The placed top holds 14,871 port buffers, 8,710 logic cells and 811 tap
 and end-cap cells (run A2 in *Runs*), so the port buffers are most of its placed cells.
 The top places nothing in a tile's keep-out and blocks M1 to M5 over it. The top routes
@@ -613,8 +614,8 @@ signals on up to M7, and M8 and M9 carry power.
    with y drawn at twice the scale of x.
 
 In the routed top, the input register of each tile (1,020 cells) lies in the south band
-under its own tile, packed at y = 2.3 to 4.5 um against the input port buffers at
-y = 1.2 to 1.8 um, so the upper 11 um of the 17.28 um band holds only fill and the clock
+under its tile. It is packed at y = 2.3 to 4.5 um against the input port buffers at
+y = 1.2 to 1.8 um, and the upper 11 um of the 17.28 um band holds only fill and the clock
 tree. The steering (116 cells) and the reset and clock roots (6 cells) sit at the middle,
 over the channel between tiles 3 and 4. All but 9 of the 11,073 output port buffers lie in
 the north band, and no cell lies in the channels between tiles.
@@ -624,17 +625,17 @@ Bumps
 
 The bumps form a square array on a 50 um pitch in both directions, with VDD and VSS
 alternating in both directions. The array's origin is at (25, 10) um from the die's
-lower-left corner and carries VDD, so bump (i, j) at (25 + 50i, 10 + 50j) um is VDD when
-i + j is even. The floorplan makes the die at least 68 um high, so that two rows of bumps
-land on it, at y = 10 and 60 um, each with 19 bumps from x = 25 to 925 um. VDD and VSS
-swap between the rows, so each rail has a bump every 50 um along the die, which is one
-bump per rail per 3,400 um2 of die. Each bump is fed in the grid analysis through a
-16 um square pad on M9 centred on it.
+lower-left corner and carries VDD, so bump (i, j) at (25 + 50i, 10 + 50j) um is VDD
+when i + j is even. The floorplan makes the die at least 68 um high, so that two rows of
+bumps land on it. The rows lie at y = 10 and 60 um, each with 19 bumps from x = 25 to 925 um.
+VDD and VSS swap between the rows. Each rail therefore has a bump every 50 um along the
+die, or one bump per rail per 3,400 um2 of die. Each bump is fed in the grid analysis
+through a 16 um square pad on M9 centred on it.
 
 The first layout had a die of 60.75 um with the origin at (25, 25) um, which put only the
 row at y = 25 um on the die. Its sign-off run read 3.5% of static drop on VDD and 4.0% on
-VSS against the top's 2.0% (run A3 in *Top back end and sign-off*), because each rail's
-current had to spread up to 50 um along M8 to the nearest bump of its own. The extra
+VSS against the top's share of 2.0% (run A3 in *Top back end and sign-off*). Each rail's
+current had to spread up to 50 um along M8 to the nearest bump of that rail. The extra
 height goes to the south band.
 
 
@@ -643,10 +644,10 @@ Power grid and IR drop
 
 The tile's grid is M1 and M2 rails, vertical M5 straps and horizontal M6 straps, and the
 M6 straps are the tile's supply pins. The top adds vertical M7 straps that drop onto every
-M6 strap of every tile, horizontal M8 straps and the M9 pads under the bumps. The tile's M5
-straps are 2.7 um apart, halved after its first sign-off run read 0.55% on VSS under the
-clock drivers (*Tile sign-off*, S1). The same tile grid must serve all eight bump offsets,
-including the thinned corner at the keep-out.
+M6 strap of every tile, horizontal M8 straps and the M9 pads under the bumps. The tile's
+M5 straps are 2.7 um apart. Their pitch was halved after the tile's first sign-off run
+read 0.55% on VSS under the clock drivers (*Tile sign-off*, S1). The same tile grid must
+serve all eight bump offsets, including the thinned corner at the keep-out.
 
 ==========  ===============================================  ==========================
 Top layer   Straps                                           Pitch of a VDD, VSS pair
@@ -659,7 +660,7 @@ M9          1.6 um, eight between bump columns               8 um
 
 The four column straps alternate VDD, VSS, VDD, VSS at 4.2 um centres from 6.3 um west of
 the column, inside the 16 um pad, so that a pad of either supply lands on two straps of
-its own. The eight straps between columns alternate at 4 um centres and leave 2.4 um to
+its supply. The eight straps between columns alternate at 4 um centres and leave 2.4 um to
 the column straps on each side. Each group is drawn by one ``add_pdn_stripe`` command,
 because pdngen drops a strap of a later command that comes within about 2 um of a strap
 of the other supply from an earlier one. The grid of runs A6 and A7, drawn with one command
@@ -668,22 +669,22 @@ the next column.
 
 With two bump rows, the drop sits in the vertical spread from the pads through M9 and M7 and
 between the grid and the tile pins. The sign-off analysis read 2.74% on VSS with M7 pairs
-every 10.8 um, 1.6 um M8 and four 1.6 um M9 straps per column (run A5), 1.67% on a trial
-placement with the grid above, and 1.72% on the routed top with it (run A6). In A6, with
+every 10.8 um, 1.6 um M8 and four 1.6 um M9 straps per column (run A5). With the grid
+above it read 1.67% on a trial placement and 1.72% on the routed top (run A6). In A6, with
 each VDD pad fed through its one strap, VDD read 1.81%.
 
-The sign-off analysis feeds each pad through the two M9 straps of its own supply under
-it, at three points 5 um apart on each strap. ``scripts/bump_sources.py`` writes these
-points from the bump array and the strap centres.
+The sign-off analysis feeds each pad through the two M9 straps of its supply under it, at
+three points 5 um apart on each strap. ``scripts/bump_sources.py`` writes these points
+from the bump array and the strap centres.
 
 Static drop is limited to 3% of the supply per rail, bump to cell, at 1.25 times the peak
 workload's power, with at most 1.5% in the tile. Each rail has one bump per 3,400 um2
-of die, so current spreads sideways through the top's M8 and M9 over tens of
+of die. Current therefore spreads sideways through the top's M8 and M9 over tens of
 micrometres before it reaches a tile, and that spreading takes most of the drop. The tile,
 fed from above at every M6 strap, carries its current only a few micrometres to the cells.
-The budget therefore gives the top the larger share. Static drop scales with current, so
-a limit at 1.25 times peak is the same limit divided by 1.25 at the workload's own power,
-which is how the limits state it.
+The budget therefore gives the top the larger share. Static drop scales with current. A
+limit at 1.25 times peak, as the limits are stated, is therefore the same limit divided by
+1.25 at the workload's own power.
 
 =============================  =====================  ===========================  =======
 Share                          At 1.25 x peak power   At the workload's own power  Required
@@ -695,25 +696,25 @@ total, bump to cell            3.0%                   2.4%                      
 
 You write the bump-to-cell IR maps with ``make ir-maps``. Cell power comes from the
 activity that the sign-off runs record for the peak workload and is scaled by 1.25. Each
-placement is solved once from the bumps to its own cells: that tile's grid and cells are
-copied into the top at its origin, and the other seven tiles draw their power as
-abstracts. Each bump feeds the M9 straps of its own rail under its 16 um pad at three
+placement is solved once from the bumps to the cells of its tile. That tile's grid and
+cells are copied into the top at its origin, and the other seven tiles draw their power
+as abstracts. Each bump feeds the M9 straps of its rail under its 16 um pad at three
 points 5 um apart, read from the grid. M8 and M9 take 0.4 ohm a square, as in the sign-off
 analysis. The tile's part is its drop with every M6 strap held at the supply, and the top's
 part is the rest. The analysis is static at 0.70 V, so decoupling and peaks within a cycle
 are left out. With the tiles as abstracts and the workload's own power, the same analysis
 gives the sign-off figures of the top within 0.01 points (run A7), and the tile alone gives
-the 0.23% and 0.22% of run S6. In run A8 every rail of every placement is within 3%, and the
-tile's own grid takes at most 0.29%. The worst is VDD of placement 7 at 1.57% (tile 0.22%,
+the 0.23% and 0.22% of run S6. In run A8 all rails of all placements are within 3%, and the
+tile's grid takes at most 0.29%. The worst is VDD of placement 7 at 1.57% (tile 0.22%,
 top 1.35%), in the northeast corner of the die, which lies farthest from a VDD bump. The
-sign-off analysis of the top draws each tile's current at its strap pins and reads more,
+sign-off analysis of the top draws each tile's current at its strap pins. It reads more,
 1.54% on VDD and 1.67% on VSS at the workload's own power (run A8).
 
 
 Timing budgets
 --------------
 
-Every input of the top is driven by BUFx4_ASAP7_75t_L and every output drives 4 fF.
+Each input of the top is driven by BUFx4_ASAP7_75t_L, and each output drives 4 fF.
 
 ====================================  ===============  ===========
 Top ports                             Budget           Mode
@@ -726,9 +727,9 @@ every port                            half the test    shift
                                       clock period
 ====================================  ===============  ===========
 
-The tile's budgets are its own settings, derived from the top's budgets and from what the
-top puts between its pins and the tile's. The allowance covers the top's wire, port
-buffer or gate on that path.
+The tile's budgets are settings of the tile. They derive from the top's budgets and from
+what the top puts between its pins and the tile's. The allowance covers the top's wire,
+port buffer or gate on that path.
 
 .. list-table::
    :header-rows: 1
@@ -770,27 +771,28 @@ buffer or gate on that path.
      - 130 ps
      - 600 ps output
 
-These budgets are the tile's own settings in ``signoff/angora_tile.toml`` and
+These budgets are set in ``signoff/angora_tile.toml`` and
 ``constraints/angora_tile_func.sdc``. In the functional mode ``scan_in`` takes the budget
 of ``in_data`` and ``scan_out`` that of ``out_data``.
 
 The allowance for the registered inputs is the top flop's clock-to-output and the route
 from the south band to the tile's pin. ``scan_en`` reaches the tile from the top's pin,
-and its tile budget of 200 ps does not follow from the top's, so the flat timing across
-both levels covers ``scan_en`` into the clock gates of the tiles. The paths to watch are
-the row trunks into the funnels, the lane-shift fan-out, and the paths from
+and its tile budget of 200 ps does not follow from the top's. The flat timing across both
+levels therefore covers ``scan_en`` into the clock gates of the tiles. The paths to watch
+are the row trunks into the funnels, the lane-shift fan-out, and the paths from
 ``out_ready`` to the tile's clock-gate enables and to ``in_ready``. Each of the 600 ps
 budgets leaves 313 ps inside the tile after the 30 ps setup uncertainty.
 
-The two levels close against the same numbers only if each tile budget covers what the top
-takes of the period on that path, counted from the mean clock arrival of the top's flops,
-plus an allowance for the offset between a tile's flops and the top's. The allowance is
-15 ps. The tile clock stages aim the tiles' flops at the top's mean plus 5 ps and land
-within 6 ps of the aim, and the extraction moves them by a few ps more. For an input the
-top's share is the arrival at the tile pin. For an output it is the period less the
-uncertainty and the required time at the tile pin. ``make check-boundary`` measures both on
-the final layout at SS and fails when a share and the allowance exceed a budget, or a
-tile's offset exceeds the allowance. On run A8 it reads:
+The two levels close against the same numbers only if each tile budget covers two parts.
+The first is what the top takes of the period on that path, counted from the mean clock
+arrival of the top's flops. The second is an allowance for the offset between a tile's
+flops and the top's. The allowance is 15 ps. The tile clock stages aim the tiles' flops at
+the top's mean plus 5 ps and land within 6 ps of the aim, and the extraction moves them by
+a few ps more. For an input the top's share is the arrival at the tile pin. For an output
+it is the period less the uncertainty and the required time at the tile pin.
+``make check-boundary`` measures both on the final layout at SS. It fails when a share and
+the allowance exceed a budget, or when a tile's offset exceeds the allowance. On run A8 it
+reads:
 
 ==============================  ===========  ===========  ==========================
 Tile port                       Tile budget  Top's share  Budget that the share needs
@@ -804,20 +806,20 @@ Tile port                       Tile budget  Top's share  Budget that the share 
 ``out_*``                       460 ps       411.9 ps     427 ps
 ==============================  ===========  ===========  ==========================
 
-The ``in_ready`` share holds a 96 ps hold buffer and the ``rst_n`` share a late clock on the
-reset copies, both of which follow from the late clock of the input registers' free-running
-flops in A8. The tile's own ``rst_n`` to ``in_ready`` arc (105 ps at SS) means that the tile
-cannot take a later ``rst_n`` and an earlier ``in_ready`` at once, so these budgets are set again
-once the top's free-running flops are clocked at the mean.
+The ``in_ready`` share holds a 96 ps hold buffer, and the ``in_valid`` and ``rst_n`` shares
+hold a late clock on the valid flops and the reset copies. All three follow from the late clock
+of the input registers' free-running flops in A8. The tile's internal ``rst_n`` to ``in_ready`` arc (105 ps at SS) means that the
+tile cannot take a later ``rst_n`` and an earlier ``in_ready`` at once. The budgets stay as
+they are until a top with its free-running flops clocked at the mean has been measured.
 
 
 Number of networks
 ------------------
 
 ``NETWORKS`` may be 3 to 5. It is set at the first synthesis to bring the tile nearest
-22,000 cells, and throughput, port widths, pin counts and chain counts follow it. The
-tile was synthesised at each value with ABC's area script (*First synthesis*),
-and 3 is the built value.
+22,000 cells. Throughput, port widths, pin counts and chain counts follow it. The tile was
+synthesised at each value with ABC's area script (*First synthesis*), and 3 is the built
+value.
 
 ==========================================  ==========  ==========  ==========
 ``NETWORKS``                                3 (built)   4           5
