@@ -1,11 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow at the given commit, on 8 threads with
-OR_SEED 7 (the top on 4 up to A5). Timing is at SS with 5% OCV and 30 ps setup uncertainty. Before the clock
-tree the clocks are ideal and the parasitics are placement estimates. Overflow is the global-route
-overflow of the congestion estimate. DRC counts come from the router and stay empty until a level is
-routed. The record of each run that decided something is linked in the last column.
+Each row is one run of the flow at the given commit, on 8 threads with OR_SEED 7 (the top ran on
+4 threads up to A5). Timing is at SS with 5% OCV and 30 ps setup uncertainty. Before the clock tree
+the clocks are ideal and the parasitics are placement estimates. Overflow is the global-route
+overflow of the congestion estimate. DRC counts come from the router and stay empty until a level
+is routed. The last column links the record of each run that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,6 @@ routed. The record of each run that decided something is linked in the last colu
      - not read
      - not read
      - :doc:`top_signoff`
-
    * - A8
      - top, clock estimates, leaf drivers, fixed grid
      - 5f7c7cc

@@ -8,7 +8,7 @@ placement, scan stitching and detailed placement. Timing is read after detailed 
 T1: the advance into the D-pin enables
 --------------------------------------
 
-The first placement missed setup by 128 ps. Every failing path started at ``out_ready``::
+The first placement missed setup by 128 ps. All failing paths started at ``out_ready``::
 
     600.0  600.0 ^ input external delay
      37.2  639.0 ^ input451/Y (BUFx2_ASAP7_75t_L)
@@ -19,12 +19,13 @@ The first placement missed setup by 128 ps. Every failing path started at ``out_
    -128.4   slack (VIOLATED)
 
 The advance, an AND of the four links' ready terms, drove the enable multiplexer of each of the 64
-rotation register bits and the 12-bit row counter through three buffer levels. The plan allows the
-advance only on clock-gate enables and a few flop enables. The fix moved the rotation registers
-behind one clock gate per network and the row counter and wrap flag behind one more, each gate also
-open in reset (commit 6744682). The flow at the same time placed the control pins (``clk``,
-``rst_n``, ``in_valid``, ``in_cfg``, ``in_ready``, ``scan_en``) between the two halves of ``in_data``
-and each network's address, valid and ready pins at the end of its group nearest the middle.
+rotation register bits and the 12-bit row counter through three buffer levels. The specification,
+under Register enables, allows the advance only on clock-gate enables and a few flop enables. The
+fix moved the rotation registers behind one clock gate per network and the row counter and wrap
+flag behind one more (commit 6744682). Each of these gates is also open in reset. At the same
+time the flow placed the control pins (``clk``, ``rst_n``, ``in_valid``, ``in_cfg``, ``in_ready``,
+``scan_en``) between the two halves of ``in_data``. The address, valid and ready pins of each
+network were placed at the end of its group nearest the middle.
 
 T2 to T5
 --------
@@ -70,8 +71,8 @@ T2 to T5
      - 31.2% (M2)
 
 T4 held the core at 49 um for the row trunks, which left it at aspect 2.14 against the required 2.4.
-The mid cut showed room to spare, so the floor was lowered to 45 um (commit 148652f) and T5 meets the
-aspect. The remaining near-critical paths in T5 are port paths set by the tile's budgets::
+Because the mid cut showed room to spare, the floor was lowered to 45 um (commit 148652f), and T5
+meets the aspect. The remaining near-critical paths in T5 are port paths set by the tile's budgets::
 
     in_ready (output)                                        313.00  297.18   15.82 (MET)
     networks[2].shifter.config_gate.gate_cell/ENA             870.67  844.59   26.07 (MET)
@@ -79,9 +80,9 @@ aspect. The remaining near-critical paths in T5 are port paths set by the tile's
     out_valid[2] (output)                                    453.00  410.16   42.84 (MET)
 
 ``rst_n`` reaches ``in_ready`` and every ``out_valid`` through one AND gate, because no handshake may
-complete while the tile is in reset. With 200 ps in and 600 ps out, that path has 113 ps, and it is
-the one most likely to go negative after routing. Register-to-register paths (row trunks through the
-funnels) have over 120 ps of slack.
+complete while the tile is in reset. With budgets of 200 ps in and 600 ps out, that path has
+113 ps. It is the path most likely to go negative after routing. Register-to-register paths (row
+trunks through the funnels) have over 120 ps of slack.
 
 Row trunks at the mid cut (R5)
 ------------------------------
@@ -104,7 +105,7 @@ the north middle, where the three output groups' control pins meet (``tile_place
 Open
 ----
 
-The output registers of each network are spread across the north half instead of standing in their
-own column under their pins (network 0's spread over x = 1 to 100 um). Timing and congestion are met
-without columns, so the floorplan sets no region for them yet. Only ideal clocks and placement
-parasitics have been read. The clock tree and routing follow in later runs.
+The output registers of each network are spread across the north half instead of standing in a
+column under their pins (network 0 spreads over x = 1 to 100 um). Because timing and congestion are
+met without columns, the floorplan sets no region for them yet. Only ideal clocks and placement
+parasitics have been read in these runs. The clock tree and routing follow in later runs.

@@ -17,10 +17,10 @@ The drop sat under the three drivers of the output-row clock gates, which the tr
 side. The M5 strap pitch was halved to 2.7 um and each gate's driver now sits a quarter of the way
 toward its leaves. The global-route repair keeps a 20% slew and capacitance margin.
 
-The shift-mode miss came from the tile's first shift budgets, half the test period at every port,
-which leave nothing for the one-gate path from ``rst_n`` to ``out_valid``. In shift mode the reset and
-the input link still come from the top's registers beside the tile, so their budget is now 200 ps as
-in the functional mode (commit 97bad9d), with no exception.
+The shift-mode miss came from the tile's first shift budgets. They gave half the test period to
+each port and left nothing for the one-gate path from ``rst_n`` to ``out_valid``. In shift mode the
+reset and the input link still come from the top's registers beside the tile. Their budget is
+therefore now 200 ps as in the functional mode (commit 97bad9d), with no exception.
 
 S2 ran on a database built before the output addresses got their reset (commit 3100751), so its
 ``rtl`` and ``gatesim`` failures said only that the layout was older than the RTL. It was rebuilt.
@@ -56,7 +56,7 @@ S3 and S4
      - 15.9 mW
      - 16.4 mW
 
-S4 fails two checks, every other one passes, DRC and LVS included::
+S4 fails two checks. The other checks pass, DRC and LVS among them::
 
     fail setup/func/SS: -0.001982 ns (at least 0), out_ready[2] to networks[2].link.valid_q$_SDFF_PN0_/D
     fail slew/func/FF: 21 pins over; worst _25659_/A 0.3257 ns (at most 0.32)
@@ -65,9 +65,9 @@ S4 fails two checks, every other one passes, DRC and LVS included::
 The setup miss is a hold buffer on the shared path from ``out_ready`` through the advance to a link's
 valid flop. The slew misses are on two placement-buffer nets of fanout 70 and 81, about 34 um long,
 which pass at global route with the margin and exceed the limit once routed. Both are left to an ECO
-on the routed database. DRC reports 21,200 markers in 12 rules that stock blocks break too, which
-sign-off does not judge. The LVS check traces metal and vias to the cells' pins, since the kit has no
-LVS deck. S4 was run with ``--record`` and wrote ``runs/signoff.csv``.
+on the routed database. DRC reports 21,200 markers in 12 rules that stock blocks also break, and
+sign-off does not judge these rules. The LVS check traces metal and vias to the pins of the cells,
+because the kit has no LVS deck. S4 was run with ``--record`` and wrote ``runs/signoff.csv``.
 
 .. image:: tile_layout.png
 
@@ -77,31 +77,32 @@ E1: an ECO on the routed tile that did not finish
 An ECO round was tried on the filled tile with sign-off's SS and FF parasitics. It removed the hold
 buffer in front of ``networks[2].link.valid_q`` (that endpoint had 62.9 ps of hold slack at FF) and
 split the two slow nets, moving about half of the 70 and 81 loads behind a new BUFx6f at their centre.
-Upsizing the drivers to BUFx16f had left every pin's slew unchanged, so the wire sets it, not the
-driver. The incremental route failed each time::
+Upsizing the drivers to BUFx16f had left the slew at each pin unchanged, which shows that the wire
+sets it, not the driver. The incremental route failed each time::
 
     DRT-1231 Pin rows.previous_row_q\[422\]$_DFF_P_/SE does not have access point
     DRT-0206 checkConnectivity error
 
-The first came back with 5, 362 and 515 nets rerouted. With 519 nets rerouted it went away and the
-violations fell from 1,482 to 6, then the router stopped in post-processing with the second, and no
-database was written. The flow is unchanged, and both misses stay open. The closing notes' other
-route, destroying every signal wire and keeping the guides, is the next attempt.
+The first error came back with 5, 362 and 515 nets rerouted. With 519 nets rerouted it went away,
+and the violations fell from 1,482 to 6. The router then stopped in post-processing with the second
+error, and no database was written. The flow was left unchanged, and both misses stayed open. The
+next attempt is the other route in the sign-off tool's notes on closing (``signoff help closing``), which removes all signal wires and keeps the
+guides.
 
 E2 and S5, S6: the ECO stage
 ----------------------------
 
 The flow now has an ECO stage (``flow/angora_tile/eco.tcl``, ``make tile-eco``) between fill and the
-final database. It reads the filled tile with its own extraction at SS and FF and picks its changes
-by query rather than by name:
+final database. It reads the filled tile with its extraction at SS and FF and picks its changes by
+query rather than by name:
 
 * a hold buffer on a setup path within 15 ps is removed when its endpoints keep 15 ps of hold
   without it,
 * a net whose load pins reach 300 ps of slew has the far half of its loads moved behind a new
   BUFx6f at their centre.
 
-Then the wires of every signal net are removed and the router runs again along the kept guides,
-because the partial reroutes of E1 stopped on DRT-1231 and DRT-0206. The stage's own lines::
+Then the wires of all signal nets are removed, and the router runs again along the kept guides.
+This avoids the partial reroutes of E1, which stopped on DRT-1231 and DRT-0206. The stage reports::
 
     flow: hold buffer hold5795 on a setup path to networks[2].link.valid_q$_SDFF_PN0_/D is kept: 15.0 ps of hold slack would remain
     flow: hold buffer hold5797 on a setup path to networks[2].link.valid_q$_SDFF_PN0_/D: 18.2 ps of hold slack would remain
@@ -145,7 +146,7 @@ S5, the first sign-off run on the new layout, failed only because the two rows o
      - 0, 0
      - 0, 0 (20,445 markers in rules that stock blocks break, not judged)
 
-S6 was run with ``--record`` at commit a705884, and its figures are in
-``runs/signoff.csv``. The scan shift check (``make check-scan-tile``) passed on the final netlist,
-7 chains of 459 flops, each inverting at every stage.
+S6 was run with ``--record`` at commit a705884, and its figures are in ``runs/signoff.csv``. The
+scan shift check (``make check-scan-tile``) passed on the final netlist, with 7 chains of 459 flops
+that invert at each stage.
 

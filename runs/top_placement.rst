@@ -7,17 +7,17 @@ OCV, ideal clocks and placement parasitics.
 A1: control wires across half the die
 -------------------------------------
 
-At 4 networks the first placement missed setup by 287 ps. Every failing path crossed half of the
-1,174 um die between the middle, where the configuration steering and the reset stage sit, and an
-outer tile. Before commit 387dae2 the pending flags and the block flop sat at the middle and reached
-``in_ready[7]`` (-167 ps). Moving the pending flags beside each input register turned the path
-round: the OR of all eight flags then reached ``cfg_ready`` at the middle (-287 ps), with a 470 ps
-output budget on a wire of about 500 um.
+At 4 networks the first placement missed setup by 287 ps. All failing paths crossed half of the
+1,174 um die, between the middle and an outer tile. The configuration steering and the reset stage
+sit at the middle. Before commit 387dae2 the pending flags and the block flop also sat at the middle
+and reached ``in_ready[7]`` (-167 ps). Moving the pending flags beside each input register turned
+the path round. The OR of all eight flags then reached ``cfg_ready`` at the middle (-287 ps), with a
+470 ps output budget on a wire of about 500 um.
 
 The fix (commit 797e324) registers ``cfg_ready`` at the middle. The flop loads the next state of
-every pending flag and of the reset stage, so the pin still reads high exactly while every slot is
-empty, and the flags have a whole cycle to reach it. Each tile slot also has its own reset and block
-copies beside its input register.
+all pending flags and of the reset stage. The pin therefore still reads high exactly while all
+slots are empty, and the flags have a whole cycle to reach it. Each tile slot also has a reset copy
+and a block copy beside its input register.
 
 A2: 3 networks
 --------------
@@ -60,8 +60,8 @@ tile 7, through seven repeaters::
      39.2  891.4 ^ tiles[7].input_stage/_1120_/Y (OA21x2_ASAP7_75t_L)
       5.7   slack (MET)
 
-The order rule for packets (a packet follows every row accepted up to its own cycle and precedes
-every later row) needs the flag set at the edge that accepts the packet, so this path has no
+A packet must follow all rows accepted up to its cycle and precede all later rows. This order
+rule needs the flag set at the edge that accepts the packet, and this path therefore has no
 register to spare. It is the path to watch through the clock tree and routing.
 
 .. image:: top_placement_middle.png
@@ -69,5 +69,5 @@ register to spare. It is the path to watch through the clock tree and routing.
 Open
 ----
 
-Clock tree, routing, the grid sized by an IR run with the real bumps, and sign-off of the top are
-not run yet. Only one row of bumps (y = 25 um) lands on a 60.75 um high die.
+The clock tree, routing, a grid sized by an IR run with the real bumps, and sign-off of the top
+were not run in A1 and A2. Only one row of bumps (y = 25 um) lands on a die 60.75 um high.

@@ -2,20 +2,20 @@ Top back end and sign-off
 =========================
 
 Run A3 took the top from placement through its clock tree, routing, fill and GDS, on the tile views
-written at 21:57 from the routed tile, and ran ``signoff run signoff/angora_aut.toml`` on it. The run
-was stopped before drc, levels, goals, record and faults had finished, so those checks have no verdict.
-A3 came before the top's scan stage (commit of this record), so the top's own flops were not yet scan
-flops.
+written at 21:57 from the routed tile. It then ran ``signoff run signoff/angora_aut.toml`` on the
+result. The sign-off run was stopped before drc, levels, goals, record and faults had finished, and
+those checks have no verdict. A3 came before the top's scan stage, and the
+flops of the top were not yet scan flops.
 
 Clock tree
 ----------
 
-The stock tree builder put the nine clock gates and the eight tile clock pins on one tree, with the
-tile pins about 1 ns late and the input registers spread over 100 ps, and hold repair then ran out of
-buffers (RSZ-0060 at 19,924). The flow now takes the tile clock pins off before the tree is built and
-drives them from a balanced branch of nine buffers from the root mux, with four delay buffers ahead
-of the top's own tree to meet them. At SS the top's flops see 536 to 623 ps and the tiles' registers
-about 582 ps (357 ps at the tile pin plus the tile's own 224.8 ps).
+The stock tree builder put the nine clock gates and the eight tile clock pins on one tree. The tile
+pins came about 1 ns late and the input registers spread over 100 ps, and hold repair then ran out
+of buffers (RSZ-0060 at 19,924). The flow now takes the tile clock pins off before the tree is built.
+It drives them from a balanced branch of nine buffers from the root mux, with four delay buffers
+ahead of the top's tree to meet them. At SS the top's flops see 536 to 623 ps and the tiles'
+registers about 582 ps (357 ps at the tile pin plus 224.8 ps inside the tile).
 
 Sign-off
 --------
@@ -38,53 +38,54 @@ power, bench, coverage, exceptions, constrained, sdc, routing, gatesim and mutan
 Causes
 ------
 
-* IR drop. The die is 60.75 um high, so only the row of bumps at y = 25 um lands on it, and each rail's
-  current spreads along the row in M8 alone. Sign-off counts each tile at 16.45 mW from its own run.
-  The project's own map script (``flow/angora_aut/ir_maps.tcl``), at 1.25 times a vectorless estimate
-  of 89.2 mW, read 1.69% on VDD and 1.97% on VSS against 2.5%, which shows that the estimate was about
-  half the workload's power. A die tall enough for a second bump row, or horizontal M9 straps between
-  the bumps, is the next change.
+* IR drop. Because the die is 60.75 um high, only the row of bumps at y = 25 um lands on it. The
+  current of each rail spreads along the row in M8 alone. Sign-off counts each tile at 16.45 mW
+  from the tile's run. The project's map script (``flow/angora_aut/ir_maps.tcl``) read 1.69% on VDD
+  and 1.97% on VSS against 2.5%, at 1.25 times a vectorless estimate of 89.2 mW. This shows that the
+  estimate was about half the workload's power. A die tall enough for a second bump row, or
+  horizontal M9 straps between the bumps, is the next change.
 * LVS and macros. The tile's views were rewritten from a later tile database (113.292 um wide in
-  place of 113.184 um) while A3 ran, so the top's GDS holds a tile that its layout was not made with.
-  A rerun of the top on the current views is needed.
+  place of 113.184 um) while A3 ran. As a result the top's GDS holds a tile that its layout was not
+  made with. A rerun of the top on the current views is needed.
 * Slack. The packet accept from ``cfg_valid`` and ``cfg_tiles`` at the middle to the pending flags
   under the far tiles has about 443 ps for about 450 um of wire, and misses by 1.3 ps. The hold misses
   are on the same ports into the ``cfg_ready`` flop.
 * Clocks. The branch to the per-tile reset and block copies has long wires (192.5 ps of slew at TT) and
   arrives 66 ps early against the mean at four port registers.
-* Structure. The top's own chains were not stitched in A3, so 64 scan outputs were constant and 8 scan
-  inputs unread.
+* Structure. The chains of the top were not stitched in A3. As a result 64 scan outputs were
+  constant and 8 scan inputs were unread.
 
 Not run
 -------
 
-drc, levels (the tile has no PASS yet), goals, record and faults. The eight IR maps of the sign-off
-run were not written, because the run was stopped.
+The drc, levels (the tile had no PASS yet), goals, record and faults checks did not finish and
+have no verdict. The eight IR maps of the sign-off run were not written, because the run was stopped.
 
 A4: the top's scan stage
 ------------------------
 
-A4 reran the top through placement with its own scan stage (``flow/angora_aut/scan.tcl``): 3,675 flops
-swapped to SDFH in their places, 8 chains of 459 or 460 flops stitched by location, the reset
-synchronizer's second stage right behind its first, and the 56 tile chain outputs joined to their
-ports. The floorplan and scan check passes on it. The functional-mode placement report shows a new
-miss::
+A4 reran the top through placement with a scan stage for the top (``flow/angora_aut/scan.tcl``).
+In this stage 3,675 flops were swapped to SDFH in their places, 8 chains of 459 or 460 flops were
+stitched by location, the reset synchronizer's second stage was put right behind its first, and the
+56 tile chain outputs were joined to their ports. The floorplan and scan check passes on it. The
+functional-mode placement report shows a new miss::
 
     flow: worst output path -662.6 ps to scan_out[3]
     flow: worst configuration path -10.5 ps to tiles[7].input_stage/pending_q$_SDFFE_PN0P_/D
 
-In the functional mode a scan output carries the last flop of its chain under the 470 ps budget of
-every other port, and the chains are ordered in bands across the whole die, so a chain can end far
-from its port at the middle. Ordering each chain to end beside its port is the next change.
+In the functional mode a scan output carries the last flop of its chain under the same 470 ps
+budget as the other ports. Because the chains are ordered in bands across the whole die, a chain
+can end far from its port at the middle. Ordering each chain to end beside its port is the next
+change.
 
 A5: two bump rows, local chains and the balanced tree
 -----------------------------------------------------
 
-A5 rebuilt the top on the tile of the ECO stage (T7), with the die grown to 69.39 um for two bump
-rows, each top chain run through one input register, and the early free-running flops delayed at the
-clock tree stage (commit 40899a7). The router left no violations, after 4,293 s on 4 threads. A sign-off
-run limited to slack, clocks, electrical, ir, structure, lvs, macros, placement, routing, grid,
-parasitics and crossings gave::
+A5 rebuilt the top on the tile of the ECO stage (T7) at commit 40899a7. The die was grown to
+69.39 um for two bump rows, each top chain was run through one input register, and the early
+free-running flops were delayed at the clock tree stage. The router left no violations, after
+4,293 s on 4 threads. A sign-off run limited to slack, clocks, electrical, ir, structure, lvs,
+macros, placement, routing, grid, parasitics and crossings gave::
 
     fail setup/func/SS: -0.002554 ns (at least 0), out_ready[20] to tiles[6].rotation_tile/out_ready[2]; 1 of 11047 endpoints miss
     fail hold/func/FF: -0.019433 ns (at least 0), tiles[7].tile_block_q$_DFF_P_/QN to tiles[7].input_stage/row_q[0]$_DFF_P_/SI; 55 of 11046 endpoints miss
@@ -125,31 +126,32 @@ its limit. The pending rows for LVS, macros and structure had nothing left under
 Causes and changes for A6:
 
 * IR drop. The sign-off analysis reported the worst drop at the tile instances, some 6 mV above the
-  top's own cells, and the vertical spread from the pads through M9 and M7 is the other part. The same
+  top's cells. The vertical spread from the pads through M9 and M7 is the other part. The same
   analysis, run on trial grids of this floorplan with the power of this run, read 2.33% on VSS with
-  3 um M9 straps under the pads and four M9 pairs between columns, 1.81% with the M7 pairs every
-  5.4 um as well, and 1.67% with 1.9 um M8 too. A6 takes all three. The VDD points at y = 4 and 66 um
-  lay just beyond the VDD straps, which end 4.28 um from the die's edges, and now stand at 5 and 65 um.
+  3 um M9 straps under the pads and four M9 pairs between columns. It read 1.81% with the M7 pairs
+  every 5.4 um as well, and 1.67% with 1.9 um M8 too. A6 takes all three. The VDD points at y = 4
+  and 66 um lay just beyond the VDD straps, which end 4.28 um from the die's edges. They now stand at
+  5 and 65 um.
 * Clock slew. The tree builder put the free-running flops of tiles 0 and 1 on one leaf net about
   150 um long behind one buffer. A6 limits a leaf cluster to 30 um.
-* Hold and port skew after routing. The gated branches were built against M5 wires and routed partly on
-  M2 and M3, so they came later than the estimate while the short free-running leaves did not, and
-  the scan paths from those flops into the row registers missed hold at FF. A6 routes the clock on M4
-  to M7 and delays early flops again against the global route.
+* Hold and port skew after routing. The gated branches were built against M5 wires and routed
+  partly on M2 and M3. They therefore came later than the estimate, while the short free-running
+  leaves did not, and the scan paths from those flops into the row registers missed hold at FF. A6
+  routes the clock on M4 to M7 and delays early flops again against the global route.
 * Setup and slew. The repairs at global route keep 20 ps of setup margin and 20% of slew and
   capacitance margin.
-* Crossings. Sign-off searches no crossings in the shift mode, so the shift-mode reset entry matched
-  nothing and is removed.
+* Crossings. Because sign-off does not search for crossings in the shift mode, the shift-mode reset
+  entry matched nothing. It is removed.
 
 A6: the stronger grid, clock routing on M4 to M7 and the ECO stage
 ------------------------------------------------------------------
 
 A6 rebuilt the top from its grid with the changes listed under A5 (commit 8dc3b89), then ran the new
 ECO stage (commit 90fb36c). The router left no violations, after 2,951 s on 8 threads. The ECO stage
-read its own extraction of the routed top, where setup was +2.6 ps at SS and hold -13.0 ps at FF at
-one endpoint. It delayed 25 groups of tile 4's row flops by one or two buffers, added hold and repair
-buffers (408 new or resized cells), and routed 15,752 nets again, which took 2,923 s and ended with
-no violations. The whole sign-off run, with ``--record``, gave::
+read its extraction of the routed top, in which setup was +2.6 ps at SS and hold was -13.0 ps at FF
+at one endpoint. It delayed 25 groups of tile 4's row flops by one or two buffers, added hold and
+repair buffers (408 new or resized cells), and routed 15,752 nets again. The reroute took 2,923 s
+and ended with no violations. The whole sign-off run, with ``--record``, gave::
 
     fail setup/func/SS: -0.086273 ns (at least 0), out_ready[1] to tiles[0].rotation_tile/out_ready[1]; 4 of 11047 endpoints miss
     fail output_setup/func/SS: -0.013907 ns (at least 0), tiles[0].tile_reset_q$_DFF_P_/QN to in_ready[0]; 1 of 11137 endpoints miss
@@ -194,56 +196,59 @@ placement, routing, grid, parasitics, power, sdc, constrained, exceptions, level
 Causes:
 
 * Setup into the tiles. Flat timing of both levels (``make check-flat-timing``) puts the flops of
-  tiles 0 to 5 45 to 75 ps ahead of the top's flops at SS, against 47.2 ps. The tile clock branch was
-  balanced at the clock tree stage against M5 wires, and routed on M4 to M7 it is 50 to 110 ps
-  faster, while the top's tree, on shorter nets, is not. The ``out_ready`` paths have the least room,
-  since the tile expects them 600 ps after its own clock and the top delivers them 470 ps after its
-  mean plus the port buffer and wire. Run A7 below adds a stage for this.
+  tiles 0 to 5 between 45 and 75 ps ahead of the top's flops at SS, against 47.2 ps. The tile clock
+  branch was balanced at the clock tree stage against M5 wires. Routed on M4 to M7 it is 50 to
+  110 ps faster, while the top's tree, on shorter nets, is not. The ``out_ready`` paths have the
+  least room, because the tile expects them 600 ps after its clock and the top delivers them 470 ps
+  after its mean plus the port buffer and wire. Run A7 below adds a stage for this.
 * Output setup. The path from a tile's reset copy through the tile's ``rst_n`` to ``in_ready`` arc
   and the top's ready logic to ``in_ready[0]`` misses by 13.9 ps.
 * Clock slew. The free-running flops of two input registers still share one leaf net of about
-  150 um behind a buffer that the tree's wire repair added, so the 30 um cluster limit did not reach
-  them. They need leaf buffers of their own, placed like the tile clock branch.
+  150 um behind a buffer that the tree's wire repair added. The 30 um cluster limit therefore did
+  not reach them. They need separate leaf buffers, placed like the tile clock branch.
 * DRC. The V6 markers lie in the M2 to M7 via stacks of the band rails, where pdngen puts the V6
   cuts 34 nm apart against 45 nm. That connection needs a wider cut pitch, as the tiles' M6 to M7
   connection already has.
 * IR on VDD. One of the two VDD M9 straps under each bump column (at the column plus 2.1 um) is not
-  in the grid, so the run stopped on a feed point that lay on no VDD wire. VSS, whose straps are all
-  present, reads 1.72% against 2.0%. With each VDD pad fed through its one strap, a run of the ir
-  check alone (``--only ir``) on the same layout read::
+  in the grid, and the run stopped on a feed point that lay on no VDD wire. VSS, whose straps are
+  all present, reads 1.72% against 2.0%. With each VDD pad fed through its one strap, a run of the
+  ir check alone (``--only ir``) on the same layout read::
 
       pass drop/VDD: 1.8107 % (at most 2), 12.7 mV at tiles[7].rotation_tile (909.414, 40.857)
       pass drop/VSS: 1.7217 % (at most 2), 12.1 mV at tiles[0].rotation_tile (60.678, 40.473)
 
-  Why pdngen leaves that strap out was found in A8 (below).
+  The reason that pdngen leaves this strap out was found in A8 (see below).
 
-Not run in A6: antenna (the kit has no rules), faults (none listed).
-
+Two checks were not run in A6: antenna, because the kit has no rules, and faults, because none are
+listed.
 
 A7: each tile's clock pin aligned against the routed wires
 ----------------------------------------------------------
 
 A7 is A6 with the new stage ``flow/angora_aut/tile_clock.tcl`` between the ECO stage and the final
-database (commit 3a24ed8). From the ECO stage's layout and its extraction it compares each tile's
-flops (clock pin plus the view's insertion delay of 196.7 ps) with the late mean of the top's flops
-(570.1 ps at SS) and puts one BUFx12 in front of the tile's clock pin for each 25 ps of lag::
+database (commit 3a24ed8). The stage reads the layout of the ECO stage and its extraction. It
+compares the flops of each tile (clock pin plus the view's insertion delay of 196.7 ps) with the
+late mean of the top's flops (570.1 ps at SS). It then puts one BUFx12 in front of the tile's clock
+pin for each 25 ps of lag::
 
     flow: tiles\[0\].rotation_tile: clock pin at 293.0 ps, flops at 489.7 ps, 3 buffers
     flow: tiles\[7\].rotation_tile: clock pin at 319.3 ps, flops at 516.1 ps, 2 buffers
     flow: 24 nets to route again
     flow: 0 violations left by the router
 
-Flat timing (``make check-flat-timing``) now passes in all four corner and mode runs, with every tile
-within 17.3 to 44.2 ps of the top's flops at SS, boundary setup +46.8 ps and hold +12.6 ps at FF.
-A sign-off run limited to slack, clocks, electrical, lvs, routing and macros failed these items::
+Flat timing (``make check-flat-timing``) now passes in all four corner and mode runs. At SS the
+tiles are within 17.3 to 44.2 ps of the top's flops, and boundary setup is +46.8 ps. Hold is
++12.6 ps at FF. A sign-off run limited to slack, clocks, electrical, lvs, routing and macros failed
+these items::
 
     fail setup/func/SS: -0.027945 ns (at least 0), out_ready[1] to tiles[0].rotation_tile/out_ready[1]; 1 of 11047 endpoints miss
     fail output_setup/func/SS: -0.013199 ns (at least 0), tiles[0].tile_reset_q$_DFF_P_/QN to in_ready[0]; 1 of 11137 endpoints miss
 
-with electrical, lvs, routing and macros passing. In the clocks check port skew now passes, and
-the clock-pin slew of the free-running flops is unchanged (140.9 ps on 66 pins at TT). The lag was rounded to whole buffers, so tiles 4
-to 7 still sit about 41 to 44 ps ahead, and tile 0's ``out_ready`` path needs its flops a little
-later than the mean rather than 17 ps ahead of it. No whole sign-off run has been made on A7.
+The electrical, lvs, routing and macros checks passed. In the clocks check port skew now passes,
+and the clock-pin slew of the free-running flops is unchanged (140.9 ps on 66 pins at TT). The lag
+was rounded to whole buffers. Tiles 4 to 7 therefore still sit about 41 to 44 ps ahead, and the
+``out_ready`` path of tile 0 needs its flops a little later than the mean rather than 17 ps ahead of
+it. No whole sign-off run has been made on A7.
 
 .. list-table::
    :header-rows: 1
@@ -266,7 +271,6 @@ later than the mean rather than 17 ps ahead of it. No whole sign-off run has bee
    * - clock-pin slew at TT
      - 140.9 ps, 66 pins
      - 140.9 ps, 66 pins
-
 
 The two failing paths of A7, read stage by stage from the sign-off report (func, SS, times in ps
 from the launch edge):
@@ -298,8 +302,8 @@ from the launch edge):
        and 112.7 of the tile view's setup arc
 
 Of the 104.3 ps that the top spends between the port and the tile pin, about 75 ps are the detour
-through the south band. The rest of the miss is the tile's clock offset: its flops came 14.4 ps
-ahead of the top's mean, where the out_ready budget of the tile assumes them no earlier.
+through the south band. The rest of the miss is the tile's clock offset. Its flops came 14.4 ps
+ahead of the top's mean, whereas the ``out_ready`` budget of the tile assumes them no earlier.
 
 .. list-table:: tile 0's reset copy to ``in_ready[0]``, slack -13.2 ps
    :header-rows: 1
@@ -327,26 +331,26 @@ ahead of the top's mean, where the out_ready budget of the tile assumes them no 
      - 943 + 570.6 - 30 - 470
 
 The hold buffer and the long leaf account for about 130 ps, ten times the miss. Both follow from
-the order of the stages: the ECO repaired hold against tiles that the tile clock stage then moved,
+the order of the stages. The ECO repaired hold against tiles that the tile clock stage then moved,
 and the leaf was left by the tree builder's net repair.
 
 A8: clock estimates, leaf drivers, alignment before the ECO's repairs, and the fixed grid
----------------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------------
 
 A8 rebuilt the top from its floorplan (commits 4ce6142 to 5f7c7cc) with these changes:
 
-- The grid draws each M9 strap group in one command. Split into two commands, pdngen had dropped
-  the VDD strap 2.1 um east of each bump column and the last VSS strap between columns, because it
-  removes a strap of a later command within about 2 um of a strap of the other supply. The band's
-  M2 to M7 connection spreads its V6 cuts to 78 nm. Both rails are fed through the two straps of
-  their own supply under each pad.
+- The grid draws each M9 strap group in one command. With the group split into two commands,
+  pdngen had dropped the VDD strap 2.1 um east of each bump column and the last VSS strap between
+  columns. It removes a strap of a later command within about 2 um of a strap of the other supply.
+  The band's M2 to M7 connection spreads its V6 cuts to 78 nm. Each rail is fed through the two
+  straps of its supply under each pad.
 - The clock tree stage times the tile branch with the extracted figure of its M4 wires (18.9
   ohm/um, 0.114 fF/um, measured on A7) and the top's tree with the M5 figure, which came within
   16 ps of A7's extraction, where the M5 figure put the branch 60 ps late. The global route keeps
   the tree stage's clock figure. With the platform's 51 ohm/um there, its hold repair had added
-  10,274 hold buffers in A6; in A8 the top has 17,584 logic cells at global route against 27,815.
-- Leaf nets that span more than 40 um are cut into groups with drivers of their own (16 leaves and
-  36 buffers at the tree stage, among them the 150 um leaf of input registers 0 and 1).
+  10,274 hold buffers in A6. In A8 the top has 17,584 logic cells at global route against 27,815.
+- Leaf nets that span more than 40 um are cut into groups, each with a separate driver (16 leaves
+  and 36 buffers at the tree stage, among them the 150 um leaf of input registers 0 and 1).
 - The ECO aligns the tiles on the extracted layout before its repairs, and a port buffer that
   legalizing would move more than 10 um keeps its old size.
 
@@ -357,10 +361,10 @@ The first ECO stopped in setup repair::
         and net 'tiles\[0\].input_stage/_0558_' at grid (65835, 3135): found route to 1 pins, expected 2
 
 Rebuffering reads a net's global route, and hold repair had just changed that net. The ECO now
-routes the changed nets globally between the two repairs. The same ECO found the routed branch
-bringing the tiles 1 to 30 ps after the top's mean, the east tiles latest, which buffers in front
-of the tiles cannot undo. The alignment now first delays the top's tree by a BUFx12 at the root
-when a tile comes more than 15 ps after the aim, and then delays the others::
+routes the changed nets globally between the two repairs. The same ECO found that the routed
+branch brought the tiles 1 to 30 ps after the top's mean, with the east tiles latest. Buffers in
+front of the tiles cannot undo this. The alignment now first delays the top's tree by a BUFx12 at
+the root when a tile comes more than 15 ps after the aim, and then delays the others::
 
     flow: top flops at 495.3 ps late mean, tile insertion 196.7 ps, aim 500.3 ps
     flow: 1 buffers at the root: top flops at 507.5 ps late mean, aim 512.5 ps
@@ -376,25 +380,27 @@ The whole sign-off run of A8 (commit 5f7c7cc, with ``--record``) gives::
     fail pending/rule/V6.S.1-2-3: nothing fails under the pending row angora_aut:drc:rule/V6.S.1-2-3: remove the row
     fail pending/slew/*: nothing fails under the pending row angora_aut:clocks:slew/*: remove the row
 
-The grid, the V6 cut pitch and the feed points closed DRC and IR: the deck finds no marker, and
-IR reads 1.54% on VDD and 1.67% on VSS against 2.0%, with every pad fed through its two straps. The clock-pin slew that sign-off
-judges passes. drc and clocks fail on those two pending rows, which are removed, and on port skew.
+The grid, the V6 cut pitch and the feed points closed DRC and IR. The deck finds no marker, and IR
+reads 1.54% on VDD and 1.67% on VSS against 2.0%, with each pad fed through its two straps. The
+clock-pin slew that sign-off judges passes. The drc and clocks checks fail on those two pending
+rows, which are now removed, and clocks also fails on port skew.
 
 The leaf drivers fixed the slew but not the latency of the free-running flops. Their groups still
-hang on the net of 120 to 150 um that the tree builder's net repair drew, now through a BUFx4 each,
-and that net's wire puts them 61 to 98 ps after the mean. That is the port skew miss and most of the
-output setup miss. The two setup misses read:
+hang on the net of 120 to 150 um that the tree builder's net repair drew, now each through a BUFx4.
+The wire of that net puts them 61 to 98 ps after the mean. This causes the port skew miss and most
+of the output setup miss. The two setup misses are as follows:
 
-- ``in_ready[4]``: the reset copy's clock arrives at 577.6 ps against the mean of 516.7 ps, and
-  hold repair put a 96 ps HB4 on the tile's ``in_ready`` path, because the full flag that captures
+- At ``in_ready[4]`` the clock of the reset copy arrives at 577.6 ps against the mean of 516.7 ps.
+  Hold repair put a 96 ps HB4 on the tile's ``in_ready`` path, because the full flag that captures
   it is clocked as late.
-- ``out_ready[22]``: a 77 ps HB4 sits between the port and its buffer, and tile 7 came 16.5 ps
-  ahead of the top's mean after the last trim.
+- On the ``out_ready[22]`` path a 77 ps HB4 sits between the port and its buffer, and tile 7 came
+  16.5 ps ahead of the top's mean after the last trim.
 
-The project's own checks on A8: scan shift through all 64 chains and four-state reset on RTL and
+Of the project's checks on A8, scan shift through all 64 chains and four-state reset on RTL and
 netlists pass, and so do utilization, SLVT share and chain lengths. Flat timing fails at SS in the
-functional mode by 8.1 ps, on the reset copy of tile 0 through the tile's ``rst_n`` to ``in_ready``
-arc to ``steering/ready_q``, the same late clock. Boundary budgets and clock slew are new checks:
+functional mode by 8.1 ps. The failing path runs from the reset copy of tile 0 through the tile's
+``rst_n`` to ``in_ready`` arc to ``steering/ready_q`` and has the same late clock. Boundary budgets
+and clock slew are new checks, with these results:
 
 .. list-table:: Top's share of each tile budget, A8, SS, from the top's mean (allowance 15 ps)
    :header-rows: 1
@@ -485,23 +491,24 @@ register clock pins, passes. The tiles came within -16.5 to +4.7 ps of the top's
 
 .. image:: top_layout.png
 
-The routed top of A8, 970.1 x 69.4 um, drawn from its GDS: the M8 and M9 grid covers the die, and
-the tiles' keep-outs show at their southwest corners.
+The picture shows the routed top of A8 (970.1 x 69.4 um), drawn from its GDS. The M8 and M9 grid
+covers the die, and the keep-outs of the tiles show at their southwest corners.
 
 The long nets come from the tree builder's net repair, which drives the free-running flops of
 two input registers, or the clock gates of two, from one buffer over 110 to 150 um. A trial of
 the tree stage with ``-distance_between_buffers 60`` on the A8 placement left all nine of these
-nets in place (net repair draws them after the tree), so that option is no fix.
+nets in place, because net repair draws them after the tree. That option is no fix.
 
-The leaf cut now also takes the clock gates' nets, and puts a BUFx12 halfway to the driver in front
-of every group buffer when a group lies more than 50 um from it. At the tree stage on the A8
-placement, with placement estimates, no net of the cut leaves spans more than 75 um, the clock
-gates' pins read at most 33 ps of slew, and the late arrivals of the top's flops span 525 to 589 ps
-against 491 to 573 ps with A8's tree stage. This is not yet routed.
+The leaf cut now also takes the nets of the clock gates. When a group lies more than 50 um from
+the driver, the cut puts a BUFx12 halfway to the driver in front of the group buffer. At the tree
+stage on the A8 placement, with placement estimates, no net of the cut leaves spans more than
+75 um, and the pins of the clock gates read at most 33 ps of slew. The late arrivals of the top's
+flops span 525 to 589 ps, against 491 to 573 ps with A8's tree stage. This tree is not yet routed.
 
 The global route stage on that tree stopped in its first ``insert_buffer`` with signal 11 in
-``Opendp::pointOffMacro``, because the detailed placer had not run in that session; A6 to A8 had
-never delayed an early group there. It now legalizes once before its buffers. Run again, it gives:
+``Opendp::pointOffMacro``, because the detailed placer had not run in that session. A6 to A8 had
+not delayed an early group in that stage. The stage now legalizes once before it inserts its
+buffers. Run again, it gives the following results:
 
 .. list-table:: Global route, A8 against the trial tree
    :header-rows: 1
@@ -522,10 +529,13 @@ never delayed an early group there. It now legalizes once before its buffers. Ru
      - 17,584
      - 24,157
 
-The worst paths are the same in both: ``in_valid`` into a row clock gate's enable and
-``cfg_valid`` into a pending flag, which the ECO of A8 closed. The later mean costs 6,573 more hold
-buffers on the input ports, whose minimum delay counts from it.
+The worst paths are the same in both. They run from ``in_valid`` into the enable of a row clock
+gate and from ``cfg_valid`` into a pending flag, and the ECO of A8 closed them. The later mean costs
+6,573 more hold buffers on the input ports, whose minimum delay counts from it.
 
-Next: a run of the top with this tree, and the tile's budgets set again from the shares (``rst_n``, ``in_valid`` and
-``in_ready`` need more room, which the ``rst_n`` to ``in_ready`` arc inside the tile cannot give).
-Not run on A8: antenna (the kit has no rules), faults (none listed).
+The next steps are a run of the top with this tree and tile budgets set again from the shares.
+The ``rst_n``, ``in_valid`` and ``in_ready`` budgets need more room, which the ``rst_n`` to
+``in_ready`` arc inside the tile cannot give.
+
+Two checks were not run on A8: antenna, because the kit has no rules, and faults, because none are
+listed.

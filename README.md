@@ -1,66 +1,70 @@
 # Angora-AUT
 
-Angora-AUT is the hoisted-rotation automorphism cluster of an FHE accelerator. Eight identical
-rotation tiles each own one limb of a ciphertext in RNS form (4,096 rows of 16 residues of 28 bits),
-read each row once and rotate it by three rotation indices at once, one funnel-shift network per
-index. The top registers the eight input links, inserts configuration packets into each tile's
-stream, sets the tiles in one row and carries the grid from the bumps down to the tiles. Both levels
-are built in ASAP7 at a 943 ps core clock (SS, 0.63 V, 100 C).
+Angora-AUT is the hoisted-rotation automorphism cluster of an FHE accelerator. It contains eight
+identical rotation tiles, and each tile handles one limb of a ciphertext in RNS form (4,096 rows of
+16 residues of 28 bits). A tile reads each row once and rotates it by three rotation indices at
+once, with one funnel-shift network per index. The top registers the eight input links, inserts
+configuration packets into the stream of each tile, places the tiles in one row and carries the
+grid from the bumps down to the tiles. Both levels are built in ASAP7 at a 943 ps core clock
+(SS, 0.63 V, 100 C).
 
 ![Routed tile](runs/tile_layout.png)
 
-The routed tile (run T6): 113.3 x 48.6 um, input pins on the south edge, the three output groups on
-the north edge, and the 12 x 12 um keep-out in the southwest corner, crossed only by M6 straps.
+The routed tile of run T6 measures 113.3 x 48.6 um. The input pins are on the south edge and the
+three output groups on the north edge. The 12 x 12 um keep-out in the southwest corner is crossed
+only by M6 straps.
 
 ## Status
 
-The design is **not signed off**. The tile is: its whole sign-off run S6 (commit a705884) gives
-`SIGNOFF PASS angora_tile`. The top is routed with no router or deck violations, and its last whole
-sign-off run, A8 (flow at commit 5f7c7cc, recorded in `runs/signoff.csv`), fails on three items,
-two of which share one cause. Every other check passes, DRC, LVS, IR on both rails, clock-pin slew,
-electrical, crossings, gatesim, equivalence, the benches, coverage and mutants included.
+The design is **not signed off**. The tile is signed off, because its whole sign-off run S6
+(commit a705884) gives `SIGNOFF PASS angora_tile`. The top is routed with no router or deck
+violations. Its last whole sign-off run is A8 (flow at commit 5f7c7cc, recorded in
+`runs/signoff.csv`), which fails on three items, two of them with one cause. The other checks pass,
+among them DRC, LVS, IR on both rails, clock-pin slew, electrical, crossings, gatesim, equivalence,
+the benches, coverage and mutants. The failing items are as follows:
 
-- slack: setup by 7.7 ps from `out_ready` ports into the tiles, and output setup by 22.2 ps from a
-  tile's reset copy through the tile's `rst_n` to `in_ready` arc to `in_ready[4]`.
-- clocks: port skew of 98.5 ps against 47.15 ps on 21 free-running flops of the input registers
-  (full, pending, block and reset copies).
-- drc and clocks also list the pending rows of the V6 spacing and of the clock-pin slew, which A8
-  closed and which are now removed.
+- slack misses setup by 7.7 ps from `out_ready` ports into the tiles, and output setup by 22.2 ps
+  from a tile's reset copy through the tile's `rst_n` to `in_ready` arc to `in_ready[4]`.
+- clocks finds a port skew of 98.5 ps against 47.15 ps on 21 free-running flops of the input
+  registers (full, pending, block and reset copies).
+- drc and clocks also list the pending rows of the V6 spacing and of the clock-pin slew. A8 closed
+  both, and the rows are now removed.
 
-The free-running flops got leaf drivers of their own in A8, which brought their clock-pin slew
-from 140.9 ps to within the limit, but the drivers still hang on one long net that the clock tree
-builder drew across two input registers, so these flops are clocked 61 to 98 ps after the mean.
-That late clock and the 96 ps hold buffer that it brought onto the tile's `in_ready` path are the
-output setup miss. The `out_ready` miss holds a 77 ps hold buffer between the port and its buffer,
-and tile 7 sits 16.5 ps ahead of the top's flops. The flow now cuts those nets and the clock gates' nets with a repeater in
-front of each group driver, which at the tree stage keeps every such net within 75 um. No routed
-run has been made with it yet.
+In A8 the free-running flops got separate leaf drivers, which brought their clock-pin slew from
+140.9 ps to within the limit. The drivers still hang on one long net that the clock tree builder
+drew across two input registers, and these flops are therefore clocked 61 to 98 ps after the mean.
+That late clock and the 96 ps hold buffer that it brought onto the tile's `in_ready` path cause the
+output setup miss. On the `out_ready` path a 77 ps hold buffer sits between the port and its
+buffer, and tile 7 is 16.5 ps ahead of the top's flops. The flow now cuts those nets and the nets
+of the clock gates with a repeater in front of each group driver. At the tree stage this keeps each
+such net within 75 um. No routed run has been made with it yet.
 
-The project's own checks on A8: scan shift through all 71 chains, four-state reset on RTL and
+Of the project's checks on A8, scan shift through the top's 64 chains and the tile's 7, four-state reset on RTL and
 netlists, SLVT share, utilization and chain lengths pass. Flat timing across both levels fails at
-SS by 8.1 ps on the same late reset copy. Two checks are new: the boundary check finds the top
-taking more of the tile's `in_ready`, `in_valid` and `rst_n` budgets than the tile allows, and the
-clock slew check finds 124.4 ps at SS on the clock pin of tile 0's row clock gate. Each open item
-stands with its figure in `signoff/pending`.
+SS by 8.1 ps on the same late reset copy. Two of the checks are new. The boundary check finds that
+the top takes more of the tile's `in_ready`, `in_valid` and `rst_n` budgets than the tile allows.
+The clock slew check finds 124.4 ps at SS on the clock pin of the row clock gate of tile 0. Each
+open item is listed with its figure in `signoff/pending`.
 
-The tile's timing views that A8 was built and signed off against were written from the routed
-tile with placement-estimated wires. Views written from its extraction differ by up to 14 ps on the
-`out_ready` setup arc, and the flow now writes them from the extraction, so the next top run is
-built on those. Flat timing, which reads both levels' extraction, agreed with the A8 views'
-insertion delay within 3 ps.
+A8 was built and run through sign-off against tile timing views that were written from the routed tile
+with placement-estimated wires. Views written from the extraction of the tile differ by up to
+14 ps on the `out_ready` setup arc. The flow now writes the views from the extraction, and the
+next top run will be built on those. Flat timing, which reads the extraction of both levels, agreed
+with the insertion delay of the A8 views within 3 ps.
 
-Figures name the run and the commit that made them. Runs are recorded in [runs/](runs/index.rst).
+Each figure names the run and the commit that made it. The runs are recorded in
+[Runs](runs/index.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | S6, a705884 |
 | Sign-off, top | SIGNOFF PASS | FAIL: slack, clocks (port skew); 26 checks pass | A8, 5f7c7cc |
-| Setup, tile, every mode and corner, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | S6, a705884 |
-| Hold, tile, every mode and corner | >= 0 | +5.8 ps (FF) | S6, a705884 |
-| Setup, top, every mode and corner | >= 0 | -7.7 ps (func, SS, 4 endpoints); output setup -22.2 ps (2 endpoints) | A8, 5f7c7cc |
-| Hold, top, every mode and corner | >= 0 | +10.0 ps | A8, 5f7c7cc |
+| Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | S6, a705884 |
+| Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | S6, a705884 |
+| Setup, top, all modes and corners | >= 0 | -7.7 ps (func, SS, 4 endpoints); output setup -22.2 ps (2 endpoints) | A8, 5f7c7cc |
+| Hold, top, all modes and corners | >= 0 | +10.0 ps | A8, 5f7c7cc |
 | Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 39.5 ps | S6; A8 |
-| Clock-pin slew at SS, TT and FF, every clock pin (own check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 124.4 / 122.3 / 122.4 ps at a clock gate | S6 layout; A8 |
+| Clock-pin slew at SS, TT and FF, all clock pins (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 124.4 / 122.3 / 122.4 ps at a clock gate | S6 layout; A8 |
 | Port skew | at most 47.15 ps | tile 16.7 ps; top 98.5 ps | S6; A8 |
 | Flat timing across both levels | >= 0 | setup -8.1 ps (SS, func), hold +12.9 ps (FF); tiles -16.4 to +3.4 ps from the top's flops at SS | A8 |
 | Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | S6, a705884 |
@@ -71,14 +75,17 @@ Figures name the run and the commit that made them. Runs are recorded in [runs/]
 | Tile cells, synthesised | nearest 22,000 over 3 to 5 networks | 20,994 at 3 networks (21,244 after the address reset) | first synthesis, edbd5f4; S6 |
 | Tile utilization and aspect | 52% at the scan swap, 2.4 | 52.4%, 2.33 (113.292 x 48.6 um) | T7 |
 | Outline | tile 5,450 to 5,560 um2, top at most 68,000 um2 | 5,506 um2; 67,315 um2 | S6; A8 |
-| Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; every chain shifts | S6, A8 |
+| Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; all chains shift | S6, A8 |
 | SLVT share | at most 25% of cells | tile 0.0%, top 0.2% | S6, A8 |
 | Latency, input pins to output pins | at most 4 cycles | 4 (top), 3 (tile) | A8 and S6 benches, workload run |
 | Rows per network per cycle | at least 0.999 | 0.99988 | A8 and S6 benches, workload run |
 | Coverage, lines and branches | 90% | 100% at both levels | CI, S6, A8 |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | CI |
 
-Bump-to-cell IR maps of the eight tile placements at 1.25 times the workload's power (run A8, `make ir-maps`; maps and the full table in `runs/ir_maps/`). Each figure is the worst drop at a cell of that tile, as the tile's own part plus the top's part, against 3% in all and 1.5% in the tile:
+The table below gives the bump-to-cell IR drop of the eight tile placements at 1.25 times the
+workload's power (run A8, `make ir-maps`). The maps and the full table are in `runs/ir_maps/`.
+Each figure is the worst drop at a cell of that tile, given as the part in the tile plus the part
+in the top. The limits are 3% in all and 1.5% in the tile.
 
 | Placement | Bump offset | VDD | VSS |
 |---|---|---|---|
@@ -91,26 +98,28 @@ Bump-to-cell IR maps of the eight tile placements at 1.25 times the workload's p
 | 6 | 27.488 um | 0.91% (0.21 + 0.69) | 0.96% (0.27 + 0.68) |
 | 7 | 48.736 um | 1.57% (0.22 + 1.35) | 1.19% (0.19 + 1.00) |
 
-These maps draw each tile's current at its own cells. The sign-off analysis of the top, which draws it at the tiles' strap pins, reads more (1.54% and 1.67% at the workload's own power, 1.9% and 2.1% when scaled to 1.25 times).
+These maps draw the current of each tile at the cells of that tile. The sign-off analysis of the
+top draws it at the strap pins of the tiles and reads more (1.54% and 1.67% at the workload's
+power, 1.9% and 2.1% when scaled to 1.25 times).
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off: only `SIGNOFF PASS` at
-every level is signed off. The flow uses OpenROAD-flow-scripts (`$FLOW_HOME`) for synthesis and
-OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 for the rest. The ASAP7 kit comes
-with the flow's platform.
+The project needs the `signoff` command of the machine, which is the sign-off tool. A level is
+signed off only when it gives `SIGNOFF PASS`. The flow uses OpenROAD-flow-scripts (`$FLOW_HOME`)
+for synthesis and OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout and Python 3 for the rest.
+The ASAP7 kit comes with the flow's platform.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-test, sign-off's function checks (lock, design, bench, mutants, coverage) at both levels, the tile through detailed placement with its floorplan and scan check and a run of that check on a damaged copy, the top through synthesis, and the early sign-off run of each level |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each level, the project's own checks, the IR maps and the hand-off views (`SIGNOFF_FLAGS=--record` records both runs) |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each level, the project's checks, the IR maps and the hand-off views (`SIGNOFF_FLAGS=--record` records both runs) |
 | `make tile-final` | tile from RTL to the routed database, its ECO stage, GDS, netlist and parasitics |
-| `make tile-views` | the tile's LEF abstract and a Liberty view for each corner, each corner in a session of its own |
+| `make tile-views` | the tile's LEF abstract and a Liberty view for each corner, each corner in a separate session |
 | `make top-final` | top with the tile's views to its routed database, its ECO stages, netlist and parasitics |
 | `make top-gds` | the top's GDS with the tile's layout in it |
-| `make checks` | the project's own checks: scan shift through every chain, four-state reset, flat timing across both levels, the tile's port budgets against the top, clock-pin slew at SS, TT and FF, SLVT share, utilization, clocks and chain lengths (`make checks-bad` runs each on a bad input) |
+| `make checks` | the project's checks: scan shift through all chains, four-state reset, flat timing across both levels, the tile's port budgets against the top, clock-pin slew at SS, TT and FF, SLVT share, utilization, clocks and chain lengths (`make checks-bad` runs each on a bad input) |
 | `make ir-maps` | the bump-to-cell IR maps of the eight tile placements at 1.25 times the workload's power (`make ir-maps-bad` runs it on a bad input) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (see below) |
 | `make pictures` | the pictures of the placed tile by unit and of the top by group in `runs/` |
@@ -122,15 +131,17 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 
 `make handoff` writes the views that chip integration needs of both levels into `build/handoff/`,
 from the final databases of the tile and the cluster. It reads `build/angora_tile/final`,
-`build/angora_tile/views` and `build/angora_aut/final` and rebuilds neither level, so both levels
-must be built first (`tile-final`, `tile-views`, `top-final`, `top-gds`), or `HANDOFF_TILE_DIR` and
-`HANDOFF_TOP_DIR` can name another copy. Every port budget in the constraints is a plain number that
-includes the registers' mean clock arrival at that corner, so there is one file for each mode and
-corner and none of them needs the sign-off tool's procedures. The target times each constraint
-file in OpenSTA on the hand-off netlist and parasitics, and it fails unless the worst setup, the
-worst hold and the slack through every port are within 0.1 ps of the project's own constraints on
-the final database. The cluster stream is rebuilt from both streams when its tile cell differs from
-the tile's own stream. `make handoff-bad` shows each of these checks failing on a damaged input.
+`build/angora_tile/views` and `build/angora_aut/final` and rebuilds neither level. You must
+therefore build both levels first (`tile-final`, `tile-views`, `top-final`, `top-gds`), or name
+another copy with `HANDOFF_TILE_DIR` and `HANDOFF_TOP_DIR`.
+
+Each port budget in the constraints is a plain number that includes the registers' mean clock
+arrival at that corner. For this reason there is one constraint file for each mode and corner, and
+none of them needs the procedures of the sign-off tool. The target times each constraint file in
+OpenSTA on the hand-off netlist and parasitics. It fails unless the worst setup, the worst hold and
+the slack through each port are within 0.1 ps of the project's constraints on the final database.
+The cluster stream is rebuilt from both streams when its tile cell differs from the tile stream.
+`make handoff-bad` shows each of these checks failing on a damaged input.
 
 | File | Contents |
 |---|---|
@@ -144,7 +155,7 @@ the tile's own stream. `make handoff-bad` shows each of these checks failing on 
 
 ## RTL freeze
 
-The RTL is frozen from the commit that declares it here. A later RTL change needs a reason from a
+The RTL is frozen from commit 6242d3f, which declared it here, and has not changed since 3100751. A later RTL change needs a reason from a
 report, a review or a failing test, written in its commit message.
 
 ## Contents
@@ -155,8 +166,8 @@ report, a review or a failing test, written in its commit message.
 | `tb/` | self-checking testbenches of both levels |
 | `model/` | Python reference model and its self-test |
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
-| `flow/` | synthesis settings and the project's own Tcl stages |
-| `checks/` | the project's own checks |
+| `flow/` | synthesis settings and the project's Tcl stages |
+| `checks/` | the project's checks |
 | `signoff/` | sign-off configurations, locked limits and open items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | runs table, run records and layout pictures |
