@@ -38,12 +38,32 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
-set rerouted {}
+
+# Reroute the nets of the new buffers and of every pin within 2 um of one
+# In run A9 the router stopped with DRT-1231 on the scan enable pin of a reset copy beside a new buffer,
+# whose old wire had stayed. A tile counts only with its pins near a buffer, since all of its pins would
+# bring in some 4,000 nets.
+set halo [expr {2 * $dbu}]
+set areas {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set rerouted [$net getName] $net }
+    set box [$inst getBBox]
+    lappend areas [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc overlaps {box area} {
+    lassign $area x_low y_low x_high y_high
+    expr {[$box xMax] >= $x_low && [$box xMin] <= $x_high && [$box yMax] >= $y_low && [$box yMin] <= $y_high}
+}
+set rerouted {}
+foreach inst [$block getInsts] {
+    foreach area $areas {
+        if {![overlaps [$inst getBBox] $area]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$inst isBlock] && ![overlaps [$iterm getBBox] $area]} continue
+            dict set rerouted [$net getName] $net
+        }
     }
 }
 dict for {name net} $rerouted {
