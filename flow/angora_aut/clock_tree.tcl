@@ -89,54 +89,6 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Delay the top's own tree until the tile flops meet the top's flops
-# The branch spans the die, so it arrives later than the tile's insertion delay allows. Every load of
-# the root net but the branch moves behind a chain of buffers at the root mux, one for each 20 ps of lag.
-# The branch's long wires run on M4 in open channels, where the extraction of run A7 read 18.9 ohm/um and
-# 0.114 fF/um, two thirds of the capacitance of the M5 figure, and with the M5 figure the branch came out
-# 60 ps later than extracted. The top's own tree, whose short leaves run among the cells, came within
-# 16 ps of its extraction with the M5 figure. Each part is therefore timed with its own figure here.
-proc branch_lag {} {
-    global insertion
-    set_wire_rc -clock -resistance 0.0189 -capacitance 0.114
-    estimate_parasitics -placement
-    set tile_pins [lmap entry [lindex [late_clock_arrivals] 1] { lindex $entry 1 }]
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-    set register_mean [lindex [late_clock_arrivals] 0]
-    set tile_flops [expr {[tcl::mathop::+ {*}$tile_pins] / [llength $tile_pins] + $insertion}]
-    progress [format "tile flops at %.1f ps, top flops at %.1f ps late mean" $tile_flops $register_mean]
-    return [expr {$tile_flops - $register_mean}]
-}
-set lag [branch_lag]
-set chain_length [expr {max(0, int(round($lag / 20.0)))}]
-progress "$chain_length buffers to add at the root"
-if {$chain_length > 0} {
-    set moved {}
-    foreach iterm [$root_net getITerms] {
-        if {[$iterm isOutputSignal] || [string match tile_clock* [[$iterm getInst] getName]]} continue
-        lappend moved $iterm
-    }
-    set net $root_net
-    for {set index 0} {$index < $chain_length} {incr index} {
-        set buffer [odb::dbInst_create $block $branch_master root_delay_buffer_$index]
-        set next [odb::dbNet_create $block root_delay_$index]
-        $next setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $next
-        $buffer setLocation $root_x [lindex [[$block findInst root_mux/select_cell] getLocation] 1]
-        $buffer setPlacementStatus PLACED
-        set net $next
-    }
-    foreach iterm $moved {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    global_connect
-    detailed_placement
-    progress [format "after the root chain the tile flops come %.1f ps after the top's" [branch_lag]]
-}
-
 # Split the leaves that span more than 40 um
 set split [split_clock_leaves 40]
 progress "$split leaf buffers added"
@@ -193,6 +145,79 @@ foreach net [$block getNets] {
 progress "$delay_buffers buffers delay early registers"
 report_cts -out_file $reports/4_1_clock_tree_cts.rpt
 
+# Balance the tile branch against the top's tree
+# The branch's long wires run on M4 in open channels, where the extraction of run A7 read 18.9 ohm/um and
+# 0.114 fF/um, two thirds of the capacitance of the M5 figure, and with the M5 figure the branch came out
+# 60 ps later than extracted. The top's own tree, whose short leaves run among the cells, came within
+# 16 ps of its extraction with the M5 figure. Each part is therefore timed with its own figure here.
+# The balance comes after the leaf cut and the early registers, which moved the top's mean 45 ps later
+# in run A9 and left the tiles that much early after routing.
+proc tile_pin_arrivals {} {
+    set_wire_rc -clock -resistance 0.0189 -capacitance 0.114
+    estimate_parasitics -placement
+    set arrivals [lmap entry [lindex [late_clock_arrivals] 1] { lindex $entry 1 }]
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    return $arrivals
+}
+
+proc branch_lag {} {
+    global insertion
+    set tile_pins [tile_pin_arrivals]
+    set register_mean [lindex [late_clock_arrivals] 0]
+    set tile_flops [expr {[tcl::mathop::+ {*}$tile_pins] / [llength $tile_pins] + $insertion}]
+    progress [format "tile flops at %.1f ps, top flops at %.1f ps late mean" $tile_flops $register_mean]
+    return [expr {$tile_flops - $register_mean}]
+}
+
+# Put a chain of buffers, one for each 20 ps of lag, in front of the later part
+# A late branch delays every other load of the root net, and an early branch delays the branch itself.
+proc delay_chain {name loads length} {
+    global block branch_master root_net
+    set root [$block findInst root_mux/select_cell]
+    lassign [$root getLocation] x y
+    set net $root_net
+    for {set index 0} {$index < $length} {incr index} {
+        set buffer [odb::dbInst_create $block $branch_master ${name}_buffer_$index]
+        set next [odb::dbNet_create $block ${name}_$index]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $next
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_connect
+    detailed_placement
+}
+
+set lag [branch_lag]
+set chain_length [expr {int(round(abs($lag) / 20.0))}]
+set branch_loads {}
+set tree_loads {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match tile_clock* [[$iterm getInst] getName]]} {
+        lappend branch_loads $iterm
+    } else {
+        lappend tree_loads $iterm
+    }
+}
+if {$lag > 0} {
+    progress "$chain_length buffers to add at the root of the top's tree"
+    delay_chain root_delay $tree_loads $chain_length
+} else {
+    progress "$chain_length buffers to add at the root of the tile branch"
+    delay_chain tile_clock_head $branch_loads $chain_length
+}
+if {$chain_length > 0} {
+    progress [format "after the chain the tile flops come %.1f ps after the top's" [branch_lag]]
+}
+
 # Read the constraints again against the built tree
 # Port delays then count from the registers' mean clock arrival. Reading them again also resets the
 # clock wire figure, which is set back to M5 for the repair below.
@@ -205,11 +230,10 @@ report_corner_slack "after the tree"
 # Report latency and skew of the top's registers and the tile pins
 proc report_tree {stage} {
     global reports
-    set tile_sinks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == angora_tile"] -filter "lib_pin_name == clk"]
     # Write the latencies alone, since report_clock_skew crashes on this tree (signal 11 in ClkSkews).
     tee -quiet -file $reports/${stage}_clock.rpt {report_clock_latency -digits 1}
+    set arrivals [tile_pin_arrivals]
     set_case_analysis 0 [get_ports test_mode]
-    set arrivals [lmap pin $tile_sinks { get_property $pin arrival_max_rise }]
     set registers {}
     foreach pin [all_registers -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] ref_name] ne "angora_tile"} { lappend registers [get_property $pin arrival_max_rise] }

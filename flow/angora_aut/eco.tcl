@@ -117,9 +117,10 @@ if {[llength $reverted] > 0} {
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Reroute the nets of the new and resized cells and of the cells beside them
-# A neighbour keeps its wires only if it is more than 2 um from every changed cell, because a pin
-# next to a moved cell can lose its access point while its old wire stays.
+# Reroute the nets of the new and resized cells and of every pin within 2 um of one
+# A pin next to a moved cell can lose its access point while its old wire stays. A tile counts only with
+# its pins near a changed cell: in run A9 the buffers in front of the tile clock pins brought in all of
+# the tiles' pins, and 93 changed cells rerouted 20,945 nets in 35 minutes and 38 GB.
 set halo [expr {2 * $dbu}]
 set boxes {}
 foreach inst [$block getInsts] {
@@ -128,17 +129,21 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
+proc overlaps {box area} {
+    lassign $area x_low y_low x_high y_high
+    expr {[$box xMax] >= $x_low && [$box xMin] <= $x_high && [$box yMax] >= $y_low && [$box yMin] <= $y_high}
+}
 set reroute {}
 foreach inst [$block getInsts] {
-    set box [$inst getBBox]
     foreach area $boxes {
-        lassign $area x_low y_low x_high y_high
-        if {[$box xMax] < $x_low || [$box xMin] > $x_high || [$box yMax] < $y_low || [$box yMin] > $y_high} continue
+        if {![overlaps [$inst getBBox] $area]} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set reroute [$net getName] $net }
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            if {[$inst isBlock] && ![overlaps [$iterm getBBox] $area]} continue
+            dict set reroute [$net getName] $net
         }
-        break
+        if {![$inst isBlock]} break
     }
 }
 dict for {name net} $reroute {

@@ -64,6 +64,7 @@ foreach inst [$block getInsts] {
             if {[$inst isBlock] && ![overlaps [$iterm getBBox] $area]} continue
             dict set rerouted [$net getName] $net
         }
+        if {![$inst isBlock]} break
     }
 }
 dict for {name net} $rerouted {
