@@ -74,7 +74,28 @@ dict for {name net} $rerouted {
 progress "[dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/5_4_tile_clock_congestion.rpt
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $reports/5_4_tile_clock_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route, and route again without the wires of a cell whose pin lost its access point
+# In run A9 the router stopped twice with DRT-1231 on the scan enable pin of tile 5's reset copy, 11 um
+# from the nearest new buffer and on a net that the stage had not touched.
+for {set attempt 1} {1} {incr attempt} {
+    set route_log ""
+    set command [list detailed_route -output_drc $reports/5_4_tile_clock_drc.rpt -droute_end_iter 64 -verbose 1]
+    set failed [catch {tee -variable route_log $command} message]
+    if {!$failed} break
+    set found [regexp {Pin (\S+)/\S+ does not have access point} $route_log -> name]
+    if {$attempt == 3 || !$found || [set inst [$block findInst $name]] eq "NULL"} {
+        error "detailed_route failed: $message"
+    }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+    progress "attempt $attempt stopped at $name, $cleared of its nets to route again"
+}
 set markers 0
 foreach marker_category [$block getMarkerCategories] {
     incr markers [$marker_category getMarkerCount]
