@@ -190,3 +190,15 @@ is routed. The last column links the record of each run that decided something.
      - 3,747
      - 32,588
      - :doc:`top_signoff`
+   * - A9
+     - top, leaf cut, clean make signoff
+     - a573950
+     - ECO, stopped in the tile clock stage
+     - -30.7 (routed, before the ECO)
+     - -139.7
+     - -8.9 (FF)
+     - 0
+     - 0 router
+     - not read
+     - not read
+     - :doc:`top_signoff`

@@ -539,3 +539,100 @@ The ``rst_n``, ``in_valid`` and ``in_ready`` budgets need more room, which the `
 
 Two checks were not run on A8: antenna, because the kit has no rules, and faults, because none are
 listed.
+
+
+A9: the first clean make signoff
+--------------------------------
+
+A9 ran ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at commit a573950 with an empty build
+folder. Its flow is that of aef3e05, with the IR maps and the hand-off views added to the target.
+It was the first routed run of the leaf cut of be04ad8.
+
+The tile was built again from RTL in 35 minutes (synthesis 25 s, detailed route 701 s, ECO 742 s).
+Its final DEF and netlist match those of the tile in the working build byte for byte, so the
+tile's flow repeats at 8 threads. The top's stages took these times:
+
+.. list-table:: Top stages of A9, 8 threads
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis to detailed placement
+     - 2 min
+     - 8,372 cells after synthesis
+   * - clock tree
+     - 210 s
+     - 64 leaf buffers, 35 early groups delayed
+   * - global route
+     - 204 s
+     - setup -54.7 ps after repair, 18,153 logic cells, no overflow
+   * - detailed route
+     - 3,473 s
+     - no violations, peak memory 41.3 GB
+   * - ECO
+     - 2,300 s
+     - setup +8.7 ps and hold +12.0 ps on its estimate, 20,945 nets routed again, no violations
+   * - tile clock stage
+     - stopped
+     - DRT-1231
+
+The router's stubborn-tile passes took 41.3 GB. A second run of the same stage, started beside it in
+the working build, was stopped by the kernel at that pass::
+
+    Out of memory: Killed process 22992 (openroad.bin) total-vm:33740380kB, anon-rss:32975764kB
+
+Two detailed routes of the top do not fit in the machine's 47 GB at the same time.
+
+The ECO found the tiles 27 to 59 ps ahead of the top's flops on the routed layout and closed that
+with 18 buffers in front of the tile clock pins::
+
+    flow: before the ECO, slow corner: setup WNS -30.7 ps, TNS -139.7 ps; hold WNS 12.2 ps, TNS 0.0 ps
+    flow: before the ECO, fast corner: setup WNS 129.0 ps, TNS 0.0 ps; hold WNS -8.9 ps, TNS -476.1 ps
+    flow: top flops at 567.3 ps late mean, tile insertion 220.6 ps, aim 572.3 ps
+    flow: tiles\[0\].rotation_tile: flops at 508.3 ps, now 573.2 ps after 3 buffers, the last a BUFx3
+    flow: tiles\[7\].rotation_tile: flops at 539.6 ps, now 575.7 ps after 2 buffers, the last a BUFx6f
+
+The tile clock stage then added 6 buffers against the ECO's routed wires and stopped in the router::
+
+    [ERROR DRT-1231] Pin tiles\[5\].tile_reset_q$_DFF_P_/SE does not have access point
+
+``make signoff`` ended there, so A9 has no sign-off verdict. The stage had routed only the 12 nets of
+its new buffers again. With every net that has a pin within 2 um of a new buffer (139 nets, commit
+b18c46f) the router stopped again on the same pin, which lies 11 um from the nearest new buffer.
+The stage now reads the failing cell from the router's log, removes the wires of its nets and
+routes again, at most three times (commit 370acc0).
+
+The early tiles have a plain cause. The tree stage times the tile branch with the M4 figure and
+the top's tree with the M5 figure. Both agree with A9's extraction before the ECO:
+
+.. list-table:: Clock arrivals at SS on A9's routed top, before the ECO
+   :header-rows: 1
+
+   * - Point
+     - Extraction
+     - M4 figure
+     - M5 figure
+   * - first branch buffer
+     - 99.6 ps
+     - 103.1 ps
+     - 114.1 ps
+   * - tile clock pins
+     - 287.7 to 320.2 ps
+     - 304.1 to 305.7 ps
+     - 364.4 to 366.6 ps
+   * - late mean of the top's flops
+     - 567.3 ps
+     - 522.3 ps
+     - 575.9 ps
+
+The tree stage set its root chain against these figures and put the tile flops 0.0 ps after the
+top's mean at 530.4 ps. The leaf cut and the early-register loop came after that and moved the
+mean to 574.9 ps, while the tiles stayed. The balance now comes last in the tree stage, and a
+branch that is early gets BUFx12 buffers at its own root (commit 5de4ccf). The tree report also
+gave the tile pins with the M5 figure (363.5 to 364.3 ps) and now uses the M4 figure.
+
+The ECO had routed 20,945 nets again for 93 changed cells, in 35 minutes and 38.7 GB. Its rule
+takes the nets of every cell within 2 um of a changed cell, and the buffers in front of the tile
+clock pins brought in every pin of each tile. A tile now counts only with its pins within 2 um of a
+changed cell (commit 5de4ccf).
