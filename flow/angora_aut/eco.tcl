@@ -154,9 +154,12 @@ progress "[llength $boxes] changed cells, [dict size $reroute] nets to route aga
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Count the detailed router's markers alone
+# The incremental global route keeps congestion markers of its own in the database, and the router
+# had routed through the five that it left at the clock root in run A10.
 set markers 0
 foreach marker_category [$block getMarkerCategories] {
-    incr markers [$marker_category getMarkerCount]
+    if {[$marker_category getName] eq "DRC"} { incr markers [$marker_category getMarkerCount] }
 }
 progress "$markers violations left by the router"
 if {$markers > 0} {

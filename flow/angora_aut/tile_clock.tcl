@@ -96,9 +96,12 @@ for {set attempt 1} {1} {incr attempt} {
     }
     progress "attempt $attempt stopped at $name, $cleared of its nets to route again"
 }
+# Count the detailed router's markers alone
+# The incremental global route keeps congestion markers of its own in the database, and the router
+# had routed through the five that it left at the clock root in run A10.
 set markers 0
 foreach marker_category [$block getMarkerCategories] {
-    incr markers [$marker_category getMarkerCount]
+    if {[$marker_category getName] eq "DRC"} { incr markers [$marker_category getMarkerCount] }
 }
 progress "$markers violations left by the router"
 if {$markers > 0} {
