@@ -636,3 +636,126 @@ The ECO had routed 20,945 nets again for 93 changed cells, in 35 minutes and 38.
 takes the nets of every cell within 2 um of a changed cell, and the buffers in front of the tile
 clock pins brought in every pin of each tile. A tile now counts only with its pins within 2 um of a
 changed cell (commit 5de4ccf).
+
+
+A10: the tile branch balanced after the leaf cut
+------------------------------------------------
+
+A10 rebuilt the top in the working build from its clock tree, on the placement of A9, with the
+balance of commit 5de4ccf and the ECO's narrower reroute rule. The tree stage put one BUFx12 at the
+root of the tile branch::
+
+    flow: tile flops at 535.9 ps, top flops at 553.9 ps late mean
+    flow: 1 buffers to add at the root of the tile branch
+    flow: after the chain the tile flops come 10.7 ps after the top's
+
+.. list-table:: A9 against A10, top
+   :header-rows: 1
+
+   * - Item
+     - A9
+     - A10
+   * - setup after repair at global route
+     - -54.7 ps
+     - -45.3 ps
+   * - hold at FF after global route
+     - +11.0 ps
+     - -12.3 ps, top row flops into the tiles
+   * - detailed route
+     - 3,473 s, no violations
+     - 3,002 s, no violations
+   * - routed tiles against the top's mean, before the ECO
+     - 27 to 59 ps early
+     - 20 ps early to 12 ps late
+   * - setup and hold (FF) before the ECO, extracted
+     - -30.7 ps, -8.9 ps
+     - -51.4 ps, +7.2 ps
+   * - buffers added by the ECO at the tile clock pins
+     - 18
+     - 9, and one BUFx12 at the root of the top's tree
+   * - nets routed again by the ECO
+     - 20,945 in 35 min, 38.7 GB
+     - 7,841 in 32 min, 35.1 GB
+
+At global route the tiles sat late at FF, where their long branch loses less than the top's cells,
+and the top's row flops missed hold into the tiles by up to 12.3 ps. The ECO repairs hold against
+its extraction and ended at +12.0 ps on its estimate.
+
+The ECO's router finished with no violations, but the stage failed::
+
+    [ERROR FLW-0985] 5 routing violations left; the database is kept as 5_3_eco_failed.odb
+
+The five markers were congestion markers of the incremental global route at the clock root
+(usage 200 on a column of 5 to 10 tracks), not router violations. The ECO and the tile clock stage
+now count only the router's markers (commit af7e83c). The database that the stage had kept was
+taken as its output, and its stamp was written again with the corrected script.
+
+After the ECO's reroute, tiles 2 to 7 came 18 to 23 ps ahead of its aim again, tiles 6 and 7
+without any buffer of their own. The ECO reroutes the branch nets that feed its new buffers, and
+they came out faster than before. A9 showed the same. The tile clock stage added 6 buffers and
+stopped three times::
+
+    [ERROR DRT-1231] Pin tiles\[4\].input_stage/row_q\[359\]$_DFF_P_/SE does not have access point
+    flow: attempt 1 stopped at tiles\[4\].input_stage/row_q\[359\]$_DFF_P_, 5 of its nets to route again
+    [ERROR DRT-1231] Pin tiles\[5\].input_stage/row_q\[418\]$_DFF_P_/SE does not have access point
+    flow: attempt 2 stopped at tiles\[5\].input_stage/row_q\[418\]$_DFF_P_, 5 of its nets to route again
+    flow: 411 violations left by the router
+
+Each attempt met a new scan enable pin, and the third call of the router in the same session
+ended after three passes with 411 violations. Removing the wires of the failing cell does not
+converge, so the tile clock stage has no working route in A10.
+
+To read where the top stands, A10's ECO database was copied in a scratch folder to the tile clock
+stage's output, taken through the final stage and GDS, and given to ``signoff run`` without
+``--record``. This run, A10e, is outside the committed flow, and its figures lack the tile clock
+stage. At the time of this record its slack, electrical and drc checks had not printed a verdict.
+The lines that it and the project's checks gave:
+
+    PASS  lvs          7 of 7 items passed, 456 s
+    PASS  ir           2 of 2 items passed, 529 s
+    FAIL  clocks       10 of 11 items passed, 984 s
+            fail pending/port_skew/*: nothing fails under the pending row angora_aut:clocks:port_skew/*: remove the row
+    boundary: in_ready   top takes  629.1 ps of the   600 ps budget, margin  -44.1 ps at tiles[0].rotation_tile/in_ready: FAIL
+    boundary: in_valid   top takes  160.6 ps of the   200 ps budget, margin  +24.4 ps at tiles[7].rotation_tile/in_valid: pass
+    boundary: rst_n      top takes  143.7 ps of the   200 ps budget, margin  +41.3 ps at tiles[0].rotation_tile/rst_n: pass
+    clock slew angora_aut SS: worst 76.4 ps at tiles[3].input_stage/row_q[279]$_DFF_P_/CLK over 3692 clock pins, limit 60 ps; 87.3 ps at tile_clock_1_1_buffer/A anywhere in the tree: FAIL
+
+.. list-table:: A8 against A10e, top
+   :header-rows: 1
+
+   * - Item
+     - A8
+     - A10e
+   * - setup func/SS, worst path in the reports
+     - -22.2 ps (output setup)
+     - +23.6 ps
+   * - hold func/FF
+     - +10.0 ps
+     - -5.2 ps, ``in_valid[0]`` to tile 0's full flag
+   * - port skew
+     - 98.5 ps, 21 registers
+     - within 47.15 ps
+   * - top's share of ``in_ready``, ``in_valid``, ``rst_n``
+     - 679.1, 212.9, 209.4 ps
+     - 629.1, 160.6, 143.7 ps
+   * - top's share of ``in_data`` (budget 200 ps)
+     - 163.2 ps
+     - 201.6 ps
+   * - tiles against the top's mean
+     - -16.5 to +4.7 ps
+     - -19.8 to +1.9 ps, no tile clock stage
+   * - worst clock-pin slew, SS / TT / FF
+     - 124.4 / 122.3 / 122.4 ps at a clock gate
+     - 76.4 / 54.3 / 43.9 ps at a row flop
+
+The leaf cut closed port skew and the late free-running flops, and the clock gates' slew with them.
+The output setup miss at ``in_ready`` is gone, but the top still takes 29 ps more than the tile's
+600 ps ``in_ready`` budget gives. The tiles now sit late at FF, so the top's row flops into the
+tiles need hold buffers, which bring ``in_data`` to 201.6 ps. Hold at FF misses by 5.2 ps where
+``in_valid`` meets a full flag. The row flops' leaves read 76.4 ps of slew at SS.
+
+The next steps are a tile clock stage that routes (or a trim inside the ECO, before its one route),
+the branch nets kept as the ECO found them, hold repair with the fast corner's own balance, a
+repeater on the longest row leaves, and the tile budgets of ``in_ready`` and ``in_data`` set from
+these shares. The global route stage's second congestion report was never written, because
+``tee`` does not substitute the variable in its braced command. This is fixed in the next commit.

@@ -16,28 +16,42 @@ only by M6 straps.
 
 ## Status
 
-The design is **not signed off**. The tile is signed off, because its whole sign-off run S6
-(commit a705884) gives `SIGNOFF PASS angora_tile`. The top is routed with no router or deck
-violations. Its last whole sign-off run is A8 (flow at commit 5f7c7cc, recorded in
-`runs/signoff.csv`), which fails on three items, two of them with one cause. The other checks pass,
-among them DRC, LVS, IR on both rails, clock-pin slew, electrical, crossings, gatesim, equivalence,
-the benches, coverage and mutants. The failing items are as follows:
+The design is **not signed off**. The tile is signed off. Its whole sign-off run S7 (commit
+370acc0), on the tile that a clean checkout builds again byte for byte, gives `SIGNOFF PASS
+angora_tile` with the figures of S6. The top is routed with no router or deck violations. Its last
+whole sign-off run is A8 (flow at commit 5f7c7cc, recorded in `runs/signoff.csv`), which fails on
+three items, two of them with one cause. The other checks pass, among them DRC, LVS, IR on both
+rails, clock-pin slew, electrical, crossings, gatesim, equivalence, the benches, coverage and
+mutants. The failing items are as follows:
 
 - slack misses setup by 7.7 ps from `out_ready` ports into the tiles, and output setup by 22.2 ps
   from a tile's reset copy through the tile's `rst_n` to `in_ready` arc to `in_ready[4]`.
 - clocks finds a port skew of 98.5 ps against 47.15 ps on 21 free-running flops of the input
   registers (full, pending, block and reset copies).
-- drc and clocks also list the pending rows of the V6 spacing and of the clock-pin slew. A8 closed
-  both, and the rows are now removed.
 
-In A8 the free-running flops got separate leaf drivers, which brought their clock-pin slew from
-140.9 ps to within the limit. The drivers still hang on one long net that the clock tree builder
-drew across two input registers, and these flops are therefore clocked 61 to 98 ps after the mean.
-That late clock and the 96 ps hold buffer that it brought onto the tile's `in_ready` path cause the
-output setup miss. On the `out_ready` path a 77 ps hold buffer sits between the port and its
-buffer, and tile 7 is 16.5 ps ahead of the top's flops. The flow now cuts those nets and the nets
-of the clock gates with a repeater in front of each group driver. At the tree stage this keeps each
-such net within 75 um. No routed run has been made with it yet.
+In A8 the free-running flops hung on one long net that the clock tree builder drew across two
+input registers, and were clocked 61 to 98 ps after the mean. That late clock and the 96 ps hold
+buffer that it brought onto the tile's `in_ready` path cause the output setup miss. On the
+`out_ready` path a 77 ps hold buffer sits between the port and its buffer, and tile 7 is 16.5 ps
+ahead of the top's flops. The flow now cuts those nets and the nets of the clock gates, with a
+repeater in front of each group driver.
+
+The first `make signoff` from a clean checkout (run A9, commit a573950) rebuilt the tile byte for
+byte and routed the top with the new leaf cut, and stopped in the top's tile clock stage with a
+router error (DRT-1231, a pin without an access point). Run A10 rebuilt the top from its clock tree
+with the tile branch balanced after the leaf cut, which brought the routed tiles from 27 to 59 ps
+early (A9) to within 20 ps of the top's flops. Both runs are recorded in *Top back end and
+sign-off*.
+
+A10's tile clock stage could not route (DRT-1231 three times), so A10 has no final database
+from the flow. To see where the top stands, its ECO database was taken through the final stage and
+the sign-off command in a scratch folder, outside the committed flow and without `--record`. There
+port skew has nothing left under its pending row, setup at SS is met with +23.6 ps in the reports,
+and hold at FF misses by 5.2 ps from `in_valid[0]` into tile 0's full flag. The project's checks on
+that database find `in_valid` and `rst_n` within their budgets (160.6 and 143.7 ps of 200), but
+`in_ready` at 629.1 ps of 600 and `in_data` at 201.6 ps of 200, tiles 2 to 7 14 to 20 ps ahead of
+the top's flops without the tile clock stage, and 76.4 ps of clock-pin slew at SS on a row flop
+(54.3 ps at TT, which sign-off judges).
 
 Of the project's checks on A8, scan shift through the top's 64 chains and the tile's 7, four-state reset on RTL and
 netlists, SLVT share, utilization and chain lengths pass. Flat timing across both levels fails at
@@ -57,7 +71,7 @@ Each figure names the run and the commit that made it. The runs are recorded in
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | S6, a705884 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | S7, 370acc0 (and S6, a705884) |
 | Sign-off, top | SIGNOFF PASS | FAIL: slack, clocks (port skew); 26 checks pass | A8, 5f7c7cc |
 | Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | S6, a705884 |
 | Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | S6, a705884 |
