@@ -21,7 +21,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Route
-tee -quiet -variable route_log {global_route -congestion_report_file $reports/5_1_global_route_congestion.rpt -verbose}
+tee -quiet -variable route_log [list global_route -congestion_report_file $reports/5_1_global_route_congestion.rpt -verbose]
 set total [lindex [regexp -all -inline -line {^Total\s.*$} $route_log] end]
 progress "global route usage and overflow H / V: [lrange $total 3 end]"
 set summary [open $reports/5_1_global_route_usage.txt w]
@@ -88,7 +88,7 @@ estimate_parasitics -placement
 repair_hold
 detailed_placement
 check_placement -verbose
-tee -quiet -variable route_log {global_route -congestion_report_file $reports/5_1_global_route_congestion.rpt -verbose}
+tee -quiet -variable route_log [list global_route -congestion_report_file $reports/5_1_global_route_congestion.rpt -verbose]
 set total [lindex [regexp -all -inline -line {^Total\s.*$} $route_log] end]
 progress "second global route usage and overflow H / V: [lrange $total 3 end]"
 estimate_parasitics -global_routing

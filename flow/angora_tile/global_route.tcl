@@ -12,7 +12,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 
 # Route
 pin_access
-tee -quiet -variable route_log {global_route -congestion_report_file $::env(BUILD_DIR)/reports/11_global_route_congestion.rpt -verbose}
+tee -quiet -variable route_log [list global_route -congestion_report_file $::env(BUILD_DIR)/reports/11_global_route_congestion.rpt -verbose]
 set overflow [lindex [regexp -all -inline -line {^Total\s.*$} $route_log] end]
 progress "global route usage and overflow: [lrange $overflow 1 end]"
 
