@@ -202,3 +202,39 @@ is routed. The last column links the record of each run that decided something.
      - not read
      - not read
      - :doc:`top_signoff`
+   * - A10
+     - top, branch balanced after the leaf cut
+     - 5de4ccf
+     - ECO; tile clock stage not routed
+     - -51.4 (routed, before the ECO)
+     - -724.7
+     - +7.2 (FF)
+     - 0
+     - 0 router
+     - not read
+     - not read
+     - :doc:`top_signoff`
+   * - A10e
+     - A10's ECO database, final stage and sign-off in a scratch folder
+     - af7e83c
+     - partial sign-off
+     - +23.6
+     - 0
+     - -5.2 (FF)
+     - 0
+     - 0 router
+     - not read
+     - not read
+     - :doc:`top_signoff`
+   * - S7
+     - tile, rebuilt from a clean checkout in A9
+     - 370acc0
+     - final, sign-off (PASS)
+     - +8.96
+     - 0
+     - +5.8
+     - 0
+     - 0 router, 0 judged
+     - 3,115
+     - not read
+     - :doc:`tile_signoff`

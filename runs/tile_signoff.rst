@@ -150,3 +150,15 @@ S6 was run with ``--record`` at commit a705884, and its figures are in ``runs/si
 scan shift check (``make check-scan-tile``) passed on the final netlist, with 7 chains of 459 flops
 that invert at each stage.
 
+
+S7: the tile from a clean checkout
+----------------------------------
+
+Run A9 built the tile from RTL in a fresh clone at commit a573950 with an empty build folder. Its
+final DEF and netlist match the working build's tile byte for byte. The whole sign-off run S7 on
+that tile, at commit 370acc0 with ``--record``, gives the figures of S6 again, so
+``runs/signoff.csv`` did not change::
+
+    SIGNOFF PASS angora_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The tile's drc check read 36 of the die's 60 windows, as in S6.
