@@ -708,11 +708,19 @@ converge, so the tile clock stage has no working route in A10.
 To read where the top stands, A10's ECO database was copied in a scratch folder to the tile clock
 stage's output, taken through the final stage and GDS, and given to ``signoff run`` without
 ``--record``. This run, A10e, is outside the committed flow, and its figures lack the tile clock
-stage. At the time of this record its slack, electrical and drc checks had not printed a verdict.
-The lines that it and the project's checks gave:
+stage. The lines that it and the project's checks gave::
+
+    SIGNOFF FAIL angora_aut (not signed off): 26 passed; failed: slack, clocks, levels, record; not applicable: frozen, antenna, rebuilt, faults
+    fail hold/func/FF: -0.005212 ns (at least 0), in_valid[0] to tiles[0].input_stage/full_q$_SDFFE_PN0P_/D; 1 of 11046 endpoints miss, by 0.005212 ns in all
+    fail hold/shift/FF: -0.004537 ns (at least 0), in_valid[0] to tiles[0].input_stage/full_q$_SDFFE_PN0P_/D; 1 of 11046 endpoints miss, by 0.004537 ns in all
+    fail pending/setup/func/SS: nothing fails under the pending row angora_aut:slack:setup/func/SS: remove the row
+    fail pending/output_setup/func/SS: nothing fails under the pending row angora_aut:slack:output_setup/func/SS: remove the row
+    fail angora_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  drc          3 of 3 items passed, 1461 s
 
     PASS  lvs          7 of 7 items passed, 456 s
     PASS  ir           2 of 2 items passed, 529 s
+    PASS  electrical   13 of 13 items passed, 116 s
     FAIL  clocks       10 of 11 items passed, 984 s
             fail pending/port_skew/*: nothing fails under the pending row angora_aut:clocks:port_skew/*: remove the row
     boundary: in_ready   top takes  629.1 ps of the   600 ps budget, margin  -44.1 ps at tiles[0].rotation_tile/in_ready: FAIL
@@ -748,7 +756,11 @@ The lines that it and the project's checks gave:
      - 124.4 / 122.3 / 122.4 ps at a clock gate
      - 76.4 / 54.3 / 43.9 ps at a row flop
 
-The leaf cut closed port skew and the late free-running flops, and the clock gates' slew with them.
+The levels check fails because the scratch folder held no tile sign-off run of its own, and the
+record check because A10e's figures differ from A8's recorded ones (setup +23.6 ps against
+-22.2 ps, and 28.1 mW of power against 158.9 mW, since the tile's power in the scratch folder came
+from its Liberty view alone). The leaf cut closed port skew and the late free-running flops, and
+the clock gates' slew with them.
 The output setup miss at ``in_ready`` is gone, but the top still takes 29 ps more than the tile's
 600 ps ``in_ready`` budget gives. The tiles now sit late at FF, so the top's row flops into the
 tiles need hold buffers, which bring ``in_data`` to 201.6 ps. Hold at FF misses by 5.2 ps where

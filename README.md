@@ -45,9 +45,12 @@ sign-off*.
 
 A10's tile clock stage could not route (DRT-1231 three times), so A10 has no final database
 from the flow. To see where the top stands, its ECO database was taken through the final stage and
-the sign-off command in a scratch folder, outside the committed flow and without `--record`. There
-port skew has nothing left under its pending row, setup at SS is met with +23.6 ps in the reports,
-and hold at FF misses by 5.2 ps from `in_valid[0]` into tile 0's full flag. The project's checks on
+the sign-off command in a scratch folder, outside the committed flow and without `--record` (run
+A10e). It gives SIGNOFF FAIL with 26 checks passing, DRC, LVS and IR among them. Setup and output
+setup are met (+23.6 ps) and port skew is within its limit, so nothing is left under those three
+pending rows. Hold at FF misses by 5.2 ps at one endpoint, from `in_valid[0]` into tile 0's full
+flag. The levels and record checks fail only because the scratch folder held no tile sign-off run
+and no record of its own. The project's checks on
 that database find `in_valid` and `rst_n` within their budgets (160.6 and 143.7 ps of 200), but
 `in_ready` at 629.1 ps of 600 and `in_data` at 201.6 ps of 200, tiles 2 to 7 14 to 20 ps ahead of
 the top's flops without the tile clock stage, and 76.4 ps of clock-pin slew at SS on a row flop
