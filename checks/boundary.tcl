@@ -33,10 +33,15 @@ if {[dict size $budgets] != 9} { fail "[dict size $budgets] port budgets read fr
 puts "$tag [dict size $budgets] tile port budgets read from $::env(TILE_SDC)"
 
 # Time the top at SS with its extracted wires
+# The parasitics come before the constraints, since the port budgets count from a register chosen
+# when they are read, and without wires that register stood 30 ps after the mean (run A10).
 source flow/angora_aut/session.tcl
 set ::clock_tree_built 1
-load_top_stage $::env(CHECK_DB)
+read_libraries
+read_liberty $::env(TILE_VIEWS)/angora_tile_SS.lib
+read_db $::env(CHECK_DB)
 read_spef $::env(CHECK_SPEF)
+read_constraints
 set_propagated_clock [all_clocks]
 set insertion [tile_insertion_delay]
 lassign [late_clock_arrivals] register_mean tile_pins

@@ -2,8 +2,8 @@
 
 source flow/angora_aut/session.tcl
 
-progress "reading $::env(BUILD_DIR)/5_4_tile_clock.odb"
-read_db $::env(BUILD_DIR)/5_4_tile_clock.odb
+progress "reading $::env(BUILD_DIR)/5_4_fast_hold.odb"
+read_db $::env(BUILD_DIR)/5_4_fast_hold.odb
 set block [ord::get_db_block]
 set final $::env(BUILD_DIR)/final
 file mkdir $final
