@@ -451,9 +451,30 @@ clock routes on M4 to M7. The global route and the ECO stage delay early groups 
 Before its repairs, the ECO stage puts buffers in front of each tile's clock pin on the
 extracted layout, so that the repairs see the boundary as it stays. The aim is the top's
 mean plus 5 ps. The stage adds BUFx12 buffers while the tile's flops are more than 10 ps
-ahead of the aim, and sizes the last one from BUFx2 to BUFx12 to land nearest the aim. A
-last stage trims what the ECO's routing leaves in the same way, and leaves a tile within
-6 ps of the aim alone.
+ahead of the aim, and sizes the last one from BUFx2 to BUFx12 to land nearest the aim.
+What the ECO's routing leaves of the offset stays. A trim after routing needs new buffers
+and their routes, and the router stopped on them with DRT-1231 in runs A9 and A10, on
+scan enable pins of row flops that the trim had not touched.
+
+Hold after routing
+~~~~~~~~~~~~~~~~~~
+
+The last stage before fill adds no cell and changes no wire. It reads the fast corner
+alone, then the extracted wires, then each mode's constraints, so that the port budgets
+count from the same register as in sign-off. A session that reads the constraints before
+the wires chooses that register from arrivals without wire delay. The ECO stage reads its
+database that way, and in run A10 its register stood 23 ps after the fast corner's mean,
+so the ECO passed a port path from ``in_valid[0]`` into tile 0's full flag that sign-off
+failed by 5.2 ps at FF.
+
+On each endpoint with less than 3 ps of hold slack, the stage takes SLVT cells of the data
+path back to LVT. It also clocks the capture flop sooner, by taking its LVT leaf buffer to
+SLVT when that buffer clocks at most eight registers, and the buffers above it that drive
+nothing else. A swap needs 15 ps of setup slack at the slow corner through the cell, or
+at every register that the leaf clocks. That slack is read before the swaps in a session
+of its own. A swap stays only if the endpoint gains and no other endpoint falls below the
+3 ps. On A10's ECO database five swaps took the functional mode's hold at FF from -5.2 to
++1.6 ps, with setup at SS unchanged at +23.6 ps.
 
 Scan
 ~~~~
@@ -786,9 +807,8 @@ budgets leaves 313 ps inside the tile after the 30 ps setup uncertainty.
 The two levels close against the same numbers only if each tile budget covers two parts.
 The first is what the top takes of the period on that path, counted from the mean clock
 arrival of the top's flops. The second is an allowance for the offset between a tile's
-flops and the top's. The allowance is 15 ps. The tile clock stages aim the tiles' flops at
-the top's mean plus 5 ps and land within 6 ps of the aim, and the extraction moves them by
-a few ps more. For an input the top's share is the arrival at the tile pin. For an output
+flops and the top's. The allowance is 15 ps. The ECO stage aims the tiles' flops at the
+top's mean plus 5 ps, and its routing moves them by up to 20 ps (run A10). For an input the top's share is the arrival at the tile pin. For an output
 it is the period less the uncertainty and the required time at the tile pin.
 ``make check-boundary`` measures both on the final layout at SS. It fails when a share and
 the allowance exceed a budget, or when a tile's offset exceeds the allowance. On run A8 it
