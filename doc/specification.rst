@@ -459,9 +459,9 @@ scan enable pins of row flops that the trim had not touched.
 Hold after routing
 ~~~~~~~~~~~~~~~~~~
 
-The last stage before fill adds no cell and changes no wire. It reads the fast corner
-alone, then the extracted wires, then each mode's constraints, so that the port budgets
-count from the same register as in sign-off. A session that reads the constraints before
+The last stage before fill adds no cell and changes no wire. Its hold step reads the fast
+corner alone, then the extracted wires, then each mode's constraints, so that the port
+budgets count from the same register as in sign-off. A session that reads the constraints before
 the wires chooses that register from arrivals without wire delay. The ECO stage reads its
 database that way, and in run A10 its register stood 23 ps after the fast corner's mean,
 so the ECO passed a port path from ``in_valid[0]`` into tile 0's full flag that sign-off
@@ -473,8 +473,16 @@ SLVT when that buffer clocks at most eight registers, and the buffers above it t
 nothing else. A swap needs 15 ps of setup slack at the slow corner through the cell, or
 at every register that the leaf clocks. That slack is read before the swaps in a session
 of its own. A swap stays only if the endpoint gains and no other endpoint falls below the
-3 ps. On A10's ECO database five swaps took the functional mode's hold at FF from -5.2 to
-+1.6 ps, with setup at SS unchanged at +23.6 ps.
+3 ps. On A10's ECO database the functional mode's hold at FF went from -5.2 to +1.6 ps, with
+setup at SS at +23.3 ps.
+
+The same stage first holds the port registers away from sign-off's skew limit of 5% of the
+period (47.15 ps) around their mean. A10's worst row flop stood 47.145 ps after the mean,
+and two swaps of the hold stage moved the mean by the 0.005 ps that took it over. A leaf
+buffer whose registers all stand more than 40 ps after the mean goes to SLVT, where each
+register keeps 15 ps of setup slack, and stays so only if those registers come nearer the
+mean and no other register moves further from it. On A10 three swaps brought the worst
+register to 41.4 ps.
 
 Scan
 ~~~~

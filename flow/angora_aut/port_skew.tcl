@@ -1,0 +1,97 @@
+# Angora cluster port register skew at the slow corner
+
+source flow/angora_aut/session.tcl
+
+# Read the wires before the constraints, so that the port budgets count from the mean
+set ::clock_tree_built 1
+set input $::env(SKEW_INPUT)
+progress "reading $input at the slow corner"
+read_libraries
+read_liberty $::env(TILE_VIEWS)/angora_tile_SS.lib
+read_db $input
+read_spef $::env(BUILD_DIR)/5_3_eco.spef
+read_constraints
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports test_mode]
+
+# Clock arrival of each of the top's registers, midway between early and late, against their mean
+proc register_offsets {} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "angora_tile"} continue
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq ""} continue
+        lappend arrivals [list $pin [expr {($late + $early) / 2.0}]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+    return [lmap entry $arrivals { list [lindex $entry 0] [expr {[lindex $entry 1] - $mean}] }]
+}
+
+proc leaf_offset {net} {
+    set worst 0.0
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    foreach entry [register_offsets] {
+        if {[lindex $entry 0] in $loads} { set worst [expr {max($worst, abs([lindex $entry 1]))}] }
+    }
+    return $worst
+}
+
+proc worst_offset {} {
+    set worst 0.0
+    foreach entry [register_offsets] { set worst [expr {max($worst, abs([lindex $entry 1]))}] }
+    return $worst
+}
+
+# Clock the latest registers sooner by their leaf buffer in SLVT
+# Sign-off holds every register on a port path within 5% of the period (47.15 ps) of the mean. In run
+# A10 a row flop of tile 0 stood 47.145 ps after it, and the hold stage's swaps moved the mean by
+# 0.005 ps. A leaf buffer whose registers all stand more than 40 ps after the mean goes to SLVT, if
+# each of them keeps 15 ps of setup slack, and stays so only if their offset shrinks and no register
+# moves further from the mean.
+set limit 40.0
+set floor 15.0
+set swaps 0
+set start [worst_offset]
+progress [format "worst register %.2f ps from the mean before the swaps" $start]
+set leaves {}
+foreach entry [register_offsets] {
+    lassign $entry pin offset
+    if {$offset <= $limit} continue
+    set net [get_nets -of_objects $pin]
+    dict set leaves [get_full_name $net] $net
+}
+dict for {name net} $leaves {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set buffer [get_cells -of_objects $driver]
+    if {![regexp {^(BUF\S*)_ASAP7_75t_L$} [get_property $buffer ref_name] -> base]} continue
+    set fit 1
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set register [get_cells -of_objects $load]
+        foreach data [get_pins -of_objects $register -filter "direction == input"] {
+            if {[get_property $data lib_pin_name] eq "CLK"} continue
+            set slack [get_property $data slack_max]
+            if {$slack ne "" && $slack < $floor} { set fit 0 }
+        }
+    }
+    if {!$fit} {
+        progress "$name: a register has less than $floor ps of setup slack, left alone"
+        continue
+    }
+    set before [worst_offset]
+    set leaf_before [leaf_offset $net]
+    replace_cell $buffer ${base}_ASAP7_75t_SL
+    set after [worst_offset]
+    if {[leaf_offset $net] < $leaf_before && $after <= $before + 0.01} {
+        incr swaps
+        progress [format "%s: %s to %s_ASAP7_75t_SL, worst offset %.2f to %.2f ps" $name [get_full_name $buffer] $base $before $after]
+    } else {
+        replace_cell $buffer ${base}_ASAP7_75t_L
+    }
+}
+unset_case_analysis [get_ports test_mode]
+progress [format "worst register %.2f ps from the mean after %d swaps; setup WNS %.1f ps" [worst_offset] $swaps \
+    [expr {[sta::worst_slack_cmd max] * 1e12}]]
+write_db $::env(SKEW_OUTPUT)
+progress "wrote $::env(SKEW_OUTPUT)"
