@@ -211,7 +211,7 @@ signoff:
 	$(MAKE) top-final top-gds
 	@status=0; \
 	signoff run signoff/angora_tile.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/angora_aut.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/angora_aut.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -j 8 ir-maps || status=1; \
 	$(MAKE) -j 4 handoff || status=1; \

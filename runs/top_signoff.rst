@@ -771,3 +771,64 @@ the branch nets kept as the ECO found them, hold repair with the fast corner's o
 repeater on the longest row leaves, and the tile budgets of ``in_ready`` and ``in_data`` set from
 these shares. The global route stage's second congestion report was never written, because
 ``tee`` does not substitute the variable in its braced command. This is fixed in the next commit.
+
+A10h: hold at the fast corner without new cells
+-----------------------------------------------
+
+A10e's one hold miss was a port path that the ECO had passed. The ECO reads both corners, then
+its constraints and only then the extraction. The port budgets count from one register that
+``at_mean_arrival`` chooses when the constraints are read, and without wires it chose
+``tiles[7].input_stage/row_q[347]``, which stands 30 ps after the mean at SS and 23 ps after it
+at FF. Read in a session of the fast corner alone with the wires first, as sign-off reads it,
+the same database gives sign-off's figure::
+
+    two corners, constraints first   fast corner: hold WNS 7.6 ps
+    two corners, wires first         fast corner: hold WNS -2.8 ps
+    fast corner alone, wires first   func mode, fast corner: hold WNS -5.2 ps
+
+The boundary check had the same fault, and read 30 ps less of the ``in_ready`` share than
+there is (629.1 against 659.5 ps on A10e).
+
+The tile clock stage, which could not route its trim, is replaced by a stage that adds no cell
+and changes no wire (commit 980b189). It reads the slow corner's setup slack in one session, then
+each mode's hold in a session of the fast corner alone, and on each endpoint under 3 ps of hold
+slack it takes SLVT cells of the data path back to LVT, or the capture flop's leaf buffer and the
+buffers above it that drive nothing else from LVT to SLVT. On A10's ECO database it made five
+swaps::
+
+    flow: func mode, fast corner: hold WNS -5.2 ps, TNS -5.2 ps before the swaps
+    flow: tiles[0].input_stage/full_q$_SDFFE_PN0P_/D: hold21671 to BUFx4_ASAP7_75t_L, -5.2 to -4.0 ps
+    flow: tiles[0].input_stage/full_q$_SDFFE_PN0P_/D: clock_leaf_buffer15263 to BUFx4_ASAP7_75t_SL, -4.0 to -1.4 ps
+    flow: tiles[0].input_stage/full_q$_SDFFE_PN0P_/D: clock_leaf_repeater15264 to BUFx12_ASAP7_75t_SL, -1.4 to 1.6 ps
+    flow: tiles[7].input_stage/full_q$_SDFFE_PN0P_/D: hold21683 to BUFx4_ASAP7_75t_L, 1.4 to 2.7 ps
+    flow: tiles[7].input_stage/full_q$_SDFFE_PN0P_/D: clock_leaf_buffer15249 to BUFx4_ASAP7_75t_SL, 2.7 to 5.0 ps
+    flow: func mode, fast corner: hold WNS 1.6 ps, TNS 0.0 ps after 5 swaps
+    flow: shift mode, fast corner: hold WNS 13.5 ps, TNS 0.0 ps before the swaps
+    flow: setup at the slow corner: setup WNS 23.6 ps, TNS 0.0 ps
+
+That database went through the final stage and GDS in the scratch folder of A10e, and through
+the timing, routing and LVS checks of the sign-off command (run A10h, without DRC, IR, the
+function checks and ``--record``). Its slack check fails only on the two pending rows that A10e
+had already emptied, which commit 980b189 removes:
+
+.. list-table:: A10e against A10h, top, sign-off's reports
+   :header-rows: 1
+
+   * - Item
+     - A10e
+     - A10h
+   * - hold func/FF
+     - -5.2 ps
+     - +1.6 ps
+   * - hold shift/FF
+     - -4.5 ps
+     - +2.3 ps
+   * - hold func/SS
+     - +27.3 ps
+     - +27.8 ps
+   * - setup func/SS
+     - +23.6 ps
+     - +23.6 ps
+   * - setup shift/SS
+     - +4,550 ps
+     - +4,550 ps
