@@ -100,7 +100,8 @@ estimate_parasitics -placement
 # 66 ps ahead of the mean arrival, which sits with the 3,600 flops behind the row clock gates. That broke
 # the port skew limit (5% of the period), and the long leaf wires to them gave 190 ps of clock slew.
 # Each round puts one buffer beside the early flops of a leaf net, until every flop is within 25 ps.
-set delay_master BUFx4_ASAP7_75t_L
+# Groups of more than eight flops get a BUFx8, as in the later stages: in run A10 a BUFx4 in front of 30
+# row flops gave their clock pins 76 ps of slew at SS.
 set delay_buffers 0
 for {set round 0} {$round < 6} {incr round} {
     set_case_analysis 0 [get_ports test_mode]
@@ -131,7 +132,8 @@ for {set round 0} {$round < 6} {incr round} {
             lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         }
         set location [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
-        insert_buffer -buffer_cell $delay_master -net $net -load_pins $pins -location $location \
+        set master [expr {[llength $pins] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+        insert_buffer -buffer_cell $master -net $net -load_pins $pins -location $location \
             -buffer_name clock_skew_buffer -net_name clock_skew_net
         incr delay_buffers
     }

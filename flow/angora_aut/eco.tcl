@@ -3,10 +3,7 @@
 source flow/angora_aut/session.tcl
 
 set ::clock_tree_built 1
-load_top_corners $::env(BUILD_DIR)/5_2_detail_route.odb
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(BUILD_DIR)/5_2_detail_route.spef
-}
+load_top_corners $::env(BUILD_DIR)/5_2_detail_route.odb $::env(BUILD_DIR)/5_2_detail_route.spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(BUILD_DIR)/reports
