@@ -226,6 +226,18 @@ is routed. The last column links the record of each run that decided something.
      - not read
      - not read
      - :doc:`top_signoff`
+   * - A10h
+     - A10's ECO database with the hold swaps, final stage and sign-off's timing, routing and LVS checks in a scratch folder
+     - 980b189
+     - partial sign-off
+     - +23.6
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0 router
+     - not read
+     - not read
+     - :doc:`top_signoff`
    * - S7
      - tile, rebuilt from a clean checkout in A9
      - 370acc0

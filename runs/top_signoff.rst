@@ -832,3 +832,33 @@ had already emptied, which commit 980b189 removes:
    * - setup shift/SS
      - +4,550 ps
      - +4,550 ps
+   * - port skew func/SS, worst port register
+     - 47.145 ps, ``tiles[0].input_stage/row_q[14]``
+     - 47.150 ps, the same register (limit 47.15 ps)
+
+The clocks check of A10h failed where A10e had passed::
+
+    fail port_skew/func/SS/clk: 0.04715 ns (at most 0.04715), tiles[0].input_stage/row_q[14]$_DFF_P_/CLK at 0.5719, mean 0.5248; 1 of 3665 port registers over
+
+A row flop of tile 0 had stood 0.005 ps inside the limit in A10e, and the two full flags that the
+hold swaps clocked sooner moved the mean of the 3,665 port registers by that much. The stage
+therefore starts with a session at SS that takes a leaf buffer to SLVT where all of its registers
+stand more than 40 ps after the mean, each keeps 15 ps of setup slack, and none moves further
+from the mean (commit f5f61e5). On A10's ECO database::
+
+    flow: worst register 47.15 ps from the mean before the swaps
+    flow: clock_leaf_net15222: clock_leaf_buffer15223 to BUFx8_ASAP7_75t_SL, worst offset 47.15 to 41.57 ps
+    flow: worst register 41.38 ps from the mean after 3 swaps; setup WNS 23.5 ps
+    flow: func mode, fast corner: hold WNS 1.6 ps, TNS 0.0 ps after 4 swaps
+    flow: shift mode, fast corner: hold WNS 13.5 ps, TNS 0.0 ps before the swaps
+
+The project's flat timing check passes on A10h: setup at SS +109.8 ps and hold at FF +11.4 ps
+across the tile boundary, from the tile's ``in_ready`` flop into a full flag. The boundary check,
+now reading the wires before the constraints, gives 659.4 ps for ``in_ready`` and 201.6 ps for
+``in_data``. Both shares hold a hold buffer of about 90 ps at SS. The one on ``in_data``
+(``hold24348``) came from the global route's repair, whose estimate read the top's row flops
+12.3 ps short of hold into the tiles at FF. Flat timing now reads at least 49.1 ps of hold slack
+at FF on every path from the top into the tiles. The one on ``in_ready`` (``hold24548``) came from
+the ECO's repair, where the port ``in_ready[0]`` was timed against a register 23 ps after the fast
+corner's mean. The DRC, IR and function checks were not run on A10h, and it has no record in
+``runs/signoff.csv``.
