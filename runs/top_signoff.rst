@@ -859,6 +859,6 @@ now reading the wires before the constraints, gives 659.4 ps for ``in_ready`` an
 (``hold24348``) came from the global route's repair, whose estimate read the top's row flops
 12.3 ps short of hold into the tiles at FF. Flat timing now reads at least 49.1 ps of hold slack
 at FF on every path from the top into the tiles. The one on ``in_ready`` (``hold24548``) came from
-the ECO's repair, where the port ``in_ready[0]`` was timed against a register 23 ps after the fast
-corner's mean. The DRC, IR and function checks were not run on A10h, and it has no record in
+the ECO's repair, in the session that timed the ports against a register 23 ps after the fast
+corner's mean. Which endpoint it served there was not read. The DRC, IR and function checks were not run on A10h, and it has no record in
 ``runs/signoff.csv``.
