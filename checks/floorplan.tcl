@@ -1,8 +1,6 @@
 # Floorplan and scan check
 
-# Usage: openroad -exit checks/floorplan.tcl with CHECK_DB, CHECK_LEVEL (angora_tile or angora_aut),
-# and CHECK_STAGE (placed or stitched). Exits 1 on any miss.
-
+# Level (angora_tile or angora_aut) and stage (placed or stitched) under check
 set db_file $::env(CHECK_DB)
 set level $::env(CHECK_LEVEL)
 set stitched [expr {$::env(CHECK_STAGE) eq "stitched"}]

@@ -1,6 +1,6 @@
 # Deliberately damaged tile for the floorplan check
 
-# Moves one flop into the keep-out and cuts one scan chain, then writes CHECK_BAD_DB.
+# Read the tile
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]

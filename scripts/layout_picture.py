@@ -1,10 +1,10 @@
 # Layout picture of a GDS
 
-# Usage: GDS=layout.gds OUT=picture.png [W=1600 H=700] klayout -zz -r scripts/layout_picture.py
 import os
 
 import pya
 
+# Read the stream, picture and size from the environment (run under klayout -zz -r)
 gds = os.environ["GDS"]
 out = os.environ["OUT"]
 width = int(os.environ.get("W", "1600"))

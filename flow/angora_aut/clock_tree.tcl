@@ -38,7 +38,7 @@ set insertion [tile_insertion_delay]
 
 # Give the tiles a branch of their own from the root
 # The eight tile pins sit one tile pitch apart along the row, so a binary tree of buffers over them is
-# balanced by its shape alone: one buffer at the middle of each group of pins, fed from the middle of
+# balanced by its shape alone. Each group of pins gets one buffer at its middle, fed from the middle of
 # the group above, with a repeater halfway along any wire over 150 um. The branch starts at the root
 # mux, ahead of the top's tree, since each tile's own tree must come ahead of the top's flops by the
 # tile's insertion delay.
@@ -100,8 +100,8 @@ estimate_parasitics -placement
 # 66 ps ahead of the mean arrival, which sits with the 3,600 flops behind the row clock gates. That broke
 # the port skew limit (5% of the period), and the long leaf wires to them gave 190 ps of clock slew.
 # Each round puts one buffer beside the early flops of a leaf net, until every flop is within 25 ps.
-# Groups of more than eight flops get a BUFx8, as in the later stages: in run A10 a BUFx4 in front of 30
-# row flops gave their clock pins 76 ps of slew at SS.
+# Groups of more than eight flops get a BUFx8, as in the later stages, because in run A10 a BUFx4 in
+# front of 30 row flops gave their clock pins 76 ps of slew at SS.
 set delay_buffers 0
 for {set round 0} {$round < 6} {incr round} {
     set_case_analysis 0 [get_ports test_mode]

@@ -116,8 +116,8 @@ check_placement -verbose
 
 # Reroute the nets of the new and resized cells and of every pin within 2 um of one
 # A pin next to a moved cell can lose its access point while its old wire stays. A tile counts only with
-# its pins near a changed cell: in run A9 the buffers in front of the tile clock pins brought in all of
-# the tiles' pins, and 93 changed cells rerouted 20,945 nets in 35 minutes and 38 GB.
+# its pins near a changed cell, because in run A9 the buffers in front of the tile clock pins brought in
+# all of the tiles' pins, and 93 changed cells rerouted 20,945 nets in 35 minutes and 38 GB.
 set halo [expr {2 * $dbu}]
 set boxes {}
 foreach inst [$block getInsts] {

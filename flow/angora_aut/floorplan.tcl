@@ -94,8 +94,9 @@ set edge [expr {4 * $row_height}]
 set halo $row_height
 
 # Size the bands from the cells that go into them
-# South: the top's logic after the scan swap and a buffer at every south port. North: a buffer at every
-# north port. A band is filled to 40%, which leaves room for the clock tree, hold and repair buffers.
+# The south band takes the top's logic after the scan swap and a buffer at every south port, and the
+# north band a buffer at every north port. A band is filled to 40%, which leaves room for the clock
+# tree, hold and repair buffers.
 set standard_cells {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} { lappend standard_cells $inst }

@@ -33,7 +33,7 @@ set core_x [expr {double([$core xMin]) / $dbu}]
 # M7 straps (0.544 um, the widest that M7 allows, a pair every 5.4 um) cross every M6 supply strap of
 # each tile and every rail stack of the bands. M8 (1.9 um, a pair every 6 um) spreads the bump current
 # along the row, and its 1.1 um spacing stays above the 1.0 um that the technology asks of wide M8.
-# With two bump rows the drop sat between the grid and the tile pins and in M9 above the pads: the
+# With two bump rows the drop sat between the grid and the tile pins and in M9 above the pads. The
 # sign-off run with M7 pairs every 10.8 um, 1.6 um M8 and 1.6 um M9 read 2.74% on VSS against 2.0%.
 # The same analysis on trial grids of this floorplan read 2.33% with the wider and added M9 below,
 # 1.81% with M7 pairs every 5.4 um as well, and 1.67% with the wider M8 too.
@@ -48,7 +48,7 @@ add_pdn_stripe -grid top -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 1.
 # a pad of either supply, in any row, lands on two straps of its own. Eight 1.6 um straps, alternating,
 # fill the 34.4 um between columns and carry the current up and down the die. Each group is one command,
 # because pdngen drops a strap of a later command that comes within about 2 um of a strap of the other
-# supply from an earlier one: split into two commands, the column group lost one VDD strap a column.
+# supply from an earlier one. Split into two commands, the column group lost one VDD strap a column.
 set column_width 3.0
 set column_spacing 1.2
 set column_span [expr {4 * $column_width + 3 * $column_spacing}]

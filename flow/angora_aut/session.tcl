@@ -217,9 +217,9 @@ proc late_clock_arrivals {} {
 
 # Delay each tile's clock pin until its flops come just after the top's flops
 # The out_ready paths into a tile need its flops no earlier than the mean of the top's flops, and the
-# in_ready and out_data paths out of it lose what the tile comes later, so the aim is the mean plus 5 ps. Buffers in
-# front of the pin add about 20 ps each at SS, so a BUFx12 goes in while the tile is more than 10 ps
-# early, and the last one then takes the size, from BUFx2 to BUFx12, that lands the flops nearest the aim.
+# in_ready and out_data paths out of it lose what the tile comes later, so the aim is the mean plus 5 ps.
+# Buffers in front of the pin add about 20 ps each at SS. A BUFx12 goes in while the tile is more than
+# 10 ps early, and the last one takes the size, from BUFx2 to BUFx12, that lands the flops nearest the aim.
 proc align_tile_clocks {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

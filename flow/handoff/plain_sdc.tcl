@@ -34,7 +34,7 @@ dict for {clock pin} $references {
         set paths [$vertex path_iterator rise $side]
         while {[$paths has_next]} {
             set path [$paths next]
-            # Read the clock from the path tag (index, scene, edge and side, clock, clock edge, kind).
+            # Read the clock from the path tag (index, scene, edge and side, clock, clock edge, kind)
             if {![regexp {^\S+ \S+ \S+ (\S+) \S+ \(clock prop\)} [$path tag] -> tag_clock] || $tag_clock ne $clock} continue
             lappend found [sta::time_sta_ui [$path arrival]]
         }
