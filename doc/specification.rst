@@ -818,27 +818,31 @@ arrival of the top's flops. The second is an allowance for the offset between a 
 flops and the top's. The allowance is 15 ps. The ECO stage aims the tiles' flops at the
 top's mean plus 5 ps, and its routing moves them by up to 20 ps (run A10). For an input the top's share is the arrival at the tile pin. For an output
 it is the period less the uncertainty and the required time at the tile pin.
-``make check-boundary`` measures both on the final layout at SS. It fails when a share and
-the allowance exceed a budget, or when a tile's offset exceeds the allowance. On run A8 it
-reads:
+``make check-boundary`` measures both on the final layout at SS, with the wires read before the
+constraints. It fails when a share and the allowance exceed a budget, or when a tile's offset
+exceeds the allowance. On run A11 it reads:
 
 ==============================  ===========  ===========  ==========================
 Tile port                       Tile budget  Top's share  Budget that the share needs
 ==============================  ===========  ===========  ==========================
-``out_ready``                   600 ps       575.8 ps     591 ps
-``in_data``                     200 ps       163.2 ps     179 ps
-``in_cfg``                      200 ps       115.8 ps     131 ps
-``in_valid``                    200 ps       212.9 ps     228 ps
-``rst_n``                       200 ps       209.4 ps     225 ps
-``in_ready``                    600 ps       679.1 ps     695 ps
-``out_*``                       460 ps       411.9 ps     427 ps
+``out_ready``                   600 ps       521.0 ps     536 ps
+``in_data``                     200 ps       201.6 ps     217 ps
+``in_cfg``                      200 ps       122.5 ps     138 ps
+``in_valid``                    200 ps       154.7 ps     170 ps
+``rst_n``                       200 ps       143.8 ps     159 ps
+``in_ready``                    600 ps       659.2 ps     675 ps
+``out_*``                       460 ps       424.0 ps     439 ps
 ==============================  ===========  ===========  ==========================
 
-The ``in_ready`` share holds a 96 ps hold buffer, and the ``in_valid`` and ``rst_n`` shares
-hold a late clock on the valid flops and the reset copies. All three follow from the late clock
-of the input registers' free-running flops in A8. The tile's internal ``rst_n`` to ``in_ready`` arc (105 ps at SS) means that the
-tile cannot take a later ``rst_n`` and an earlier ``in_ready`` at once. The budgets stay as
-they are until a top with its free-running flops clocked at the mean has been measured.
+The ``in_ready`` and ``in_data`` shares each hold a hold buffer of about 90 ps at SS. Flat timing
+on A11 reads at least 49.1 ps of hold slack at FF on every path from the top into the tiles, so
+the ``in_data`` buffer can go without moving any budget. The ``in_ready`` buffer came from the
+ECO's repair against a port reference 23 ps late at FF, and the hold path from the tile's
+``in_ready`` flop into the full flags reads 11.4 ps at FF, so that buffer needs its own reading.
+The tile's ``rst_n`` to ``in_ready`` arc (94 ps at SS) means that the tile cannot take a later
+``rst_n`` and an earlier ``in_ready`` at once. A budget of 675 ps for ``in_ready`` would leave
+``rst_n`` 144 ps, less than the 159 ps that the top's share and the allowance need. The budgets
+therefore stay as they are, and the top's shares are to come down.
 
 
 Number of networks

@@ -238,6 +238,30 @@ is routed. The last column links the record of each run that decided something.
      - not read
      - not read
      - :doc:`top_signoff`
+   * - A11
+     - tile, clean make signoff
+     - 5d38862
+     - final, sign-off (PASS), recorded
+     - +8.96
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router, 0 judged
+     - 3,115
+     - not read
+     - :doc:`top_signoff`
+   * - A11
+     - top, clean make signoff
+     - 5d38862
+     - final, sign-off (PASS), recorded
+     - +23.4
+     - 0
+     - +1.6 (FF)
+     - 0
+     - 0 router, 0 judged
+     - 3,808
+     - not read
+     - :doc:`top_signoff`
    * - S7
      - tile, rebuilt from a clean checkout in A9
      - 370acc0

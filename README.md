@@ -16,88 +16,66 @@ only by M6 straps.
 
 ## Status
 
-The design is **not signed off**. The tile is signed off. Its whole sign-off run S7 (commit
-370acc0), on the tile that a clean checkout builds again byte for byte, gives `SIGNOFF PASS
-angora_tile` with the figures of S6. The top is routed with no router or deck violations. Its last
-whole sign-off run is A8 (flow at commit 5f7c7cc, recorded in `runs/signoff.csv`), which fails on
-three items, two of them with one cause. The other checks pass, among them DRC, LVS, IR on both
-rails, clock-pin slew, electrical, crossings, gatesim, equivalence, the benches, coverage and
-mutants. The failing items are as follows:
+Both levels pass sign-off, but the design is **not signed off**, because two of the project's
+own checks fail. Run A11 is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at
+commit 5d38862 with an empty build folder. It built both levels from RTL to GDS with their ECO
+stages and gave `SIGNOFF PASS angora_tile` (27 checks) and `SIGNOFF PASS angora_aut` (29 checks),
+both recorded in `runs/signoff.csv`. The tile it built equals the tile of S6 and S7 byte for byte.
+Of the project's checks, scan shift through every chain, four-state reset on RTL and netlists,
+flat timing across both levels and the measurements (SLVT share, utilization, chain lengths,
+clock tree) pass. The IR maps of the eight placements and the hand-off views were built in the
+same run.
 
-- slack misses setup by 7.7 ps from `out_ready` ports into the tiles, and output setup by 22.2 ps
-  from a tile's reset copy through the tile's `rst_n` to `in_ready` arc to `in_ready[4]`.
-- clocks finds a port skew of 98.5 ps against 47.15 ps on 21 free-running flops of the input
-  registers (full, pending, block and reset copies).
+Two of the project's checks fail on A11, and each stands with its figure in `signoff/pending`:
 
-In A8 the free-running flops hung on one long net that the clock tree builder drew across two
-input registers, and were clocked 61 to 98 ps after the mean. That late clock and the 96 ps hold
-buffer that it brought onto the tile's `in_ready` path cause the output setup miss. On the
-`out_ready` path a 77 ps hold buffer sits between the port and its buffer, and tile 7 is 16.5 ps
-ahead of the top's flops. The flow now cuts those nets and the nets of the clock gates, with a
-repeater in front of each group driver.
+- The boundary check. The top takes 659.2 ps of the tile's 600 ps `in_ready` budget and 201.6 ps
+  of its 200 ps `in_data` budget, and tiles 2 to 7 stand 14.4 to 19.8 ps ahead of the top's flops
+  against an allowance of 15 ps. Each of the two shares holds a hold buffer of about 90 ps at SS.
+  Flat timing reads at least 49.1 ps of hold slack at FF on every path from the top into the
+  tiles, so the `in_data` buffer, which the global route's repair put in, is no longer needed.
+  The `in_ready` buffer came from the ECO, whose session chose the register that the port
+  budgets count from before it had read the wires. The tile offsets come from the ECO's own
+  changes to the root and the tile branch, which made the branch faster than the ECO estimated.
+- The clock slew check at SS. Row flops of tile 3 read 76.4 ps against 60 ps behind a BUFx4 that
+  the tree stage put in front of 30 of them. Sign-off judges clock-pin slew at TT, where they read
+  54.3 ps and pass.
 
-The first `make signoff` from a clean checkout (run A9, commit a573950) rebuilt the tile byte for
-byte and routed the top with the new leaf cut, and stopped in the top's tile clock stage with a
-router error (DRT-1231, a pin without an access point). Run A10 rebuilt the top from its clock tree
-with the tile branch balanced after the leaf cut, which brought the routed tiles from 27 to 59 ps
-early (A9) to within 20 ps of the top's flops. Both runs are recorded in *Top back end and
-sign-off*.
-
-A10's tile clock stage could not route (DRT-1231 three times), so A10 has no final database
-from the flow. To see where the top stands, its ECO database was taken through the final stage and
-the sign-off command in a scratch folder, outside the committed flow and without `--record` (run
-A10e). It gives SIGNOFF FAIL with 26 checks passing, DRC, LVS and IR among them. Setup and output
-setup are met (+23.6 ps) and port skew is within its limit, so nothing is left under those three
-pending rows. Hold at FF misses by 5.2 ps at one endpoint, from `in_valid[0]` into tile 0's full
-flag. The levels and record checks fail only because the scratch folder held no tile sign-off run
-and no record of its own. The project's checks on
-that database find `in_valid` and `rst_n` within their budgets (160.6 and 143.7 ps of 200), but
-`in_ready` at 629.1 ps of 600 and `in_data` at 201.6 ps of 200, tiles 2 to 7 14 to 20 ps ahead of
-the top's flops without the tile clock stage, and 76.4 ps of clock-pin slew at SS on a row flop
-(54.3 ps at TT, which sign-off judges).
-
-Of the project's checks on A8, scan shift through the top's 64 chains and the tile's 7, four-state reset on RTL and
-netlists, SLVT share, utilization and chain lengths pass. Flat timing across both levels fails at
-SS by 8.1 ps on the same late reset copy. Two of the checks are new. The boundary check finds that
-the top takes more of the tile's `in_ready`, `in_valid` and `rst_n` budgets than the tile allows.
-The clock slew check finds 124.4 ps at SS on the clock pin of the row clock gate of tile 0. Each
-open item is listed with its figure in `signoff/pending`.
-
-A8 was built and run through sign-off against tile timing views that were written from the routed tile
-with placement-estimated wires. Views written from the extraction of the tile differ by up to
-14 ps on the `out_ready` setup arc. The flow now writes the views from the extraction, and the
-next top run will be built on those. Flat timing, which reads the extraction of both levels, agreed
-with the insertion delay of the A8 views within 3 ps.
+The flow at HEAD differs from A11's in two changes that A11 left out on purpose, so that it
+rebuilt A10's layout through the ECO, the database on which the new swap stage was tested. The
+ECO reads its extraction before its constraints, and the tree stage gives early groups of more
+than eight flops a BUFx8. Neither has been run yet. The run records are in *Top back end and
+sign-off* and *Tile sign-off*.
 
 Each figure names the run and the commit that made it. The runs are recorded in
 [Runs](runs/index.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | S7, 370acc0 (and S6, a705884) |
-| Sign-off, top | SIGNOFF PASS | FAIL: slack, clocks (port skew); 26 checks pass | A8, 5f7c7cc |
-| Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | S6, a705884 |
-| Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | S6, a705884 |
-| Setup, top, all modes and corners | >= 0 | -7.7 ps (func, SS, 4 endpoints); output setup -22.2 ps (2 endpoints) | A8, 5f7c7cc |
-| Hold, top, all modes and corners | >= 0 | +10.0 ps | A8, 5f7c7cc |
-| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 39.5 ps | S6; A8 |
-| Clock-pin slew at SS, TT and FF, all clock pins (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 124.4 / 122.3 / 122.4 ps at a clock gate | S6 layout; A8 |
-| Port skew | at most 47.15 ps | tile 16.7 ps; top 98.5 ps | S6; A8 |
-| Flat timing across both levels | >= 0 | setup -8.1 ps (SS, func), hold +12.9 ps (FF); tiles -16.4 to +3.4 ps from the top's flops at SS | A8 |
-| Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | S6, a705884 |
-| Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | A8, 5f7c7cc |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | A11, 5d38862 (and S7, 370acc0) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | A11, 5d38862 |
+| Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | A11, 5d38862 |
+| Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | A11, 5d38862 |
+| Setup, top, all modes and corners | >= 0 | +23.4 ps (func, SS); output setup +26.2 ps | A11, 5d38862 |
+| Hold, top, all modes and corners | >= 0 | +1.6 ps (func, FF); shift +2.3 ps | A11, 5d38862 |
+| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 54.3 ps | A11 |
+| Clock-pin slew at SS, TT and FF, all clock pins (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 76.4 / 54.3 / 43.9 ps at row flops (fails at SS) | A11 |
+| Port skew | at most 47.15 ps | tile 16.7 ps; top 41.4 ps | A11 |
+| Flat timing across both levels | >= 0 | setup +109.8 ps (SS, func), hold +11.4 ps (FF) | A11 |
+| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | fails: in_ready 659.2 of 600 ps, in_data 201.6 of 200 ps, tiles up to 19.8 ps ahead | A11 |
+| Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | A11, 5d38862 |
+| Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | A11, 5d38862 |
 | IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | A8 |
-| DRC and LVS | clean | clean at both levels | S6; A8 |
+| DRC and LVS | clean | clean at both levels (DRC on sign-off's sample of windows) | A11 |
 | Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | A8 |
 | Tile cells, synthesised | nearest 22,000 over 3 to 5 networks | 20,994 at 3 networks (21,244 after the address reset) | first synthesis, edbd5f4; S6 |
 | Tile utilization and aspect | 52% at the scan swap, 2.4 | 52.4%, 2.33 (113.292 x 48.6 um) | T7 |
-| Outline | tile 5,450 to 5,560 um2, top at most 68,000 um2 | 5,506 um2; 67,315 um2 | S6; A8 |
-| Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; all chains shift | S6, A8 |
-| SLVT share | at most 25% of cells | tile 0.0%, top 0.2% | S6, A8 |
-| Latency, input pins to output pins | at most 4 cycles | 4 (top), 3 (tile) | A8 and S6 benches, workload run |
-| Rows per network per cycle | at least 0.999 | 0.99988 | A8 and S6 benches, workload run |
-| Coverage, lines and branches | 90% | 100% at both levels | CI, S6, A8 |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | CI |
+| Outline | tile 5,450 to 5,560 um2, top at most 68,000 um2 | 5,506 um2; 67,315 um2 | A11 |
+| Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; all 64 chains of the cluster shift | A11 |
+| SLVT share | at most 25% of cells | tile 0.0%, top 0.3% | A11 |
+| Latency, input pins to output pins | at most 4 cycles | 4 (top), 3 (tile) | A11 benches, workload run |
+| Rows per network per cycle | at least 0.999 | 0.99988 | A11 benches, workload run |
+| Coverage, lines and branches | 90% | 100% at both levels | CI, A11 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | CI, A11 |
 
 The table below gives the bump-to-cell IR drop of the eight tile placements at 1.25 times the
 workload's power (run A8, `make ir-maps`). The maps and the full table are in `runs/ir_maps/`.
