@@ -162,3 +162,16 @@ that tile, at commit 370acc0 with ``--record``, gives the figures of S6 again, s
     SIGNOFF PASS angora_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 The tile's drc check read 36 of the die's 60 windows, as in S6.
+
+
+A11: the tile in the clean sign-off run
+---------------------------------------
+
+Run A11 (``make signoff`` with ``--record`` in a fresh clone at commit 5d38862) built the tile from
+RTL again. Its final DEF equals S7's byte for byte, and its whole sign-off run gives S6's figures
+once more::
+
+    SIGNOFF PASS angora_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The tile's rows of ``runs/signoff.csv`` did not change. The tile stages took 35 minutes on 8
+threads (detailed route 824 s, ECO 721 s), and its sign-off run 6.3 minutes.
