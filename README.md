@@ -23,8 +23,9 @@ stages and gave `SIGNOFF PASS angora_tile` (27 checks) and `SIGNOFF PASS angora_
 both recorded in `runs/signoff.csv`. The tile it built equals the tile of S6 and S7 byte for byte.
 Of the project's checks, scan shift through every chain, four-state reset on RTL and netlists,
 flat timing across both levels and the measurements (SLVT share, utilization, chain lengths,
-clock tree) pass. The IR maps of the eight placements and the hand-off views were built in the
-same run.
+clock tree) pass. The same run built the IR maps of the eight placements, all within their
+limits, and the hand-off views, whose constraint files time both levels within 0.004 ps of the
+project's constraints.
 
 Two of the project's checks fail on A11, and each stands with its figure in `signoff/pending`:
 
@@ -64,9 +65,9 @@ Each figure names the run and the commit that made it. The runs are recorded in
 | Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | fails: in_ready 659.2 of 600 ps, in_data 201.6 of 200 ps, tiles up to 19.8 ps ahead | A11 |
 | Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | A11, 5d38862 |
 | Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | A11, 5d38862 |
-| IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | A8 |
+| IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | A11 |
 | DRC and LVS | clean | clean at both levels (DRC on sign-off's sample of windows) | A11 |
-| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | A8 |
+| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | A11 |
 | Tile cells, synthesised | nearest 22,000 over 3 to 5 networks | 20,994 at 3 networks (21,244 after the address reset) | first synthesis, edbd5f4; S6 |
 | Tile utilization and aspect | 52% at the scan swap, 2.4 | 52.4%, 2.33 (113.292 x 48.6 um) | T7 |
 | Outline | tile 5,450 to 5,560 um2, top at most 68,000 um2 | 5,506 um2; 67,315 um2 | A11 |
@@ -78,16 +79,16 @@ Each figure names the run and the commit that made it. The runs are recorded in
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | CI, A11 |
 
 The table below gives the bump-to-cell IR drop of the eight tile placements at 1.25 times the
-workload's power (run A8, `make ir-maps`). The maps and the full table are in `runs/ir_maps/`.
+workload's power (run A11, `make ir-maps`). The maps and the full table are in `runs/ir_maps/`.
 Each figure is the worst drop at a cell of that tile, given as the part in the tile plus the part
 in the top. The limits are 3% in all and 1.5% in the tile.
 
 | Placement | Bump offset | VDD | VSS |
 |---|---|---|---|
-| 0 | 0.000 um | 1.24% (0.21 + 1.02) | 1.00% (0.27 + 0.73) |
+| 0 | 0.000 um | 1.24% (0.21 + 1.03) | 1.00% (0.27 + 0.73) |
 | 1 | 21.248 um | 0.90% (0.21 + 0.69) | 0.95% (0.27 + 0.69) |
 | 2 | 42.496 um | 1.02% (0.29 + 0.73) | 0.96% (0.27 + 0.69) |
-| 3 | 63.744 um | 1.02% (0.29 + 0.73) | 0.85% (0.23 + 0.62) |
+| 3 | 63.744 um | 1.02% (0.29 + 0.73) | 0.86% (0.23 + 0.62) |
 | 4 | 84.992 um | 1.02% (0.29 + 0.74) | 0.94% (0.24 + 0.69) |
 | 5 | 6.240 um | 0.94% (0.29 + 0.65) | 0.98% (0.27 + 0.71) |
 | 6 | 27.488 um | 0.91% (0.21 + 0.69) | 0.96% (0.27 + 0.68) |
