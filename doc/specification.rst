@@ -837,8 +837,9 @@ Tile port                       Tile budget  Top's share  Budget that the share 
 The ``in_ready`` and ``in_data`` shares each hold a hold buffer of about 90 ps at SS. Flat timing
 on A11 reads at least 49.1 ps of hold slack at FF on every path from the top into the tiles, so
 the ``in_data`` buffer can go without moving any budget. The ``in_ready`` buffer came from the
-ECO's repair against a port reference 23 ps late at FF, and the hold path from the tile's
-``in_ready`` flop into the full flags reads 11.4 ps at FF, so that buffer needs its own reading.
+ECO's repair against a port reference 23 ps late at FF. On A11 the worst hold path through it has
+46.7 ps of slack at FF in the functional mode, and through the ``in_data`` buffer 117.6 ps, where
+each buffer adds about 36 ps at FF. The shift mode and SS were not read for these two buffers.
 The tile's ``rst_n`` to ``in_ready`` arc (94 ps at SS) means that the tile cannot take a later
 ``rst_n`` and an earlier ``in_ready`` at once. A budget of 675 ps for ``in_ready`` would leave
 ``rst_n`` 144 ps, less than the 159 ps that the top's share and the allowance need. The budgets
