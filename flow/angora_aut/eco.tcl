@@ -63,11 +63,109 @@ dict for {key sinks} $early {
 }
 progress [format "mean register arrival %.1f ps at SS, %d early groups" $mean [dict size $early]]
 
+# Speed up the hold buffers on the tile port paths where the aligned clocks leave hold to spare
+# The global route's repair ran before the tiles were aligned. In run A11 a hold buffer that it left
+# between an input register and the inverter in front of a tile's in_data pin took 90 ps of the tile's
+# 200 ps budget at SS and had 118 ps of hold slack at FF. A buffer counts when a tile pin lies at most
+# three buffers or inverters away on either side. It takes the fastest of the candidates that leaves
+# 20 ps of hold slack through it at both corners. The buffers are resized rather than removed, because
+# removing one under the incremental global route stopped it with GRT-0703.
+proc near_tile_pin {inst} {
+    set net [[$inst findITerm Y] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] isBlock]} { return 1 }
+            if {![$iterm isOutputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1 || ![regexp {^(BUF|INV|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+        set net [[[lindex $loads 0] getInst] findITerm Y]
+        if {$net eq "NULL"} break
+        set net [$net getNet]
+    }
+    set net [[$inst findITerm A] getNet]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        if {[[$driver getInst] isBlock]} { return 1 }
+        if {![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+proc buffer_delay {name} {
+    set delays {}
+    foreach edge {rise fall} {
+        set after [get_property [get_pins $name/Y] arrival_max_$edge]
+        set before [get_property [get_pins $name/A] arrival_max_$edge]
+        if {$after ne "" && $before ne ""} { lappend delays [expr {$after - $before}] }
+    }
+    if {[llength $delays] == 0} { return "" }
+    return [tcl::mathfunc::max {*}$delays]
+}
+set candidates {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
+set resized 0
+foreach inst [$block getInsts] {
+    if {![regexp {(^|/)hold\d+$} [$inst getName]] || ![near_tile_pin $inst]} continue
+    set name [$inst getName]
+    set old [[$inst getMaster] getName]
+    set slack [get_property [get_pins $name/Y] slack_min]
+    set delay [buffer_delay $name]
+    if {$slack eq "" || $delay eq "" || $slack < 25.0} continue
+    set best [list $old $delay $slack]
+    foreach master $candidates {
+        if {$master eq $old} continue
+        replace_cell $name $master
+        set new_slack [get_property [get_pins $name/Y] slack_min]
+        set new_delay [buffer_delay $name]
+        if {$new_slack >= 20.0 && $new_delay < [lindex $best 1]} { set best [list $master $new_delay $new_slack] }
+    }
+    replace_cell $name [lindex $best 0]
+    if {[lindex $best 0] eq $old} continue
+    incr resized
+    progress [format "%s: %s to %s, %.1f to %.1f ps at SS, hold slack %.1f to %.1f ps" $name \
+        [lindex [split $old _] 0] [lindex [split [lindex $best 0] _] 0] $delay [lindex $best 1] $slack [lindex $best 2]]
+}
+progress "$resized hold buffers on the tile port paths made faster"
+
+# Nets from a tile output through logic to a top port, within depth cells
+proc port_path_nets {net depth} {
+    if {[llength [$net getBTerms]] > 0} { return [list $net] }
+    if {$depth == 0} { return {} }
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || [$inst isBlock] || [[$inst getMaster] isSequential]} continue
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            set found [concat $found [port_path_nets [$output getNet] [expr {$depth - 1}]]]
+        }
+    }
+    if {[llength $found] > 0} { lappend found $net }
+    return [lsort -unique $found]
+}
+
 # Repair slew, hold and setup against the extracted wires
 repair_design -slew_margin 10 -cap_margin 10
 set split [split_clock_leaves 60]
 progress "$split leaf buffers added"
+
+# Keep hold buffers off the paths from the tiles' in_ready pins to the top's ports
+# These paths are the top's share of the tile's in_ready budget, and they fork to the input register's
+# full flag, which is the endpoint that needs the delay. In run A11 a hold buffer ahead of the fork took
+# 90 ps of that share at SS.
+set protected {}
+foreach tile [tiles_in_order] {
+    set pin [$tile findITerm in_ready]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { utl::error FLW 986 "[$tile getName] has no in_ready net" }
+    set protected [concat $protected [port_path_nets [$pin getNet] 6]]
+}
+set protected [lsort -unique $protected]
+if {[llength $protected] == 0} { utl::error FLW 987 "no path from a tile's in_ready pin to a port" }
+foreach net $protected { $net setDoNotTouch 1 }
+progress "[llength $protected] nets from the tiles' in_ready pins to the ports kept free of hold buffers"
 repair_hold
+foreach net $protected { $net setDoNotTouch 0 }
 
 # Route the changed nets globally before setup repair
 # Rebuffering reads the global routes of a net, and on a net that hold repair had changed it stopped

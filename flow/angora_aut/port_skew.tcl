@@ -14,32 +14,12 @@ read_constraints
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 
-# Clock arrival of each of the top's registers, midway between early and late, against their mean
-proc register_offsets {} {
-    set arrivals {}
-    foreach pin [all_registers -clock_pins] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq "angora_tile"} continue
-        set late [get_property $pin arrival_max_rise]
-        set early [get_property $pin arrival_min_rise]
-        if {$late eq "" || $early eq ""} continue
-        lappend arrivals [list $pin [expr {($late + $early) / 2.0}]]
-    }
-    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
-    return [lmap entry $arrivals { list [lindex $entry 0] [expr {[lindex $entry 1] - $mean}] }]
-}
-
 proc leaf_offset {net} {
     set worst 0.0
     set loads [get_pins -of_objects $net -filter "direction == input"]
     foreach entry [register_offsets] {
         if {[lindex $entry 0] in $loads} { set worst [expr {max($worst, abs([lindex $entry 1]))}] }
     }
-    return $worst
-}
-
-proc worst_offset {} {
-    set worst 0.0
-    foreach entry [register_offsets] { set worst [expr {max($worst, abs([lindex $entry 1]))}] }
     return $worst
 }
 

@@ -296,3 +296,25 @@ proc align_tile_clocks {} {
     unset_case_analysis [get_ports test_mode]
     return $added
 }
+
+# Clock arrival of each of the top's registers, midway between early and late, against their mean
+# The caller holds test_mode at 0.
+proc register_offsets {} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "angora_tile"} continue
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {$late eq "" || $early eq ""} continue
+        lappend arrivals [list $pin [expr {($late + $early) / 2.0}]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 1 }]] / [llength $arrivals]}]
+    return [lmap entry $arrivals { list [lindex $entry 0] [expr {[lindex $entry 1] - $mean}] }]
+}
+
+# Largest distance of a top register from the mean
+proc worst_offset {} {
+    set worst 0.0
+    foreach entry [register_offsets] { set worst [expr {max($worst, abs([lindex $entry 1]))}] }
+    return $worst
+}

@@ -128,15 +128,16 @@ $(TOP)/5_2_detail_route.spef: $(TOP)/5_2_detail_route.odb $(TOP_FLOW)/extract.tc
 $(eval $(call top_stage,5_3_eco,eco,$(TOP)/5_2_detail_route.odb,$(TOP)/5_2_detail_route.spef))
 $(TOP)/stamps/5_3_eco: $(TOP)/5_2_detail_route.spef
 
-# Port register skew and hold at the fast corner, by threshold swaps on the routed layout
-# The slow corner's skew and setup slack come first, each from a session of its own, and each mode's
-# hold then from a session with the fast corner alone.
+# Tile clock offsets, port register skew and hold at the fast corner, by threshold swaps on the routed
+# layout
+# The slow corner's tile offsets, skew and setup slack come first, each from a session of its own, and
+# each mode's hold then from a session with the fast corner alone.
 $(TOP)/5_3_eco.spef: $(TOP)/5_3_eco.odb $(TOP_FLOW)/extract.tcl
 	@echo "top: extraction of 5_3_eco"
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/logs/5_3_extract.log $(TOP_FLOW)/extract.tcl > /dev/null \
 		|| { tail -20 $(TOP)/logs/5_3_extract.log; exit 1; }
 
-TOP_HOLD_SCRIPTS := $(TOP_FLOW)/port_skew.tcl $(TOP_FLOW)/setup_slack.tcl $(TOP_FLOW)/fast_hold.tcl
+TOP_HOLD_SCRIPTS := $(TOP_FLOW)/tile_offset.tcl $(TOP_FLOW)/port_skew.tcl $(TOP_FLOW)/setup_slack.tcl $(TOP_FLOW)/fast_hold.tcl
 TOP_SETUP_ENV = $(TOP_ENV) FLOW_SDC=constraints/angora_aut_func.sdc
 
 $(TOP)/stamps/5_4_fast_hold: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef FORCE
@@ -147,7 +148,10 @@ $(TOP)/5_4_fast_hold.odb: $(TOP)/stamps/5_4_fast_hold
 	@echo "top: 5_4_fast_hold"
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	@start=$$(date +%s); \
-	$(TOP_SETUP_ENV) SKEW_INPUT=$(TOP)/5_3_eco.odb SKEW_OUTPUT=$(TOP)/5_4_port_skew.odb \
+	$(TOP_SETUP_ENV) OFFSET_INPUT=$(TOP)/5_3_eco.odb OFFSET_OUTPUT=$(TOP)/5_4_tile_offset.odb \
+		$(TOP_OPENROAD) -log $(TOP)/logs/5_4_tile_offset.log $(TOP_FLOW)/tile_offset.tcl > /dev/null \
+		|| { tail -20 $(TOP)/logs/5_4_tile_offset.log; exit 1; }; \
+	$(TOP_SETUP_ENV) SKEW_INPUT=$(TOP)/5_4_tile_offset.odb SKEW_OUTPUT=$(TOP)/5_4_port_skew.odb \
 		$(TOP_OPENROAD) -log $(TOP)/logs/5_4_port_skew.log $(TOP_FLOW)/port_skew.tcl > /dev/null \
 		|| { tail -20 $(TOP)/logs/5_4_port_skew.log; exit 1; }; \
 	$(TOP_SETUP_ENV) SLACK_INPUT=$(TOP)/5_4_port_skew.odb SLACK_LIST=$(TOP)/reports/5_4_setup_slack.txt \
@@ -165,7 +169,7 @@ $(TOP)/5_4_fast_hold.odb: $(TOP)/stamps/5_4_fast_hold
 		$(TOP_OPENROAD) -log $(TOP)/logs/5_4_setup_check.log $(TOP_FLOW)/setup_slack.tcl > /dev/null \
 		|| { tail -20 $(TOP)/logs/5_4_setup_check.log; exit 1; }; \
 	echo "top: 5_4_fast_hold took $$(( $$(date +%s) - start )) s"
-	@grep -h '^flow:' $(TOP)/logs/5_4_port_skew.log $(TOP)/logs/5_4_setup_slack.log $(TOP)/logs/5_4_fast_hold_func.log \
+	@grep -h '^flow:' $(TOP)/logs/5_4_tile_offset.log $(TOP)/logs/5_4_port_skew.log $(TOP)/logs/5_4_setup_slack.log $(TOP)/logs/5_4_fast_hold_func.log \
 		$(TOP)/logs/5_4_fast_hold_shift.log $(TOP)/logs/5_4_setup_check.log
 
 $(TOP)/stamps/final: $(TOP)/5_4_fast_hold.odb FORCE
