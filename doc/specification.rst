@@ -452,20 +452,46 @@ Before its repairs, the ECO stage puts buffers in front of each tile's clock pin
 extracted layout, so that the repairs see the boundary as it stays. The aim is the top's
 mean plus 5 ps. The stage adds BUFx12 buffers while the tile's flops are more than 10 ps
 ahead of the aim, and sizes the last one from BUFx2 to BUFx12 to land nearest the aim.
-What the ECO's routing leaves of the offset stays. A trim after routing needs new buffers
-and their routes, and the router stopped on them with DRT-1231 in runs A9 and A10, on
-scan enable pins of row flops that the trim had not touched.
+The ECO judges the alignment on the extraction of nets that it then changes, and its
+route moves them. In run A11 the route made the branch 11 to 33 ps faster than the
+ECO's estimate, and tiles 2 to 7 came 14 to 20 ps ahead of the top's flops. A trim after
+routing needs new buffers and their routes, and the router stopped on them with DRT-1231
+in runs A9 and A10, on scan enable pins of row flops that the trim had not touched. The
+last stage before fill therefore corrects the offset by threshold swaps alone (see *Hold
+after routing*).
 
 Hold after routing
 ~~~~~~~~~~~~~~~~~~
 
-The last stage before fill adds no cell and changes no wire. Its hold step reads the fast
-corner alone, then the extracted wires, then each mode's constraints, so that the port
-budgets count from the same register as in sign-off. A session that reads the constraints before
-the wires chooses that register from arrivals without wire delay. The ECO stage reads its
-database that way, and in run A10 its register stood 23 ps after the fast corner's mean,
-so the ECO passed a port path from ``in_valid[0]`` into tile 0's full flag that sign-off
-failed by 5.2 ps at FF.
+The last stage before fill adds no cell and changes no wire. An SLVT cell has the footprint
+of its LVT twin, so the stage works by threshold swaps. Its steps are the tile offsets and
+the port register skew at SS, then hold at FF in each mode.
+
+The tile step brings each tile's flops to within 8 ps of the top's mean where it can. A
+tile that stands later takes its own delay buffers to SLVT, from the clock pin back. While
+the tiles stand early on balance, the top's trunk goes to SLVT one level at a time, which
+clocks all of the top's flops sooner. The trunk is each level below the root mux that has
+at most four buffers, and together these clock every register of the top. A swap stays
+only if the worst tile comes nearer the mean and setup WNS stays at 10 ps or no worse.
+The latest register may move 2 ps further out, since the skew step can bring it back, and
+the earliest no further than 44 ps or than before. On A11's ECO database two
+levels brought the tiles from -19.8 to +1.9 ps to -10.6 to +11.2 ps.
+
+The skew step holds the port registers away from sign-off's skew limit of 5% of the
+period (47.15 ps) around their mean. A10's worst row flop stood 47.145 ps after the mean,
+and two swaps of the hold stage moved the mean by the 0.005 ps that took it over. A leaf
+buffer whose registers all stand more than 40 ps after the mean goes to SLVT, where each
+register keeps 15 ps of setup slack, and stays so only if those registers come nearer the
+mean and no other register moves further from it. On A10 three swaps brought the worst
+register to 41.4 ps.
+
+The hold step reads the fast corner alone, then the extracted wires, then each mode's
+constraints, so that the port budgets count from the same register as in sign-off. A
+session that reads the constraints before the wires chooses that register from arrivals
+without wire delay. Up to run A11 the ECO stage read its database that way, and in run A10
+its register stood 23 ps after the fast corner's mean, so the ECO passed a port path from
+``in_valid[0]`` into tile 0's full flag that sign-off failed by 5.2 ps at FF. The ECO now
+reads the wires first as well.
 
 On each endpoint with less than 3 ps of hold slack, the stage takes SLVT cells of the data
 path back to LVT. It also clocks the capture flop sooner, by taking its LVT leaf buffer to
@@ -475,14 +501,6 @@ at every register that the leaf clocks. That slack is read before the swaps in a
 of its own. A swap stays only if the endpoint gains and no other endpoint falls below the
 3 ps. On A10's ECO database the functional mode's hold at FF went from -5.2 to +1.6 ps, with
 setup at SS at +23.3 ps.
-
-The same stage first holds the port registers away from sign-off's skew limit of 5% of the
-period (47.15 ps) around their mean. A10's worst row flop stood 47.145 ps after the mean,
-and two swaps of the hold stage moved the mean by the 0.005 ps that took it over. A leaf
-buffer whose registers all stand more than 40 ps after the mean goes to SLVT, where each
-register keeps 15 ps of setup slack, and stays so only if those registers come nearer the
-mean and no other register moves further from it. On A10 three swaps brought the worst
-register to 41.4 ps.
 
 Scan
 ~~~~
@@ -816,7 +834,8 @@ The two levels close against the same numbers only if each tile budget covers tw
 The first is what the top takes of the period on that path, counted from the mean clock
 arrival of the top's flops. The second is an allowance for the offset between a tile's
 flops and the top's. The allowance is 15 ps. The ECO stage aims the tiles' flops at the
-top's mean plus 5 ps, and its routing moves them by up to 20 ps (run A10). For an input the top's share is the arrival at the tile pin. For an output
+top's mean plus 5 ps, its routing moves them by up to 20 ps (runs A10 and A11), and the
+swap stage brings them back. For an input the top's share is the arrival at the tile pin. For an output
 it is the period less the uncertainty and the required time at the tile pin.
 ``make check-boundary`` measures both on the final layout at SS, with the wires read before the
 constraints. It fails when a share and the allowance exceed a budget, or when a tile's offset
@@ -834,16 +853,21 @@ Tile port                       Tile budget  Top's share  Budget that the share 
 ``out_*``                       460 ps       424.0 ps     439 ps
 ==============================  ===========  ===========  ==========================
 
-The ``in_ready`` and ``in_data`` shares each hold a hold buffer of about 90 ps at SS. Flat timing
-on A11 reads at least 49.1 ps of hold slack at FF on every path from the top into the tiles, so
-the ``in_data`` buffer can go without moving any budget. The ``in_ready`` buffer came from the
-ECO's repair against a port reference 23 ps late at FF. On A11 the worst hold path through it has
-46.7 ps of slack at FF in the functional mode, and through the ``in_data`` buffer 117.6 ps, where
-each buffer adds about 36 ps at FF. The shift mode and SS were not read for these two buffers.
-The tile's ``rst_n`` to ``in_ready`` arc (94 ps at SS) means that the tile cannot take a later
-``rst_n`` and an earlier ``in_ready`` at once. A budget of 675 ps for ``in_ready`` would leave
-``rst_n`` 144 ps, less than the 159 ps that the top's share and the allowance need. The budgets
-therefore stay as they are, and the top's shares are to come down.
+On A11 the ``in_ready`` and ``in_data`` shares each held a hold buffer of about 90 ps at
+SS. The ``in_data`` buffer came from the global route's repair, before the ECO aligned the
+tiles, and had 117.6 ps of hold slack at FF. The ``in_ready`` buffer came from the ECO's
+repair and sat ahead of the fork to the input register's full flag, which is the endpoint
+that needed the delay. The ECO now resizes each hold buffer within three cells of a tile pin
+to the fastest of BUFx2, HB1xp67, HB2xp67 and HB3xp67 that leaves 20 ps of hold slack
+through it at both corners. During its hold repair it marks the nets from each tile's
+``in_ready`` pin to the ports as not to be touched, so that the full flag's delay goes past
+the fork. On A11's routed database the ``in_data`` buffer went from 89.6 to 31.0 ps at SS,
+and no hold buffer went onto an ``in_ready`` net.
+
+The tile's ``rst_n`` to ``in_ready`` arc (94 ps at SS) means that the tile cannot take a
+later ``rst_n`` and an earlier ``in_ready`` at once. A budget of 675 ps for ``in_ready``
+would leave ``rst_n`` 144 ps, less than the 159 ps that the top's share and the allowance
+need. The budgets therefore stay as they are, and the top's shares come down instead.
 
 
 Number of networks
