@@ -15,13 +15,13 @@ foreach path [list $::env(CHECK_DB) $::env(CHECK_SPEF) $::env(TILE_VIEWS)/angora
     if {![file readable $path]} { fail "missing input $path" }
 }
 
-# Read the tile's own budgets, by port pattern
+# Read the tile budgets
 set handle [open $::env(TILE_SDC)]
 set tile_sdc [read $handle]
 close $handle
 set budgets {}
-# The scan ports are left out, because scan_en is held at 0 in the functional mode at both levels and
-# shift runs at 10 ns.
+# Skip the scan ports, because scan_en is held at 0 in the functional mode at both levels and shift
+# runs at 10 ns.
 foreach {line command value ports} [regexp -all -inline -line {^(set_input_delay|set_output_delay) \S+ -max (\S+) \[get_ports \{?(.+?)\}?\]$} $tile_sdc] {
     foreach port $ports {
         set port [string map {{[*]} {}} $port]
@@ -32,9 +32,10 @@ foreach {line command value ports} [regexp -all -inline -line {^(set_input_delay
 if {[dict size $budgets] != 9} { fail "[dict size $budgets] port budgets read from $::env(TILE_SDC), 9 expected" }
 puts "$tag [dict size $budgets] tile port budgets read from $::env(TILE_SDC)"
 
-# Time the top at SS with its extracted wires
-# The parasitics come before the constraints, since the port budgets count from a register chosen
-# when they are read, and without wires that register stood 30 ps after the mean (run A10).
+# Time the top at SS
+# Read the parasitics before the constraints. The port budgets count from a register that is chosen
+# when the constraints are read, and without parasitics that register stood 30 ps after the mean
+# (run A10).
 source flow/angora_aut/session.tcl
 set ::clock_tree_built 1
 read_libraries
@@ -47,7 +48,7 @@ set insertion [tile_insertion_delay]
 lassign [late_clock_arrivals] register_mean tile_pins
 puts [format "%s top flops at %.1f ps late mean, tile insertion delay %.1f ps, allowance %.1f ps" $tag $register_mean $insertion $allowance]
 
-# Judge each tile's clock offset against the allowance
+# Check the tile clock offsets
 set failures 0
 set tiles {}
 foreach entry $tile_pins {
@@ -60,11 +61,11 @@ foreach entry $tile_pins {
     puts [format "%s %s flops %+.1f ps from the top's mean: %s" $tag $tile $offset $verdict]
 }
 
-# Measure what the top takes of each port budget
-# An input's arrival and an output's required time at the tile pin count from the mean of the top's
-# flops, where a tile's flops would stand with no offset. The top's share is the arrival, or what the
-# required time leaves of the period, and the margin is the tile budget less that share and the
-# allowance for the clock offset.
+# Measure the top share of each port budget
+# Arrival and required times at the tile pins count from the mean clock arrival at the top flops,
+# where the tile flops would be with no offset. The share of the top is the input arrival, or the part
+# of the period that the output required time leaves. The margin is the tile budget less that share
+# and the clock offset allowance.
 set clock $register_mean
 set_case_analysis 0 [get_ports test_mode]
 set worst {}

@@ -1,15 +1,15 @@
-# Own sign-off checks
+# Project sign-off checks
 
 CHECK_BUILD := build/checks
 CHECK_THREADS := 4
 CHECK_OPENROAD = openroad -exit -no_splash -threads $(CHECK_THREADS)
 
-# Databases under check: the final ones once they exist, the placed ones until then
+# Databases under check, final once they exist and placed until then
 CHECK_TILE_DB ?= $(firstword $(wildcard build/angora_tile/final/6_final.odb) build/angora_tile/8_detail_place.odb)
 CHECK_TOP_DB ?= $(firstword $(wildcard build/angora_aut/final/6_final.odb) build/angora_aut/3_2_detail_place.odb)
 CHECK_TILE_PLAN_DB ?= build/angora_tile/5_scan_swap.odb
 
-# Extracted parasitics go with the final databases, and the placed ones get an estimate
+# Extracted parasitics for final databases, an estimate for placed ones
 CHECK_TILE_SPEF ?= $(if $(filter %/final/6_final.odb,$(CHECK_TILE_DB)),$(wildcard build/angora_tile/final/6_final.spef))
 CHECK_TOP_SPEF ?= $(if $(filter %/final/6_final.odb,$(CHECK_TOP_DB)),$(wildcard build/angora_aut/final/6_final.spef))
 CHECK_TILE_TRACE ?= build/angora_tile/reports/scan_chains.txt
@@ -20,8 +20,8 @@ check-force:
 
 # ---------------------------------------------------------------- shared inputs
 
-# Netlists of the databases, with parasitics estimated from the placement
-# They are written afresh on every run, because the database variables can name another stage.
+# Write netlists and estimated parasitics
+# Rewrite them on every run, because the database variables can name another stage.
 $(CHECK_BUILD)/angora_tile/netlist.v: check-force
 	@mkdir -p $(dir $@)
 	CHECK_DB=$(CHECK_TILE_DB) CHECK_NETLIST=$@ CHECK_SPEF=$(CHECK_BUILD)/angora_tile/estimate.spef \
@@ -32,7 +32,7 @@ $(CHECK_BUILD)/angora_aut/netlist.v: check-force
 	CHECK_DB=$(CHECK_TOP_DB) CHECK_NETLIST=$@ CHECK_SPEF=$(CHECK_BUILD)/angora_aut/estimate.spef \
 		$(CHECK_OPENROAD) checks/netlist.tcl | grep '^netlist:'
 
-# Cell models generated from the kit's Liberty, with the project's own models in their place
+# Generate cell models from Liberty, except those the project models
 CHECK_LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CHECK_MODEL_LIBS = $(filter-out %_250407.lib.gz,$(wildcard $(CHECK_LIBERTY_DIR)/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*) \
 	$(wildcard $(CHECK_LIBERTY_DIR)/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*))
@@ -51,7 +51,7 @@ check-scan-tile: $(CHECK_BUILD)/angora_tile/netlist.v $(CHECK_BUILD)/models/cell
 	python3 checks/scan_shift.py --top angora_tile --netlist $< $(addprefix --models ,$(CHECK_MODELS)) \
 		--trace $(CHECK_TILE_TRACE) --clock clk --hold scan_en=1 --hold rst_n=1 --work $(CHECK_BUILD)/angora_tile/scan
 
-# The top shifts on scan_clk through the root clock mux, and its tile chains run through the tiles' netlists.
+# Shift the top on scan_clk through the root clock mux, with its tile chains in the tile netlists
 check-scan-top: $(CHECK_BUILD)/angora_aut/netlist.v $(CHECK_BUILD)/angora_tile/netlist.v $(CHECK_BUILD)/models/cells.v
 	python3 checks/scan_shift.py --top angora_aut --netlist $< --netlist $(CHECK_BUILD)/angora_tile/netlist.v \
 		$(addprefix --models ,$(CHECK_MODELS)) --trace $(CHECK_TOP_TRACE) --tile-trace $(CHECK_TILE_TRACE) --tiles 8 \
@@ -91,7 +91,7 @@ check-xprop-netlist: $(CHECK_BUILD)/angora_tile/netlist.v $(CHECK_BUILD)/angora_
 		$(addprefix --models ,$(CHECK_MODELS)) --work $(CHECK_BUILD)/angora_aut/xprop_netlist || status=1; \
 	exit $$status
 
-# The output links' valid flops without their reset
+# Remove the reset of the output valid flops
 check-xprop-bad:
 	rm -rf $(CHECK_BUILD)/bad/rtl
 	@mkdir -p $(CHECK_BUILD)/bad
@@ -107,8 +107,8 @@ check-xprop-bad:
 
 .PHONY: check-flat-timing check-flat-timing-estimate check-flat-timing-bad
 
-# The final run times the final databases with their extracted parasitics and the trees' clocks.
-# The kit has one set of extraction rules, so one parasitics file serves both corners.
+# Final databases with extracted parasitics and propagated clocks
+# One parasitics file serves both corners, because the kit has one set of extraction rules.
 CHECK_TILE_FINAL_SPEF ?= build/angora_tile/final/6_final.spef
 CHECK_TOP_FINAL_SPEF ?= build/angora_aut/final/6_final.spef
 FLAT_FINAL = FLAT_LABEL="final, $(notdir $(CHECK_TOP_DB)) and $(notdir $(CHECK_TILE_DB))" FLAT_CLOCKS=propagated \
@@ -117,8 +117,8 @@ FLAT_FINAL = FLAT_LABEL="final, $(notdir $(CHECK_TOP_DB)) and $(notdir $(CHECK_T
 	FLAT_TOP_SPEF_SS=$(CHECK_TOP_FINAL_SPEF) FLAT_TOP_SPEF_FF=$(CHECK_TOP_FINAL_SPEF) \
 	FLAT_TILE_SPEF_SS=$(CHECK_TILE_FINAL_SPEF) FLAT_TILE_SPEF_FF=$(CHECK_TILE_FINAL_SPEF)
 
-# The estimate times the databases under check with ideal clocks, and with wires estimated from the
-# placement where a level has no extracted parasitics.
+# Databases under check with ideal clocks
+# Parasitics are estimated from the placement where a level has none extracted.
 CHECK_TILE_FLAT_SPEF = $(or $(CHECK_TILE_SPEF),$(CHECK_BUILD)/angora_tile/estimate.spef)
 CHECK_TOP_FLAT_SPEF = $(or $(CHECK_TOP_SPEF),$(CHECK_BUILD)/angora_aut/estimate.spef)
 FLAT_ESTIMATE = FLAT_LABEL="estimate, $(notdir $(CHECK_TOP_DB)) and $(notdir $(CHECK_TILE_DB))" FLAT_CLOCKS=ideal \
@@ -133,7 +133,7 @@ check-flat-timing: $(CHECK_BUILD)/angora_aut/netlist.v $(CHECK_BUILD)/angora_til
 check-flat-timing-estimate: $(CHECK_BUILD)/angora_aut/netlist.v $(CHECK_BUILD)/angora_tile/netlist.v
 	$(FLAT_ESTIMATE) checks/flat_timing.sh
 
-# The estimate with the tile's fast-corner parasitics missing
+# Estimate without the tile FF parasitics
 check-flat-timing-bad: $(CHECK_BUILD)/angora_aut/netlist.v $(CHECK_BUILD)/angora_tile/netlist.v
 	@if $(FLAT_ESTIMATE) FLAT_WORK=$(CHECK_BUILD)/bad/flat FLAT_TILE_SPEF_FF=$(CHECK_BUILD)/bad/missing.spef checks/flat_timing.sh; then \
 		echo "checks: flat timing passed without the tile's parasitics"; exit 1; \
@@ -141,8 +141,7 @@ check-flat-timing-bad: $(CHECK_BUILD)/angora_aut/netlist.v $(CHECK_BUILD)/angora
 
 # ---------------------------------------------------------------- boundary budgets
 
-# The tile's port budgets against what the top takes of them on its final layout, with 15 ps allowed
-# for the clock offset between the levels
+# Check tile port budgets against the top share, allowing 15 ps of clock offset
 .PHONY: check-boundary check-boundary-bad
 BOUNDARY = TILE_VIEWS=build/angora_tile/views BOUNDARY_ALLOWANCE=15 FLOW_SDC=flow/angora_aut/angora_aut.sdc \
 	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(CHECK_BUILD) NUM_CORES=$(CHECK_THREADS)
@@ -152,7 +151,7 @@ check-boundary:
 	$(BOUNDARY) CHECK_DB=$(CHECK_TOP_DB) CHECK_SPEF=$(CHECK_TOP_SPEF) TILE_SDC=constraints/angora_tile_func.sdc \
 		$(CHECK_OPENROAD) checks/boundary.tcl | grep '^boundary:'
 
-# The tile's out_ready budget cut to 450 ps, which the top's 470 ps budget alone exceeds
+# Cut the tile out_ready budget to 450 ps, less than the 470 ps budget of the top
 check-boundary-bad:
 	@mkdir -p $(CHECK_BUILD)/bad
 	sed 's/-max 600 \[get_ports {out_ready\[\*\]}\]/-max 450 [get_ports {out_ready[*]}]/' constraints/angora_tile_func.sdc \
@@ -165,8 +164,9 @@ check-boundary-bad:
 
 # ---------------------------------------------------------------- clock slew
 
-# Slew at the clock pins of both final layouts, one session a corner, against the 60 ps that sign-off
-# holds at TT, so that the trees are seen to meet it at SS as well
+# Check clock pin slew at SS, TT and FF
+# Sign-off holds the 60 ps limit at TT. It is applied at every corner here to show that the trees meet
+# it at SS as well.
 .PHONY: check-clock-slew check-clock-slew-bad
 CLOCK_SLEW = FLOW_HOME=$(FLOW_HOME) TILE_VIEWS=build/angora_tile/views CLOCK_SLEW_LIMIT=60
 
@@ -180,7 +180,7 @@ check-clock-slew:
 	done; \
 	exit $$status
 
-# The limit lowered to 20 ps, which the tile's clock pins cannot meet
+# Lower the limit to 20 ps, which the tile clock pins cannot meet
 check-clock-slew-bad:
 	@if $(CLOCK_SLEW) CLOCK_SLEW_LIMIT=20 CHECK_LEVEL=angora_tile CHECK_CORNER=SS CHECK_DB=$(CHECK_TILE_DB) \
 		CHECK_SPEF=$(CHECK_TILE_SPEF) $(CHECK_OPENROAD) checks/clock_slew.tcl | grep '^clock slew'; then \
@@ -198,7 +198,7 @@ check-measures:
 		$(CHECK_OPENROAD) checks/measures.tcl | grep '^measure' || status=1; \
 	exit $$status
 
-# Chain 1 joined behind chain 0 and every third cell on SLVT
+# Join chain 1 behind chain 0 and put every third cell on SLVT
 check-measures-bad:
 	@mkdir -p $(CHECK_BUILD)/bad
 	CHECK_DB=$(CHECK_TILE_DB) CHECK_TRACE=$(CHECK_TILE_TRACE) CHECK_BAD_DB=$(CHECK_BUILD)/bad/measures.odb \

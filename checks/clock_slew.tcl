@@ -17,7 +17,7 @@ foreach path $inputs {
     if {![file readable $path]} { fail "missing input $path" }
 }
 
-# Read the corner's cells, the tile's view of the same corner at the top, and the extracted layout
+# Read libraries, tile view and parasitics
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 foreach vt {LVT SLVT} {
@@ -30,9 +30,9 @@ read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
-# Read the slew at every pin of every clock net in the functional mode
-# The limit is judged at the clock pins of registers, clock gates and tiles, as sign-off judges it.
-# The worst pin anywhere in the tree, buffer inputs included, is reported beside it.
+# Read the clock net slews
+# Judge the limit only at the clock pins of registers, clock gates and tiles, as sign-off does. The
+# worst pin anywhere in the tree, buffer inputs included, is reported alongside.
 set sinks {}
 foreach pin [all_registers -clock_pins] { dict set sinks [get_full_name $pin] 1 }
 foreach pin [get_pins -quiet -hierarchical */CLK] {

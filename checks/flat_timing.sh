@@ -6,8 +6,9 @@ work=$FLAT_WORK
 mkdir -p "$work"
 echo "flat: $FLAT_LABEL, clocks $FLAT_CLOCKS, four sessions in $work"
 
-# Start one sta session per corner and mode, four at a time with one thread each
-# The netlists come from FLAT_TOP_NETLIST and FLAT_TILE_NETLIST, the parasitics from FLAT_TOP_SPEF_SS and the like.
+# Start one sta session per corner and mode
+# The netlists come from FLAT_TOP_NETLIST and FLAT_TILE_NETLIST, and the parasitics from
+# FLAT_TOP_SPEF_SS and the like.
 pids=()
 runs=()
 for corner in SS FF; do

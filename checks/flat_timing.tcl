@@ -22,11 +22,12 @@ foreach path $inputs {
 }
 file mkdir $work
 
-# Read the corner's libraries
-# Each copy of the sequential library drops the condition on the clock gate's falling arc, because
-# OpenSTA otherwise passes no rising edge through a gate whose SE is held at 1 in shift mode, and the
-# registers behind it would go untimed.
-# The kit's combinational libraries give a few output pins a timing group, which sta reports and skips.
+# Read the corner libraries
+# Drop the condition on the falling arc of the clock gate in a copy of each sequential library.
+# Otherwise OpenSTA passes no rising edge through a gate whose SE is held at 1 in shift mode, and the
+# registers behind it go untimed.
+# A few output pins in the combinational libraries of the kit have a timing group, which sta reports
+# and skips.
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 suppress_msg 1212
 foreach vt {LVT SLVT} {
@@ -61,8 +62,8 @@ if {[llength $tiles] != 8} {
     fail "[llength $tiles] tile instances in the top's netlist, 8 expected"
 }
 
-# Copy a SPEF whose divider is a slash with another divider
-# The netlists written from the databases are flat and their names hold slashes, which the reader
+# Replace a slash divider in a copy of the SPEF
+# The netlists written from the databases are flat, and their names contain slashes that the reader
 # would take for hierarchy.
 proc flat_spef {path name} {
     global work
@@ -87,9 +88,9 @@ foreach tile $tiles {
     read_spef -path $tile $tile_spef
 }
 
-# Fail on a driver that no SPEF covers, other than one that drives nothing
-# A port can drive nothing yet, and the tree builder's dummy loads (clkload) drive a net without loads,
-# which the extraction leaves out.
+# Check that every driver has parasitics
+# Skip drivers of nets without loads. A port can drive nothing yet, and the dummy loads of the tree
+# builder (clkload) drive nets without loads, which extraction leaves out.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -110,8 +111,8 @@ if {[llength $unannotated]} {
 }
 puts "$tag every driver with a load has parasitics"
 
-# Read the mode's constraints and set the clocks
-# The port budgets stay at the clock's source, because only paths between registers are judged here,
+# Read the mode constraints and set the clocks
+# Leave the port budgets at the clock source, because only paths between registers are judged here,
 # and a reference pin behind the root clock mux stalls the path search.
 read_sdc constraints/angora_aut_$mode.sdc
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
@@ -119,7 +120,7 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 }
 puts "$tag clocks $::env(FLAT_CLOCKS)"
 
-# Collect the tile pins by direction, the clock aside
+# Collect tile pins by direction
 set into {}
 set out_of {}
 foreach tile $tiles {
@@ -135,9 +136,9 @@ foreach tile $tiles {
 }
 puts "$tag [llength $into] tile inputs and [llength $out_of] tile outputs"
 
-# Judge the worst path between registers of the two levels, each way, clock gate enables included
-# Setup is closed at SS and hold at SS and FF. Setup at FF is reported only. Port paths are left to
-# each level's own timing with its port budgets.
+# Time register paths across the boundary
+# Setup is judged at SS and hold at SS and FF, and setup at FF is only reported. Port paths are left
+# to the timing of each level with its port budgets.
 set failures 0
 set report $work/paths.rpt
 file delete $report
@@ -163,9 +164,9 @@ foreach {direction pins} [list "top to tile" $into "tile to top" $out_of] {
     }
 }
 
-# Compare the clock arrival at the registers of the top and of each tile
-# The difference of the means is the skew across the boundary, held to 5% of the period, the margin
-# that one level allows between the registers on its port paths.
+# Measure the skew across the boundary
+# The skew is the difference of the mean register arrivals in the top and a tile. It is held to 5% of
+# the period, the margin that a level allows between the registers on its port paths.
 if {$::env(FLAT_CLOCKS) eq "propagated" && $mode eq "func"} {
     set period [get_property [get_clocks clk] period]
     set limit [expr {0.05 * $period}]

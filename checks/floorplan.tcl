@@ -1,6 +1,6 @@
 # Floorplan and scan check
 
-# Level (angora_tile or angora_aut) and stage (placed or stitched) under check
+# Read the settings
 set db_file $::env(CHECK_DB)
 set level $::env(CHECK_LEVEL)
 set stitched [expr {$::env(CHECK_STAGE) eq "stitched"}]
@@ -24,7 +24,7 @@ proc overlaps {box xlo ylo xhi yhi} {
     return [expr {[$box xMin] < $xhi && [$box xMax] > $xlo && [$box yMin] < $yhi && [$box yMax] > $ylo}]
 }
 
-# Read the routing limit of the level from its locked limits
+# Read the routing layer limit
 proc limits_top_layer {level} {
     set handle [open signoff/$level.limits.toml]
     set text [read $handle]
@@ -46,7 +46,7 @@ set die_height [um [$die dy]]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
-# Count the placed cells
+# Sum the cell area and count unplaced cells
 set cell_area 0.0
 set unplaced 0
 set insts [$block getInsts]
@@ -215,7 +215,7 @@ if {$level eq "angora_aut"} {
     result bump_offsets [expr {[llength [lsort -unique $offsets]] == [llength $tiles]}] "tile offsets modulo 100 um (nm): $offsets"
 }
 
-# Check the routing layers the flow uses against the limits
+# Check the flow routing layers against the limit
 set scripts [glob -nocomplain flow/$level/*.tcl]
 if {$level eq "angora_tile"} {
     lappend scripts {*}[glob -nocomplain flow/common/*.tcl]

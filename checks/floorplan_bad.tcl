@@ -23,4 +23,6 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# Write the damaged database
 write_db $::env(CHECK_BAD_DB)

@@ -25,12 +25,12 @@ proc um2 {master} {
     return [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
 
-# Fillers and decaps fill space and carry no logic
+# Fillers and decaps
 proc is_filler {master} {
     return [expr {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [regexp {^(FILLER|DECAP)} [$master getName]]}]
 }
 
-# Cell and tap area over the core area, in percent
+# Utilization in percent, taps included
 proc utilization {block} {
     set area 0.0
     foreach inst [$block getInsts] {
@@ -60,7 +60,7 @@ puts "$tag reading $db_file"
 read_db $db_file
 set block [ord::get_db_block]
 
-# Share of SLVT cells, taps, fillers and decaps aside
+# Count the SLVT share
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
@@ -73,7 +73,7 @@ foreach inst [$block getInsts] {
 set share [expr {100.0 * $slvt / $cells}]
 result slvt_share [expr {$share <= 25.0}] [format "%.1f%% of %d cells (%d SLVT), at most 25%%" $share $cells $slvt]
 
-# Utilization of the tile's core, planned at 52% where the outline is sized, after the scan swap
+# Check tile utilization against the planned 52%
 if {$level eq "angora_tile"} {
     figure utilization [format "%.1f%% in this database" [utilization $block]]
     set plan_db $::env(CHECK_PLAN_DB)
@@ -88,10 +88,10 @@ if {$level eq "angora_tile"} {
     }
 }
 
-# Trace each chain from its scan input through SI and QN
-# Buffers and inverters on the way (port buffers, hold buffers) are searched breadth first, because a
-# flop's QN also drives its functional loads. At the top the tile chains end on a tile pin and are
-# measured in the tile's own run.
+# Trace the scan chains
+# Search through buffers and inverters (port buffers, hold buffers) breadth first, because the QN of a
+# flop also drives its functional loads. At the top the tile chains end on a tile pin and are measured
+# in the tile run.
 proc scan_successor {net} {
     set queue [list $net]
     set seen {}
@@ -154,8 +154,8 @@ result chain_length [expr {$chains > 0 && $longest <= 500 && $longest > 0}] \
 result chain_ends [expr {$chains > 0 && [llength $open_chains] == 0}] \
     "chains that reach no scan output: [expr {[llength $open_chains] ? $open_chains : {none}}]"
 
-# Check that a tree drives every register clock pin
-# The tree is built when a buffer or inverter drives each register's clock net.
+# Check for a clock tree
+# The tree counts as built when a buffer or inverter drives the clock net of each register.
 set registers 0
 set untreed 0
 foreach inst [$block getInsts] {
@@ -174,8 +174,7 @@ foreach inst [$block getInsts] {
 set tree [expr {$registers > 0 && $untreed == 0}]
 result clock_tree $tree "$untreed of $registers registers clocked without a tree buffer"
 
-# Measure insertion delay and skew of the level's own registers at SS, functional mode
-# A level without a tree has no insertion delay to measure.
+# Measure insertion delay and skew
 if {$tree} {
     source $platform_dir/setRC.tcl
     set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]

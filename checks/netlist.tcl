@@ -8,7 +8,7 @@ if {![file exists $db_file]} {
     exit 1
 }
 
-# Read the libraries only when parasitics are wanted
+# Read libraries for parasitics
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 if {$spef ne ""} {
     set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -22,7 +22,7 @@ if {$spef ne ""} {
 read_db $db_file
 set block [ord::get_db_block]
 
-# Write the logic without taps, fillers and decaps, which have no signal pins
+# Write the netlist without physical cells
 set physical {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -38,8 +38,9 @@ file mkdir [file dirname $netlist]
 write_verilog -remove_cells $physical $netlist
 puts "netlist: wrote $netlist without [llength $physical] physical cell types ($physical)"
 
-# Estimate wire parasitics from the placement
-# The estimate uses the platform's layer RC and no routing, so every figure timed with it is an estimate.
+# Estimate parasitics from the placement
+# These parasitics come from the layer RC of the platform without routing, and figures timed with them
+# are estimates.
 if {$spef ne ""} {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement -spef_file $spef

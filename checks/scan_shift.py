@@ -110,7 +110,7 @@ def main():
     arguments = parser.parse_args()
     level = arguments.top
 
-    # Expected lengths, the level's own chains first, then each tile's
+    # Read expected lengths, level chains first
     expected = read_trace(arguments.trace)
     print(f"scan: {level}: {len(expected)} chains in {arguments.trace}, lengths {' '.join(map(str, expected))}", flush=True)
     if arguments.tiles:
@@ -129,7 +129,7 @@ def main():
     if ports["scan_in"][1] != len(expected) or ports["scan_out"][1] != len(expected):
         fail(f"{level} has {ports['scan_in'][1]} scan inputs and {ports['scan_out'][1]} scan outputs for {len(expected)} traced chains")
 
-    # Write and compile the bench
+    # Write and compile the testbench
     held = {}
     for item in arguments.hold:
         name, value = item.split("=")
@@ -169,7 +169,7 @@ def main():
     if rows != cycles:
         fail(f"{level}: the simulation printed {rows} of {cycles} cycles, see {log_path}")
 
-    # Judge the length, trace and inversion of each chain
+    # Check length, trace and inversion of each chain
     failures = 0
     for chain, length in enumerate(expected):
         found = measure(inputs[chain], outputs[chain], cycles)

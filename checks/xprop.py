@@ -8,7 +8,7 @@ import re
 import subprocess
 import sys
 
-# Control outputs that must be known in every cycle after the clearing edge of the reset
+# Control outputs that must be known after the clearing edge
 CONTROL_OUTPUTS = {
     "angora_tile": ["in_ready", "out_valid", "out_addr"],
     "angora_aut": ["in_ready", "cfg_ready", "out_valid", "out_addr"],
@@ -75,7 +75,7 @@ def main():
     if "XPROP timeout" in text:
         fail(f"{level} {arguments.label}: the bench timed out, see {log_path}")
 
-    # Judge the counts of unknown cycles
+    # Check the unknown counts
     counts = {name: int(count) for name, count in re.findall(r"^XPROP (\w+) (\d+)", text, re.M)}
     if "cycles" not in counts or counts["cycles"] == 0:
         fail(f"{level} {arguments.label}: the bench reported no checked cycle")

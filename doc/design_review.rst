@@ -1,11 +1,10 @@
 Angora-AUT design review
 ========================
 
-Concrete cases worked through the architecture before the RTL was written showed the
-faults below. Each fault is given with the fix that the specification now states and the
-test or run that covers it. Tests are named by their bench and plusargs. The cases were
-worked on the plan at four networks, so some of them name network 3, which the built design
-at three networks does not have.
+Before the RTL was written, concrete cases were worked through the architecture, and they
+showed the faults below. The fixes are those that the specification now states.
+Tests are named by their bench and plusargs. Because the cases were worked at four networks,
+some of them name network 3, which the built design at three networks does not have.
 
 .. list-table::
    :header-rows: 1

@@ -64,8 +64,8 @@ pads.
 Grid
 ~~~~
 
-The tiles' supply pins are horizontal M6 straps, nine VDD and nine VSS per tile. The top drops an
-M7 strap onto each of them and spreads the current from the bumps through M8 and M9:
+The supply pins of the tiles are horizontal M6 straps, nine VDD and nine VSS per tile. The top
+connects to each of them from M7 and spreads the current from the bumps through M8 and M9:
 
 =====  ==========  ========  ======================================================================
 Layer  Direction   Width     Placement
@@ -85,9 +85,10 @@ A6 and A7 lacked the VDD strap at the column plus 2.1 um and the last VSS strap 
 IR drop
 ~~~~~~~
 
-Static drop is limited to 3% of the supply, bump to cell, at 1.25 times the peak workload's power.
-At the workload's own power that is 2.4%, of which 2.0% is the top's share from the bumps to the
-tile pins and 0.4% the tile's, as derived in the specification (*Power grid and IR drop*).
+Static drop is limited to 3% of the supply, bump to cell, at 1.25 times the power of the peak
+workload. At the power of the workload itself the limit is 2.4%. Of this, 2.0% is the share of the
+top, from the bumps to the tile pins, and 0.4% is the share of the tile, as derived in the
+specification (*Power grid and IR drop*).
 
 =====  ==========================  ============  ===========================================
 Level  Measured                    Limit         Run
@@ -203,11 +204,11 @@ The clock mux at the root, in the middle of the south band, is an AO22x2 with an
 ``test_mode``, not a glitch-free switch. Hold ``test_mode`` static, and change it only while both
 clocks are stopped. The tiles have one clock pin, and the test clock reaches them on ``clk``.
 
-The top balances its tree against the tiles' flops, and your tree ends at the ``clk`` pin of
-the cluster. At SS the top's flops see the clock 516.7 ps after that pin on average, and the tiles'
-flops come within -16.4 to +3.4 ps of them (run A8, flat timing). The mean arrival at the port
-registers, from which the port budgets count, is 483.3 ps at SS, 364.9 ps at TT and 297.0 ps at FF
-(run A8).
+The clock tree of the top is balanced against the flops in the tiles, and your tree ends at the
+``clk`` pin of the cluster. At SS the clock reaches the flops of the top 516.7 ps after that pin on
+average, and the flops in the tiles lie within -16.4 to +3.4 ps of them (run A8, flat timing).
+The mean arrival at the port registers, from which the port budgets count, is 483.3 ps at SS,
+364.9 ps at TT and 297.0 ps at FF (run A8).
 
 ``rst_n`` is asynchronous. It passes a two-flop synchronizer on the root clock and then one reset
 stage per tile slot. It must be low at two successive rising edges of the root clock. Counting the
@@ -328,9 +329,9 @@ netlist, read the same SPEF at SS, TT and FF.
 Power
 -----
 
-Power is read at TT on the workload run of each level's bench. The activity comes from a
-simulation without cell delays and leaves glitch power out. The figure of the cluster counts each
-tile at the 16.42 mW of the tile's run.
+Power is read at TT on the workload run of the testbench of each level. The activity comes from a
+simulation without cell delays and leaves out glitch power. The figure of the cluster counts each
+tile at the 16.42 mW of the tile run.
 
 =======  ========  ==================================================================  =====
 Level    Power     Parts                                                               Run
@@ -345,10 +346,10 @@ Four clusters draw about 650 mW on this workload.
 Open items
 ----------
 
-The top's last whole sign-off run is A8. Its port skew and output setup misses share one cause.
-The free-running flops of the input registers are clocked 61 to 98 ps after the mean, at the end
-of a long net of the clock tree. The path of the setup miss into the tiles holds a hold buffer on
-the ``out_ready`` port net.
+The last complete sign-off run of the top is A8. Its port skew and output setup misses have one
+cause. The free-running flops of the input registers are clocked 61 to 98 ps after the mean, at the
+end of a long net of the clock tree. The setup miss into the tiles is on a path through a hold
+buffer on the ``out_ready`` port net.
 
 .. list-table::
    :header-rows: 1

@@ -236,9 +236,9 @@ and ``out_ready``, bits [448(kN+n)+447:448(kN+n)] of ``out_data`` and bits
      - 0 in the RTL
      - chain outputs, in the order of ``scan_in``
 
-The top's output pins carry the tiles' output registers through port buffers alone.
-``in_ready`` and ``out_valid`` come from registers through gates, ``cfg_ready`` comes
-straight from its flop, and no input of the top reaches an output without passing a
+The output registers of the tiles reach the output pins of the top through port buffers
+only. ``in_ready`` and ``out_valid`` come from registers through gates, and ``cfg_ready``
+comes straight from its flop. No input of the top reaches an output without passing a
 register.
 
 
@@ -312,8 +312,8 @@ Handshake rules
 Each link uses valid and ready. A transfer completes at a rising edge of the clock at
 which both are high. These rules hold at each link of both levels:
 
-* No ready depends on the valid of its own link. ``in_ready`` and ``cfg_ready`` are
-  computed from registers only, and the tile's also from ``rst_n``.
+* No ready depends on the valid of the same link. ``in_ready`` and ``cfg_ready`` are
+  computed from registers only, and the ``in_ready`` of the tile also from ``rst_n``.
 * An output link holds its row, address and valid from the cycle ``out_valid`` rises until
   the transfer. ``out_ready`` may be high while ``out_valid`` is low.
 * On an input link a beat counts only when it is transferred. A sender may change or

@@ -38,9 +38,9 @@ about 5,900 per network.
 Mapping
 -------
 
-The first flow mapped with Yosys alone (``SYNTH_ARGS = -noabc``), which the sign-off tool's notes on closing (``signoff help closing``) suggest for
-adders. This design has no adder wider than 12 bits, and its bulk is 2:1 multiplexers, which the
-kit's LVT library builds from AND-OR cells.
+The first flow mapped with Yosys alone (``SYNTH_ARGS = -noabc``), which the closing notes of the
+sign-off tool (``signoff help closing``) suggest for adders. This design has no adder wider than 12
+bits. Most of it is 2:1 multiplexers, which the ASAP7 LVT library builds from AND-OR cells.
 
 .. list-table::
    :header-rows: 1

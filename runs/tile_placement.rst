@@ -19,8 +19,8 @@ The first placement missed setup by 128 ps. All failing paths started at ``out_r
    -128.4   slack (VIOLATED)
 
 The advance, an AND of the four links' ready terms, drove the enable multiplexer of each of the 64
-rotation register bits and the 12-bit row counter through three buffer levels. The specification,
-under Register enables, allows the advance only on clock-gate enables and a few flop enables. The
+rotation register bits and the 12-bit row counter through three buffer levels. The specification
+(*Register enables*) allows the advance only on clock-gate enables and a few flop enables. The
 fix moved the rotation registers behind one clock gate per network and the row counter and wrap
 flag behind one more (commit 6744682). Each of these gates is also open in reset. At the same
 time the flow placed the control pins (``clk``, ``rst_n``, ``in_valid``, ``in_cfg``, ``in_ready``,
@@ -80,9 +80,9 @@ meets the aspect. The remaining near-critical paths in T5 are port paths set by 
     out_valid[2] (output)                                    453.00  410.16   42.84 (MET)
 
 ``rst_n`` reaches ``in_ready`` and every ``out_valid`` through one AND gate, because no handshake may
-complete while the tile is in reset. With budgets of 200 ps in and 600 ps out, that path has
-113 ps. It is the path most likely to go negative after routing. Register-to-register paths (row
-trunks through the funnels) have over 120 ps of slack.
+complete while the tile is in reset. With budgets of 200 ps in and 600 ps out, 113 ps remain for
+that path. It is the path most likely to go negative after routing. Register-to-register paths
+(row trunks through the funnels) have over 120 ps of slack.
 
 Row trunks at the mid cut (R5)
 ------------------------------
@@ -98,7 +98,8 @@ In T5 at x = 56.43 um::
     congestion map along the cut: mean 61.5%, highest 86.1% of 170 bins
 
 Global routing had no overflow on any layer (34.6% of the capacity used). The hottest area is at
-the north middle, where the three output groups' control pins meet (``tile_placement_congestion.png``).
+the north middle, where the control pins of the three output groups meet
+(``tile_placement_congestion.png``).
 
 .. image:: tile_placement.png
 

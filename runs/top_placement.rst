@@ -10,14 +10,14 @@ A1: control wires across half the die
 At 4 networks the first placement missed setup by 287 ps. All failing paths crossed half of the
 1,174 um die, between the middle and an outer tile. The configuration steering and the reset stage
 sit at the middle. Before commit 387dae2 the pending flags and the block flop also sat at the middle
-and reached ``in_ready[7]`` (-167 ps). Moving the pending flags beside each input register turned
-the path round. The OR of all eight flags then reached ``cfg_ready`` at the middle (-287 ps), with a
-470 ps output budget on a wire of about 500 um.
+and reached ``in_ready[7]`` (-167 ps). Moving the pending flags beside each input register
+reversed the direction of the path. The OR of all eight flags then had to reach ``cfg_ready`` at
+the middle (-287 ps), with a 470 ps output budget on a wire of about 500 um.
 
 The fix (commit 797e324) registers ``cfg_ready`` at the middle. The flop loads the next state of
-all pending flags and of the reset stage. The pin therefore still reads high exactly while all
-slots are empty, and the flags have a whole cycle to reach it. Each tile slot also has a reset copy
-and a block copy beside its input register.
+all pending flags and of the reset stage. The pin is therefore still high when all slots are empty
+and low otherwise, and the flags have a whole cycle to reach it. Each tile slot also has a reset
+copy and a block copy beside its input register.
 
 A2: 3 networks
 --------------
@@ -61,8 +61,8 @@ tile 7, through seven repeaters::
       5.7   slack (MET)
 
 A packet must follow all rows accepted up to its cycle and precede all later rows. This order
-rule needs the flag set at the edge that accepts the packet, and this path therefore has no
-register to spare. It is the path to watch through the clock tree and routing.
+rule needs the flag set at the edge that accepts the packet, and this path therefore cannot take a
+pipeline register. It is the path to watch through the clock tree and routing.
 
 .. image:: top_placement_middle.png
 

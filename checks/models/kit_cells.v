@@ -1,14 +1,12 @@
 // Project models of the kit cells in the RTL
 
-// These are the project's own behavioural models of ICGx1_ASAP7_75t_L, INVx2_ASAP7_75t_L and
-// AO22x2_ASAP7_75t_L, written from the cells' Liberty functions for four-state simulation. They
-// replace the generated models of the same names in netlist simulations too.
+// These models also replace the generated ones of the same names in netlist simulations.
 
 `timescale 1ns/1ps
 
 // Clock gate with test enable
-// The enable latch is open while CLK is low. An unknown CLK makes the latch unknown unless its
-// input equals the stored value, so an unknown enable or clock reaches GCLK and never reads as 0 or 1.
+// An unknown CLK makes the enable latch unknown unless its input equals the stored value. An unknown
+// enable or clock then reaches GCLK instead of reading as 0 or 1.
 module ICGx1_ASAP7_75t_L (CLK, ENA, SE, GCLK);
   input CLK;
   input ENA;
@@ -36,7 +34,7 @@ module INVx2_ASAP7_75t_L (A, Y);
   assign Y = ~A;
 endmodule
 
-// AND-OR, the clock mux at the top's root
+// AND-OR, the root clock mux of the top
 module AO22x2_ASAP7_75t_L (A1, A2, B1, B2, Y);
   input A1;
   input A2;

@@ -90,7 +90,7 @@ module angora_aut_xprop_tb;
 
     always #5 clk = ~clk;
 
-    // Offer rows to every tile and draw every link's ready, one cycle at a time
+    // Offer rows and draw ready values each cycle
     always @(posedge clk)
         if (traffic) begin
             for (tile = 0; tile < `TILES; tile = tile + 1)

@@ -88,7 +88,7 @@ module angora_tile_xprop_tb;
 
     always #5 clk = ~clk;
 
-    // Draw each link's ready every cycle while backpressure is on
+    // Draw ready values under backpressure
     always @(posedge clk)
         if (backpressure)
             out_ready <= #1 $random(seed);
@@ -128,7 +128,7 @@ module angora_tile_xprop_tb;
         #1;
         $display("xprop: reset released, idle for %0d cycles", IDLE_CYCLES);
 
-        // Enable every network with its own rotation
+        // Enable each network with a different rotation
         in_data = {`ROW_BITS{1'b0}};
         for (network = 0; network < `NETWORKS; network = network + 1) begin
             in_data[16*network +: 15] = 4097 * (network + 1);
