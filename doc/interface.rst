@@ -324,7 +324,8 @@ which both are high. These rules hold at each link of both levels:
 Tile input link
 ~~~~~~~~~~~~~~~
 
-A beat offered while ``in_ready`` is high is taken. ``in_ready`` is a flop.
+A beat offered while ``in_ready`` is high is taken. ``in_ready`` comes from a flop, gated by
+``rst_n``.
 When the tile is held by an output link, a beat that arrives goes into the skid entry and
 ``in_ready`` falls in the next cycle. It rises again in the cycle after the tile advances
 with the skid entry full.

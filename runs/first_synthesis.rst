@@ -86,6 +86,7 @@ The top
 
 At 4 networks the logic of the top synthesised to 8,689 cells (3,691 flops), with the tiles as
 black boxes. The 18,599 port buffers are added later in the flow and are counted separately. The
-planned 11,000 cells for the top held about 4,200 flops and under 1,000 other cells. The measured
+plan expected about 4,200 flops and under 1,000 other cells, well under its first estimate of
+11,000 cells for the top. The measured
 logic is well inside the ceiling of 22,000, and the port buffers dominate the placed count, as the
 design review expected (item R4). The count at 3 networks is given in :doc:`top_placement`.
