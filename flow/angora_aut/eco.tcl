@@ -68,21 +68,45 @@ progress [format "mean register arrival %.1f ps at SS, %d early groups" $mean [d
 # between an input register and the inverter in front of a tile's in_data pin took 90 ps of the tile's
 # 200 ps budget at SS and had 118 ps of hold slack at FF. A buffer counts when a tile pin lies at most
 # three buffers or inverters away on either side. It takes the fastest of the candidates that leaves
-# 20 ps of hold slack through it at both corners. The buffers are resized rather than removed, because
-# removing one under the incremental global route stopped it with GRT-0703.
-proc near_tile_pin {inst} {
+# 20 ps of hold slack, judged at the tile pin for a tile input and through the buffer otherwise. The
+# buffers are resized rather than removed, because removing one under the incremental global route
+# stopped it with GRT-0703.
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Tile input pin ahead of a cell through buffers and inverters
+# Returns the pin and, for each net on the way, the net with the loads that are off the path.
+proc tile_input_path {inst} {
+    set steps {}
     set net [[$inst findITerm Y] getNet]
     for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-        set loads {}
+        set next {}
+        set others {}
+        set pin ""
         foreach iterm [$net getITerms] {
-            if {[[$iterm getInst] isBlock]} { return 1 }
-            if {![$iterm isOutputSignal]} { lappend loads $iterm }
+            if {[$iterm isOutputSignal] || [string match tile_input_branch* [[$iterm getInst] getName]]} continue
+            if {[[$iterm getInst] isBlock] && [$iterm isInputSignal]} {
+                set pin $iterm
+            } elseif {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                lappend next $iterm
+            } else {
+                lappend others $iterm
+            }
         }
-        if {[llength $loads] != 1 || ![regexp {^(BUF|INV|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
-        set net [[[lindex $loads 0] getInst] findITerm Y]
-        if {$net eq "NULL"} break
-        set net [$net getNet]
+        if {$pin ne ""} {
+            lappend steps [list $net [concat $next $others]]
+            return [list $pin $steps]
+        }
+        if {[llength $next] != 1} break
+        lappend steps [list $net $others]
+        set net [[[[lindex $next 0] getInst] findITerm Y] getNet]
     }
+    return {}
+}
+
+# Whether a tile output pin lies behind a cell through buffers and inverters
+proc after_tile_output {inst} {
     set net [[$inst findITerm A] getNet]
     for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
         set driver [$net getFirstOutput]
@@ -93,6 +117,7 @@ proc near_tile_pin {inst} {
     }
     return 0
 }
+
 proc buffer_delay {name} {
     set delays {}
     foreach edge {rise fall} {
@@ -103,20 +128,53 @@ proc buffer_delay {name} {
     if {[llength $delays] == 0} { return "" }
     return [tcl::mathfunc::max {*}$delays]
 }
+
+# Give the other loads of a tile input net their own buffer
+# A scan chain's next flop takes its scan input from the same inverter as the tile pin, and the hold
+# buffer that the scan path needs then delays the tile's input too (run A12: 92 ps of the 230 ps that
+# the top took of a 200 ps in_data budget). Behind a buffer of their own, those loads get their hold
+# delay from the repair below, clear of the tile's path.
+set branches 0
+set hold_paths {}
+foreach inst [$block getInsts] {
+    if {![regexp {(^|/)hold\d+$} [$inst getName]]} continue
+    set path [tile_input_path $inst]
+    if {[llength $path] > 0} {
+        lassign $path pin steps
+        foreach step $steps {
+            lassign $step net others
+            if {[llength $others] == 0} continue
+            set xs [lmap iterm $others { lindex [$iterm getAvgXY] 1 }]
+            set ys [lmap iterm $others { lindex [$iterm getAvgXY] 2 }]
+            set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+            set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+                -load_pins [lmap iterm $others { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
+                -location [list $x $y] -buffer_name tile_input_branch -net_name tile_input_branch_net
+            incr branches
+        }
+        lappend hold_paths [list $inst $pin]
+    } elseif {[after_tile_output $inst]} {
+        lappend hold_paths [list $inst ""]
+    }
+}
+progress "$branches tile input nets gave their other loads a buffer"
+
 set candidates {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L}
 set resized 0
-foreach inst [$block getInsts] {
-    if {![regexp {(^|/)hold\d+$} [$inst getName]] || ![near_tile_pin $inst]} continue
+foreach entry $hold_paths {
+    lassign $entry inst pin
     set name [$inst getName]
     set old [[$inst getMaster] getName]
-    set slack [get_property [get_pins $name/Y] slack_min]
+    set judged [expr {$pin eq "" ? [get_pins $name/Y] : [sta_pin $pin]}]
+    set slack [get_property $judged slack_min]
     set delay [buffer_delay $name]
     if {$slack eq "" || $delay eq "" || $slack < 25.0} continue
     set best [list $old $delay $slack]
     foreach master $candidates {
         if {$master eq $old} continue
         replace_cell $name $master
-        set new_slack [get_property [get_pins $name/Y] slack_min]
+        set new_slack [get_property $judged slack_min]
         set new_delay [buffer_delay $name]
         if {$new_slack >= 20.0 && $new_delay < [lindex $best 1]} { set best [list $master $new_delay $new_slack] }
     }
@@ -162,8 +220,28 @@ foreach tile [tiles_in_order] {
 }
 set protected [lsort -unique $protected]
 if {[llength $protected] == 0} { utl::error FLW 987 "no path from a tile's in_ready pin to a port" }
+set outputs [llength $protected]
+
+# Keep hold buffers off the registered inputs of the tiles that have 15 ps of hold slack
+# Each path runs from an input register through buffers and inverters to the tile pin, and any other
+# load on it has a buffer of its own from the step above or its own branch.
+foreach tile [tiles_in_order] {
+    foreach iterm [$tile getITerms] {
+        if {![$iterm isInputSignal] || ![regexp {^(in_data|in_cfg|in_valid|rst_n)} [[$iterm getMTerm] getName]]} continue
+        set slack [get_property [sta_pin $iterm] slack_min]
+        if {$slack eq "" || $slack < 15.0} continue
+        set net [$iterm getNet]
+        for {set depth 0} {$depth < 5 && $net ne "NULL"} {incr depth} {
+            lappend protected $net
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} break
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+}
+set protected [lsort -unique $protected]
 foreach net $protected { $net setDoNotTouch 1 }
-progress "[llength $protected] nets from the tiles' in_ready pins to the ports kept free of hold buffers"
+progress "$outputs nets from the tiles' in_ready pins to the ports and [expr {[llength $protected] - $outputs}] nets into the tiles' registered inputs kept free of hold buffers"
 repair_hold
 foreach net $protected { $net setDoNotTouch 0 }
 
