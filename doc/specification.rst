@@ -858,11 +858,19 @@ SS. The ``in_data`` buffer came from the global route's repair, before the ECO a
 tiles, and had 117.6 ps of hold slack at FF. The ``in_ready`` buffer came from the ECO's
 repair and sat ahead of the fork to the input register's full flag, which is the endpoint
 that needed the delay. The ECO now resizes each hold buffer within three cells of a tile pin
-to the fastest of BUFx2, HB1xp67, HB2xp67 and HB3xp67 that leaves 20 ps of hold slack
-through it at both corners. During its hold repair it marks the nets from each tile's
+to the fastest of BUFx2, HB1xp67, HB2xp67 and HB3xp67 that leaves 20 ps of hold slack at
+both corners, through the buffer or, for a tile input, at the tile pin. During its hold repair it marks the nets from each tile's
 ``in_ready`` pin to the ports as not to be touched, so that the full flag's delay goes past
 the fork. On A11's routed database the ``in_data`` buffer went from 89.6 to 31.0 ps at SS,
 and no hold buffer went onto an ``in_ready`` net.
+
+The scan chains of the input registers take the next flop's scan input from the net between a
+register and its tile pin, often ahead of the inverter, and the hold buffer that the scan path
+needs then delays the tile input as well. In run A12 such a buffer (92 ps at SS) made the top take
+229.8 ps of the 200 ps ``in_data`` budget. The ECO therefore puts the other loads of each net on
+such a path behind a BUFx2 of their own, and judges the hold buffer by the hold slack at the tile
+pin. During its hold repair, the nets into the tiles' registered inputs that have 15 ps of hold
+slack are not to be touched either, so that the scan input's delay goes onto its own branch.
 
 The tile's ``rst_n`` to ``in_ready`` arc (94 ps at SS) means that the tile cannot take a
 later ``rst_n`` and an earlier ``in_ready`` at once. A budget of 675 ps for ``in_ready``
