@@ -1,4 +1,4 @@
-# Angora cluster port register skew at the slow corner
+# Angora cluster port register skew and clock slew at the slow corner
 
 source flow/angora_aut/session.tcl
 
@@ -31,6 +31,21 @@ proc leaf_offset {net} {
 # moves further from the mean.
 set limit 40.0
 set floor 15.0
+
+# Whether every register on a leaf keeps the setup floor at its data pins
+proc setup_fit {net} {
+    global floor
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set register [get_cells -of_objects $load]
+        foreach data [get_pins -of_objects $register -filter "direction == input"] {
+            if {[get_property $data lib_pin_name] eq "CLK"} continue
+            set slack [get_property $data slack_max]
+            if {$slack ne "" && $slack < $floor} { return 0 }
+        }
+    }
+    return 1
+}
+
 set swaps 0
 set start [worst_offset]
 progress [format "worst register %.2f ps from the mean before the swaps" $start]
@@ -46,16 +61,7 @@ dict for {name net} $leaves {
     if {[llength $driver] != 1} continue
     set buffer [get_cells -of_objects $driver]
     if {![regexp {^(BUF\S*)_ASAP7_75t_L$} [get_property $buffer ref_name] -> base]} continue
-    set fit 1
-    foreach load [get_pins -of_objects $net -filter "direction == input"] {
-        set register [get_cells -of_objects $load]
-        foreach data [get_pins -of_objects $register -filter "direction == input"] {
-            if {[get_property $data lib_pin_name] eq "CLK"} continue
-            set slack [get_property $data slack_max]
-            if {$slack ne "" && $slack < $floor} { set fit 0 }
-        }
-    }
-    if {!$fit} {
+    if {![setup_fit $net]} {
         progress "$name: a register has less than $floor ps of setup slack, left alone"
         continue
     }
@@ -70,6 +76,63 @@ dict for {name net} $leaves {
         replace_cell $buffer ${base}_ASAP7_75t_L
     }
 }
+
+# Sharpen the clock edge where a clock pin reads within 3 ps of the 60 ps slew limit at SS
+# The project's clock slew check holds the clock pins of registers and gates to 60 ps at SS. In run
+# A12b a BUFx8 that the global route's early-register step put in front of 30 row flops gave them
+# 62.0 ps, and its SLVT twin 57.6 ps. Such a leaf buffer goes to SLVT where its registers keep the
+# setup floor, and stays so if its pins' slew falls and no register moves further than 44 ps, or
+# than before, from the mean.
+proc leaf_slew {net} {
+    set worst 0.0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        foreach edge {rise fall} {
+            set slew [get_property $load slew_max_$edge]
+            if {$slew ne ""} { set worst [expr {max($worst, $slew)}] }
+        }
+    }
+    return $worst
+}
+set slew_limit 57.0
+set sinks [all_registers -clock_pins]
+foreach pin [get_pins -quiet -hierarchical */CLK] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend sinks $pin }
+}
+set leaves {}
+foreach pin $sinks {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "angora_tile"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1} { dict set leaves [get_full_name $net] $net }
+}
+set sharpened 0
+dict for {name net} $leaves {
+    set slew [leaf_slew $net]
+    if {$slew <= $slew_limit} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set buffer [get_cells -of_objects $driver]
+    if {![regexp {^(BUF\S*)_ASAP7_75t_L$} [get_property $buffer ref_name] -> base]} {
+        progress [format "%s: %.1f ps of clock slew behind %s, left alone" $name $slew [get_property $buffer ref_name]]
+        continue
+    }
+    if {![setup_fit $net]} {
+        progress [format "%s: %.1f ps of clock slew, a register has less than %.0f ps of setup slack, left alone" $name $slew $floor]
+        continue
+    }
+    set before [worst_offset]
+    replace_cell $buffer ${base}_ASAP7_75t_SL
+    set after [worst_offset]
+    set sharp [leaf_slew $net]
+    if {$sharp < $slew && $after <= max($before, 44.0)} {
+        incr sharpened
+        progress [format "%s: %s to %s_ASAP7_75t_SL, clock slew %.1f to %.1f ps, worst offset %.2f to %.2f ps" $name \
+            [get_full_name $buffer] $base $slew $sharp $before $after]
+    } else {
+        replace_cell $buffer ${base}_ASAP7_75t_L
+    }
+}
+progress "$sharpened leaf buffers to SLVT for clock slew"
+
 unset_case_analysis [get_ports test_mode]
 progress [format "worst register %.2f ps from the mean after %d swaps; setup WNS %.1f ps" [worst_offset] $swaps \
     [expr {[sta::worst_slack_cmd max] * 1e12}]]
