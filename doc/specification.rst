@@ -464,8 +464,8 @@ Hold after routing
 ~~~~~~~~~~~~~~~~~~
 
 The last stage before fill adds no cell and changes no wire. An SLVT cell has the footprint
-of its LVT twin, so the stage works by threshold swaps. Its steps are the tile offsets and
-the port register skew at SS, then hold at FF in each mode.
+of its LVT twin, so the stage works by threshold swaps. Its steps are the tile offsets,
+the port register skew and the clock slew at SS, then hold at FF in each mode.
 
 The tile step brings each tile's flops to within 8 ps of the top's mean where it can. A
 tile that stands later takes its own delay buffers to SLVT, from the clock pin back. While
@@ -483,7 +483,11 @@ and two swaps of the hold stage moved the mean by the 0.005 ps that took it over
 buffer whose registers all stand more than 40 ps after the mean goes to SLVT, where each
 register keeps 15 ps of setup slack, and stays so only if those registers come nearer the
 mean and no other register moves further from it. On A10 three swaps brought the worst
-register to 41.4 ps.
+register to 41.4 ps. The same step sharpens the clock edge where a register's clock pin reads
+more than 57 ps of slew at SS, 3 ps inside the 60 ps limit that the project's clock slew check
+holds at every corner. The leaf buffer goes to SLVT where its registers keep 15 ps of setup slack,
+and stays so if the slew falls and no register moves further than 44 ps, or than before, from the
+mean. In run A12b this took a BUFx8 in front of 30 row flops of tile 3 from 62.0 to 57.6 ps.
 
 The hold step reads the fast corner alone, then the extracted wires, then each mode's
 constraints, so that the port budgets count from the same register as in sign-off. A
@@ -839,19 +843,22 @@ swap stage brings them back. For an input the top's share is the arrival at the 
 it is the period less the uncertainty and the required time at the tile pin.
 ``make check-boundary`` measures both on the final layout at SS, with the wires read before the
 constraints. It fails when a share and the allowance exceed a budget, or when a tile's offset
-exceeds the allowance. On run A11 it reads:
+exceeds the allowance. On run A12b, which is not a clean run, it reads:
 
 ==============================  ===========  ===========  ==========================
 Tile port                       Tile budget  Top's share  Budget that the share needs
 ==============================  ===========  ===========  ==========================
-``out_ready``                   600 ps       521.0 ps     536 ps
-``in_data``                     200 ps       201.6 ps     217 ps
+``out_ready``                   600 ps       517.5 ps     533 ps
+``in_data``                     200 ps       170.9 ps     186 ps
 ``in_cfg``                      200 ps       122.5 ps     138 ps
-``in_valid``                    200 ps       154.7 ps     170 ps
-``rst_n``                       200 ps       143.8 ps     159 ps
-``in_ready``                    600 ps       659.2 ps     675 ps
-``out_*``                       460 ps       424.0 ps     439 ps
+``in_valid``                    200 ps       156.0 ps     171 ps
+``rst_n``                       200 ps       147.3 ps     163 ps
+``in_ready``                    600 ps       577.5 ps     593 ps
+``out_*``                       460 ps       423.8 ps     439 ps
 ==============================  ===========  ===========  ==========================
+
+The tiles stand -13.3 to +9.8 ps from the top's mean. The last clean run, A11, read 201.6 ps for
+``in_data`` and 659.2 ps for ``in_ready``, with tiles up to 19.8 ps early.
 
 On A11 the ``in_ready`` and ``in_data`` shares each held a hold buffer of about 90 ps at
 SS. The ``in_data`` buffer came from the global route's repair, before the ECO aligned the

@@ -262,6 +262,30 @@ is routed. The last column links the record of each run that decided something.
      - 3,808
      - not read
      - :doc:`top_signoff`
+   * - A12
+     - top, from the floorplan in a working clone with A11's tile
+     - 3273d3d, bf9fd1a
+     - final, sign-off timing checks only
+     - +22.4
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 router, not judged
+     - not read
+     - not read
+     - :doc:`top_signoff`
+   * - A12b
+     - top, ECO and swap stage again on A12's route
+     - 3f69d4d, 9482b3b
+     - final, sign-off (PASS), not recorded
+     - +23.0
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 router, 0 judged
+     - 3,818
+     - 33,243
+     - :doc:`top_signoff`
    * - S7
      - tile, rebuilt from a clean checkout in A9
      - 370acc0
