@@ -16,36 +16,35 @@ only by M6 straps.
 
 ## Status
 
-Both levels pass sign-off, but the design is **not signed off**, because two of the project's
-own checks fail. Run A11 is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at
-commit 5d38862 with an empty build folder. It built both levels from RTL to GDS with their ECO
-stages and gave `SIGNOFF PASS angora_tile` (27 checks) and `SIGNOFF PASS angora_aut` (29 checks),
-both recorded in `runs/signoff.csv`. The tile it built equals the tile of S6 and S7 byte for byte.
-Of the project's checks, scan shift through every chain, four-state reset on RTL and netlists,
-flat timing across both levels and the measurements (SLVT share, utilization, chain lengths,
-clock tree) pass. The same run built the IR maps of the eight placements, all within their
-limits, and the hand-off views, whose constraint files time both levels within 0.004 ps of the
-project's constraints.
+The design is **not signed off**. The last clean run, A11, passed sign-off at both levels, but two
+of the project's own checks failed in it. The flow at commit 9482b3b closes both on the top's
+layout of run A12b, which is not a clean run, and the clean `make signoff` of that flow has not
+been run yet. Release 1.0 waits for it.
 
-Two of the project's checks fail on A11, and each stands with its figure in `signoff/pending`:
+Run A11 is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at commit 5d38862 with
+an empty build folder. It built both levels from RTL to GDS with their ECO stages and gave
+`SIGNOFF PASS angora_tile` (27 checks) and `SIGNOFF PASS angora_aut` (29 checks), both recorded in
+`runs/signoff.csv`. The tile it built equals the tile of S6 and S7 byte for byte. Scan shift through
+every chain, four-state reset on RTL and netlists, flat timing across both levels and the
+measurements (SLVT share, utilization, chain lengths, clock tree) passed, as did the IR maps of the
+eight placements and the hand-off views. Two of the project's checks failed, and each stands with
+its figure in `signoff/pending`:
 
-- The boundary check. The top takes 659.2 ps of the tile's 600 ps `in_ready` budget and 201.6 ps
-  of its 200 ps `in_data` budget, and tiles 2 to 7 stand 14.4 to 19.8 ps ahead of the top's flops
-  against an allowance of 15 ps. Each of the two shares holds a hold buffer of about 90 ps at SS.
-  Flat timing reads at least 49.1 ps of hold slack at FF on every path from the top into the
-  tiles, so the `in_data` buffer, which the global route's repair put in, is no longer needed.
-  The `in_ready` buffer came from the ECO, whose session chose the register that the port
-  budgets count from before it had read the wires. The tile offsets come from the ECO's own
-  changes to the root and the tile branch, which made the branch faster than the ECO estimated.
-- The clock slew check at SS. Row flops of tile 3 read 76.4 ps against 60 ps behind a BUFx4 that
-  the tree stage put in front of 30 of them. Sign-off judges clock-pin slew at TT, where they read
-  54.3 ps and pass.
+- The boundary check. The top took 659.2 ps of the tile's 600 ps `in_ready` budget and 201.6 ps
+  of its 200 ps `in_data` budget, each through a hold buffer of about 90 ps at SS, and tiles 2 to 7
+  stood 14.4 to 19.8 ps ahead of the top's flops against an allowance of 15 ps.
+- The clock slew check at SS, with 76.4 ps against 60 ps on row flops of tile 3 (54.3 ps at TT,
+  where sign-off judges it).
 
-The flow at HEAD differs from A11's in two changes that A11 left out on purpose, so that it
-rebuilt A10's layout through the ECO, the database on which the new swap stage was tested. The
-ECO reads its extraction before its constraints, and the tree stage gives early groups of more
-than eight flops a BUFx8. Neither has been run yet. The run records are in *Top back end and
-sign-off* and *Tile sign-off*.
+Runs A12 and A12b rebuilt the top in a working clone on A11's tile. The ECO now reads the wires
+before the constraints, speeds up the hold buffers on the tile port paths where hold allows, gives
+the scan inputs that share a net with a tile input a buffer of their own, and keeps new hold
+buffers off the `in_ready` paths and the registered tile inputs. The swap stage after it brings the
+tiles to the top's mean and sharpens clock edges near the slew limit, by threshold swaps alone.
+On A12b, sign-off gave `SIGNOFF PASS angora_aut` (30 checks, not recorded) and every check of the
+project passed. The top took 577.5 ps of `in_ready` and 170.9 ps of `in_data`, the tiles stood
+-13.3 to +9.8 ps from the top's flops, and the worst clock pin read 57.6 ps at SS. The run records
+are in *Top back end and sign-off* and *Tile sign-off*.
 
 Each figure names the run and the commit that made it. The runs are recorded in
 [Runs](runs/index.rst).
@@ -59,10 +58,10 @@ Each figure names the run and the commit that made it. The runs are recorded in
 | Setup, top, all modes and corners | >= 0 | +23.4 ps (func, SS); output setup +26.2 ps | A11, 5d38862 |
 | Hold, top, all modes and corners | >= 0 | +1.6 ps (func, FF); shift +2.3 ps | A11, 5d38862 |
 | Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 54.3 ps | A11 |
-| Clock-pin slew at SS, TT and FF, all clock pins (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 76.4 / 54.3 / 43.9 ps at row flops (fails at SS) | A11 |
+| Clock-pin slew at SS, TT and FF, all clock pins (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 76.4 / 54.3 / 43.9 ps at row flops (fails at SS); top 57.6 / 52.2 / 50.9 ps on A12b | A11; A12b, 9482b3b |
 | Port skew | at most 47.15 ps | tile 16.7 ps; top 41.4 ps | A11 |
 | Flat timing across both levels | >= 0 | setup +109.8 ps (SS, func), hold +11.4 ps (FF) | A11 |
-| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | fails: in_ready 659.2 of 600 ps, in_data 201.6 of 200 ps, tiles up to 19.8 ps ahead | A11 |
+| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | fails on A11: in_ready 659.2 of 600 ps, in_data 201.6 of 200 ps, tiles up to 19.8 ps ahead; passes on A12b: in_ready 577.5 ps, in_data 170.9 ps, tiles -13.3 to +9.8 ps | A11; A12b, 9482b3b |
 | Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | A11, 5d38862 |
 | Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | A11, 5d38862 |
 | IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | A11 |
