@@ -11,7 +11,8 @@ M7, and M8 and M9 carry only power, across the whole die.
 The function, the ports and the handshakes are given in the specification (*Angora-AUT
 specification*) and in the interface document (*Angora-AUT interface*). Each measured figure
 names the run that made it. The runs are recorded in *Top back end and sign-off* and *Tile
-sign-off*. The tile is signed off (run S6), and the top is not (see Open items).
+sign-off*. Both levels passed sign-off in run A11, but the design is not signed off yet (see
+Open items).
 
 
 Pins
@@ -205,10 +206,10 @@ The clock mux at the root, in the middle of the south band, is an AO22x2 with an
 clocks are stopped. The tiles have one clock pin, and the test clock reaches them on ``clk``.
 
 The clock tree of the top is balanced against the flops in the tiles, and your tree ends at the
-``clk`` pin of the cluster. At SS the clock reaches the flops of the top 516.7 ps after that pin on
-average, and the flops in the tiles lie within -16.4 to +3.4 ps of them (run A8, flat timing).
-The mean arrival at the port registers, from which the port budgets count, is 483.3 ps at SS,
-364.9 ps at TT and 297.0 ps at FF (run A8).
+``clk`` pin of the cluster. At SS the clock reaches the flops of the top 560.9 ps after that pin on
+average, and the flops in the tiles lie within -19.8 to +2.0 ps of them (run A11). The mean
+arrival at the port registers, from which the port budgets count, is 524.7 ps at SS, 395.6 ps at
+TT and 321.5 ps at FF (run A11).
 
 ``rst_n`` is asynchronous. It passes a two-flop synchronizer on the root clock and then one reset
 stage per tile slot. It must be low at two successive rising edges of the root clock. Counting the
@@ -337,7 +338,7 @@ tile at the 16.42 mW of the tile run.
 Level    Power     Parts                                                               Run
 =======  ========  ==================================================================  =====
 tile     16.42 mW  internal 9.26 mW, switching 7.13 mW, leakage 0.03 mW                S6
-cluster  162.6 mW  eight tiles 131.4 mW, top logic 31.2 mW (clock 3.15 mW)             A6
+cluster  159.5 mW  eight tiles 131.4 mW, top logic 28.1 mW (clock 3.50 mW)             A11
 =======  ========  ==================================================================  =====
 
 Four clusters draw about 650 mW on this workload.
@@ -346,33 +347,9 @@ Four clusters draw about 650 mW on this workload.
 Open items
 ----------
 
-The last complete sign-off run of the top is A8. Its port skew and output setup misses have one
-cause. The free-running flops of the input registers are clocked 61 to 98 ps after the mean, at the
-end of a long net of the clock tree. The setup miss into the tiles is on a path through a hold
-buffer on the ``out_ready`` port net.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 42 14
-
-   * - Item
-     - Figure
-     - Run
-   * - setup from ``out_ready`` into the tiles (func, SS)
-     - -7.7 ps on 4 paths
-     - A8
-   * - output setup from tile 4's reset copy to ``in_ready[4]`` (func, SS)
-     - -22.2 ps on 2 paths
-     - A8
-   * - port skew of the input registers' free-running flops
-     - 98.5 ps against 47.15 ps on 21 flops
-     - A8
-   * - flat timing, reset copy through the tile to ``steering/ready_q``
-     - -8.1 ps (SS, func)
-     - A8
-   * - clock-pin slew at tile 0's row clock gate
-     - 124.4 ps at SS, 122.3 ps at TT, against 60 ps
-     - A8
-   * - tile budgets of ``in_ready``, ``in_valid`` and ``rst_n`` against the top's share
-     - 679, 213 and 209 ps against 600, 200 and 200 ps
-     - A8
+The last clean run, A11, failed two of the project's checks. The top took 659.2 ps of the tile's
+600 ps ``in_ready`` budget and 201.6 ps of its 200 ps ``in_data`` budget, and tiles 2 to 7 stood
+14.4 to 19.8 ps ahead of the top's flops against the 15 ps allowance. Row flops of tile 3 read
+76.4 ps of clock slew at SS against 60 ps. The flow at commit 9482b3b passes both checks on run
+A12b, with sign-off passing as well, but A12b is not a clean run. Until the clean run of that flow
+passes, treat the budgets and clock figures above as those of A11.
