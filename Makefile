@@ -25,7 +25,7 @@ TILE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(TI
 TILE_HEADERS := $(wildcard rtl/*.vh)
 TILE_SDC := $(TILE_FLOW)/angora_tile.sdc constraints/angora_tile_func.sdc
 
-# The platform sets DONT_USE_CELLS itself, so the list is given on make's command line.
+# Give the list on the make command line, because the platform sets DONT_USE_CELLS itself.
 # DFFHQx4 is added because it has no scan twin. Synthesis maps to LVT alone, and SLVT is left to
 # timing repair, because ABC put 30% of the cells on SLVT against a ceiling of 25%.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
@@ -39,7 +39,7 @@ ORFS_TILE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 
-# Own stages run in OpenROAD from the project's root
+# Stage scripts run in OpenROAD from the project root
 TILE_ENV = DESIGN_NAME=angora_tile BUILD_DIR=$(TILE) FLOW_SDC=$(TILE_FLOW)/angora_tile.sdc NUM_CORES=$(NUM_CORES)
 OPENROAD_RUN = openroad -exit -no_splash -threads $(NUM_CORES)
 COMMON_TCL := flow/common/session.tcl
@@ -87,7 +87,7 @@ $(eval $(call tile_stage,11_global_route,global_route,$(TILE)/10_hold.odb,flow/c
 $(eval $(call tile_stage,12_detail_route,detail_route,$(TILE)/11_global_route.odb,flow/common/reports.tcl))
 $(eval $(call tile_stage,13_fill,fill,$(TILE)/12_detail_route.odb,flow/common/reports.tcl))
 
-# ECO on the filled tile, judged on its own extraction
+# ECO on the filled tile, judged on an extraction of that layout
 $(TILE)/13_fill.spef: $(TILE)/13_fill.odb flow/angora_tile/extract.tcl
 	@echo "tile: extraction of 13_fill"
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/13_fill_extract.log flow/angora_tile/extract.tcl | grep '^flow:'
@@ -103,10 +103,11 @@ $(TILE_FINAL)/6_final.odb: $(TILE)/14_eco.odb
 	cp $(TILE)/14_eco.v $(TILE_FINAL)/6_final.v
 	cp $< $@
 
-# Stream out with the kit's cell layouts
-# The layer file is written beside the DEF, because KLayout reads its LEF paths from the DEF's folder
-# and a GDS streamed without them loses its vias with only a warning. Every warning stops the build
-# but two: the DEF's finer units, and the keep-out's routing blockages, which have no GDS layer.
+# Stream out with the cell layouts of the kit
+# Write the layer file beside the DEF, because KLayout reads its LEF paths from the folder of the DEF
+# and a GDS streamed without them loses its vias with only a warning. Any warning stops the build
+# except for the finer units of the DEF and the routing blockages of the keep-out, which have no GDS
+# layer.
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 TILE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
@@ -171,7 +172,7 @@ clean-tile:
 
 include flow/angora_aut/top.mk
 
-# ---------------------------------------------------------------- own checks
+# ---------------------------------------------------------------- project checks
 
 include scripts/pictures.mk
 include flow/handoff/handoff.mk
@@ -200,8 +201,8 @@ check-floorplan-top: $(TOP)/3_2_detail_place.odb
 
 # ---------------------------------------------------------------- sign-off
 
-# Both levels to GDS, then each level's whole sign-off run, the project's own checks, the IR maps
-# and the hand-off views. Every step runs even when an earlier one fails, and the target fails if any
+# Build both levels to GDS, then run the full sign-off of each level, the project checks, the IR maps
+# and the hand-off views. Each step runs even when an earlier one fails, and the target fails if any
 # did. SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
 SIGNOFF_FLAGS ?=
 
@@ -220,8 +221,8 @@ signoff:
 
 # ---------------------------------------------------------------- continuous integration
 
-# Function checks of both levels, the tile through detailed placement with its own checks, the top
-# through synthesis, and the early sign-off run of each level
+# Function checks of both levels, the tile through detailed placement with the floorplan checks, the
+# top through synthesis, and the early sign-off run of each level
 .PHONY: ci ci-function ci-tile ci-top
 ci: ci-function ci-tile ci-top
 	@echo "ci: every step passed"

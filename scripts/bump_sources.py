@@ -6,7 +6,7 @@ BUMP_PITCH = 50.0
 PAD = 16.0
 DIE = (970.092, 69.39)
 
-# Column straps of flow/angora_aut/grid.tcl: VDD, VSS, VDD, VSS centres against the bump column
+# Centres of the VDD, VSS, VDD and VSS column straps of flow/angora_aut/grid.tcl, relative to the bump column
 STRAP_CENTRES = {"VDD": (-6.3, 2.1), "VSS": (-2.1, 6.3)}
 
 
@@ -22,7 +22,7 @@ def bumps():
         column += 1
 
 
-# Put three points, 5 um apart, on each strap of a pad's own supply
+# Put three points, 5 um apart, on each strap of the pad supply
 def main():
     points = {"VDD": [], "VSS": []}
     for x, y, supply in bumps():

@@ -17,8 +17,9 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 export DFF_LIB_FILE = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
-# Map by ABC with its area script, which still maps for delay. Against Yosys's own mapping it gave
-# 26,845 cells for 33,203 and a placed WNS of +10.9 ps for +4.2 ps (runs/first_synthesis.rst).
+# Map with the ABC area script, which still maps for delay. Against mapping by Yosys alone it gave
+# 26,845 cells instead of 33,203 and a placed WNS of +10.9 ps instead of +4.2 ps (First synthesis,
+# section Mapping).
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS =
 export ABC_AREA = 1

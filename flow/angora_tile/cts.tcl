@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
 # Estimate the clock wires on M5
-# The platform's clock wire is 51 ohm/um, nearly three times M5's, and would oversize the tree.
+# The platform clock wire is 51 ohm/um, nearly three times that of M5, and would oversize the tree.
 set_wire_rc -clock -layer M5
 
 # Find the clock gates
@@ -22,12 +22,12 @@ foreach inst [$block getInsts] {
 }
 
 # Cluster each gate's registers under leaf buffers, and drive a gate's leaves from one buffer
-# The enables from out_ready are checked at the gates' own clock pins, which lie ahead of their
+# The enables from out_ready are checked at the clock pins of the gates, which lie ahead of their
 # registers by the depth of the gated branch. The stock tree builder put three buffer levels under
-# each gate, and cost that path about 30 ps more than the two levels here. Each driver is placed a
-# quarter of the way from its gate to its leaves. Beside the gates, the three drivers of the output
-# rows made the tile's worst supply drop (3.9 mV on VSS). Halfway, the longer wire that the gate then
-# drives cost the enables 14 ps.
+# each gate, which cost that path about 30 ps more than the two levels used here. Each driver is
+# placed a quarter of the way from its gate to its leaves. With the drivers beside the gates, the
+# three drivers of the output rows caused the worst supply drop in the tile (3.9 mV on VSS). With the
+# drivers halfway, the longer wire driven by the gate cost the enables 14 ps.
 set leaf_limit 30
 set leaf_count 0
 foreach gate $gates {
@@ -95,8 +95,8 @@ foreach branch $branches {
 }
 
 # Delay each early group to the mean arrival of all registers
-# The free-running registers drive in_ready and out_valid, so they must sit near the mean like the
-# other registers at ports. A small group's clock gate then also sees its enable later.
+# The free-running registers must sit near the mean like the other registers at ports, because they
+# drive in_ready and out_valid. The clock gate of a small group then also sees its enable later.
 set delay_count 0
 foreach group $groups {
     lassign $group branch moved registers
@@ -115,7 +115,7 @@ foreach group $groups {
 }
 progress [format "mean register arrival %.1f ps, %d delay buffers ahead of %d early groups" $target $delay_count [llength $groups]]
 
-# Read the constraints again, so that the port budgets count from the built tree's mean arrival
+# Read the constraints again, so that the port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
@@ -124,9 +124,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Map the logic ahead of the clock-gate enables again, for delay
-# Each gate's clock pin lies ahead of its registers by the depth of its branch, and the enables come
-# from out_ready through the advance, which synthesis mapped for area like any other logic. The cells
-# within margin ps of failing, back from the enables, are mapped again by ABC and replace the old cone.
+# The clock pin of each gate lies ahead of its registers by the depth of its branch, and the enables
+# come from out_ready through the advance, which synthesis mapped for area like any other logic. The
+# cells within margin ps of failing in the fan-in of the enables are mapped again by ABC and replace
+# the old cone.
 set margin 30
 set ends {}
 foreach gate $gates {

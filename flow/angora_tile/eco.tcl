@@ -16,16 +16,16 @@ set dbu [$block getDbUnitsPerMicron]
 set changed_insts {}
 
 # Margins in ps
-# The flow's own timing of the filled tile read 10 ps more setup slack than the sign-off run on the
-# same layout, so endpoints within 15 ps are treated. A removed hold buffer must leave 15 ps of hold,
+# Endpoints within 15 ps are treated, because the flow timing of the filled tile read 10 ps more setup
+# slack than the sign-off run on the same layout. A removed hold buffer must leave 15 ps of hold,
 # which covers the few ps by which flat timing across both levels reads hold inside the tile worse.
-# The kit's slew limit is 320 ps, and a net is split from 300 ps on.
+# The slew limit of the kit is 320 ps, and a net is split from 300 ps on.
 set setup_margin 15.0
 set hold_margin 15.0
 set slew_target 300.0
 
 # Find hold buffers that sit on near-failing setup paths
-# A buffer goes when the endpoints behind it keep the hold margin without its own delay at either corner.
+# A buffer is removed when the endpoints behind it keep the hold margin without its delay at either corner.
 # The paths are read out first, because a property query on a pin can free the path objects.
 set candidates {}
 foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_margin] {
@@ -69,27 +69,17 @@ if {![llength $removals] && ![llength $slow_nets]} {
     progress "nothing to change"
 }
 
-# Collect the signal nets of a cell
-proc instance_nets {inst} {
-    set nets {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [$net getName] }
-    }
-    return $nets
-}
-
 remove_fillers
 global_route -start_incremental
 
 # Remove the hold buffers
-# remove_buffers strips every buffer when it gets no name, so it runs only with a list.
+# Call remove_buffers only with a list, because without names it removes all buffers.
 if {[llength $removals]} {
     remove_buffers {*}$removals
 }
 
 # Move the far half of each slow net's loads behind a new buffer at their centre
-# The wire sets these slews, not the driver: a larger driver left every load pin's slew unchanged.
+# The wire sets these slews, not the driver. A larger driver left the slew at each load pin unchanged.
 foreach name $slow_nets {
     set net [$block findNet $name]
     set driver [[$net getFirstOutput] getInst]

@@ -21,8 +21,9 @@ set scan_area [expr {$synth_area + $swap_area}]
 progress [format "cell area %.1f um2 after synthesis, %.1f um2 after the scan swap" $synth_area $scan_area]
 
 # Derive the core from utilization and aspect ratio
-# The height never drops below 45 um for the 868 row trunks that cross every vertical cut. At 49.1 um
-# the placed tile used at most 32% of the free horizontal tracks at its mid cut (runs/tile_placement.rst).
+# The height is held at 45 um or more for the 868 row trunks that cross each vertical cut. At 49.1 um
+# the placed tile used at most 32% of the free horizontal tracks at its mid cut (Tile placement,
+# section T2 to T5).
 set utilization 0.52
 set aspect 2.4
 set min_height 45.0
@@ -69,7 +70,7 @@ foreach row [$block getRows] {
 }
 progress "keep-out of $keepout x $keepout um with placement and M1 to M5 blockages"
 
-# Give each tie cell its own load
+# Give each tie cell a single load
 repair_tie_fanout [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 
 # The pins are given at the die edge and moved to their centres, which is reported for each one.

@@ -12,11 +12,11 @@ estimate_parasitics -placement
 report_corner_slack 9_cts
 
 # Repair hold at both corners, then setup
-# The flow constraints leave scan_en free, so the shift paths are repaired with the functional ones.
-# The margin covers the 4 to 6 ps by which hold inside the tile reads worse in flat timing of the top,
-# and the 8 ps that the fast corner's hold slack lost from here to the extracted layout. Most of the
-# repairs are on scan paths between neighbouring flops on different leaves, and at 20 ps they took
-# more buffers than the resizer allows by default (RSZ-0060 after 4,506).
+# The shift paths are repaired with the functional ones, because the flow constraints leave scan_en
+# free. The margin covers the 4 to 6 ps by which hold inside the tile reads worse in flat timing of
+# the top, and the 8 ps of hold slack that the fast corner lost from here to the extracted layout.
+# Most of the repairs are on scan paths between neighbouring flops on different leaves, and at 20 ps
+# they took more buffers than the resizer allows by default (RSZ-0060 after 4,506).
 set hold_margin 15
 
 # Keep hold buffers off the nets from the out_ready pins, so that they go on the branches to the

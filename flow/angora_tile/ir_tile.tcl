@@ -1,4 +1,4 @@
-# Tile grid drop from its own supply pins
+# Tile grid drop from the tile supply pins
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(NUM_CORES)
@@ -22,9 +22,10 @@ foreach input [list $::env(IR_TILE_DB) $::env(IR_TILE_POWER)] {
 progress "reading $::env(IR_TILE_DB)"
 read_db $::env(IR_TILE_DB)
 
-# Set the kit's layer resistance in its own units
-# No Liberty is read, because the solver would add each cell's Liberty power to the power set here.
-# Without Liberty set_wire_rc has no units, so only the set_layer_rc lines of the kit's file are run.
+# Set the layer resistance in the units of the kit
+# No Liberty is read, because the solver would add the Liberty power of each cell to the power set
+# here. Only the set_layer_rc lines of the kit file are run, because set_wire_rc has no units without
+# Liberty.
 set_cmd_units -time ps -capacitance fF -resistance kOhm -distance um
 set handle [open $platform_dir/setRC.tcl]
 foreach line [split [read $handle] \n] {

@@ -11,9 +11,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails and straps
-# The M6 straps are the tile's supply pins, where the top drops its M7 straps. The M5 straps stand at
-# half the kit's stock pitch. With the stock 5.4 um the routed tile dropped 3.9 mV (0.55%) on VSS under
-# its clock drivers, mostly along the thin rails between straps, against a limit of 0.4%.
+# The M6 straps are the supply pins of the tile, where the top connects its M7 straps. The M5 straps
+# are placed at half the stock pitch of the kit. With the stock 5.4 um the routed tile dropped 3.9 mV
+# (0.55%) on VSS under its clock drivers, mostly along the thin rails between straps, against a limit
+# of 0.4%.
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

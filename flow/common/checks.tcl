@@ -12,7 +12,7 @@ proc check_result {name problems} {
     }
 }
 
-# Every constraint matched what it names
+# Check that each constraint matches what it names
 # OpenSTA only warns when a query matches nothing, so any message from reading the SDC counts.
 proc check_constraints_matched {} {
     set problems 0
@@ -25,7 +25,7 @@ proc check_constraints_matched {} {
     check_result "constraints match" $problems
 }
 
-# No unconstrained endpoint, unclocked register or missing port delay
+# Check for unconstrained endpoints, unclocked registers and missing port delays
 proc check_timing_setup {} {
     tee -quiet -variable ::setup_report {check_setup -verbose}
     set problems 0
@@ -38,8 +38,8 @@ proc check_timing_setup {} {
     check_result "check_setup" $problems
 }
 
-# Every port but the clock with a maximum delay
-# check_setup leaves out outputs that lack a delay, so the constraints as read are written out and compared with the ports.
+# Check for a maximum delay on each port but the clock
+# Write out the constraints as read and compare them with the ports, because check_setup leaves out outputs that lack a delay.
 proc check_port_delays {} {
     set path $::env(BUILD_DIR)/reports/constraints_as_read.sdc
     file mkdir [file dirname $path]
@@ -64,7 +64,7 @@ proc check_port_delays {} {
     check_result "port delays" $problems
 }
 
-# Every supply pin on a supply net of its kind, and each supply net in one piece
+# Check that each supply pin is on a supply net of its kind, and each supply net is in one piece
 proc check_supply_pins {} {
     set problems 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -78,7 +78,7 @@ proc check_supply_pins {} {
             }
         }
     }
-    # Cells are not yet on their rows, so the grid alone is checked here.
+    # Check the grid alone, because the cells are not yet on their rows.
     foreach net {VDD VSS} {
         if {[catch {check_power_grid -net $net -floorplanning} message]} {
             puts $message
@@ -88,7 +88,7 @@ proc check_supply_pins {} {
     check_result "supply pins" $problems
 }
 
-# Every macro fixed, inside the core, on the manufacturing grid and clear of the others
+# Check that each macro is fixed, inside the core, on the manufacturing grid and clear of the others
 proc check_macros {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]

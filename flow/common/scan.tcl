@@ -34,7 +34,7 @@ proc swap_scan_flops {scan_enable} {
             utl::error FLW 920 "[$master getName] has no scan twin"
         }
 
-        # Create the flop again under its own name, because swapMaster refuses a master with more terminals (ODB-0045).
+        # Create the flop again under the same name, because swapMaster refuses a master with more terminals (ODB-0045).
         set name [$inst getName]
         set connections {}
         foreach iterm [$inst getITerms] {
@@ -57,8 +57,8 @@ proc flop_centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Order flops by location: bands of equal count from the south, one per chain, and inside a band
-# stripes about stripe_height um tall, walked east to west and back
+# Order flops by location in bands of equal count from the south, one per chain, and inside a band
+# in stripes about stripe_height um tall, walked east to west and back
 proc chain_order {flops chains stripe_height} {
     set located {}
     foreach flop $flops { lappend located [list {*}[flop_centre $flop] $flop] }
@@ -172,8 +172,8 @@ proc stitch_scan_chains {order report} {
             incr position
         }
 
-        # Drive the scan output from the last flop through a buffer of its own
-        # Synthesis left every scan output on one tied net, so each port gets a net of its own first.
+        # Drive the scan output from the last flop through a separate buffer
+        # Give each port a new net first, because synthesis left all scan outputs on one tied net.
         set out_port [$block findBTerm [lindex $outputs $chain]]
         set tied_net [$out_port getNet]
         $out_port disconnect

@@ -1,4 +1,4 @@
-# Session setup for the own stages
+# Session setup for the stage scripts
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(NUM_CORES)

@@ -119,11 +119,11 @@ if tile_in_cluster(tile_layout, cluster_layout, arguments.tile_name, arguments.i
     progress(f"the cluster stream holds the tile's layout, wrote {arguments.cluster_output}")
     sys.exit(0)
 
-# Put the tile's layout into the cluster otherwise
-# The tile cell is emptied first, and the tile stream is then read over the cluster, so that the tile
-# cell and the kit cells it calls are replaced by the tile stream's own and every placement stays. Every
-# other cell must keep its shapes, apart from copies of a shape, which the top's stream-out leaves in
-# each kit cell that the tile also calls.
+# Otherwise put the tile layout into the cluster
+# Empty the tile cell first, then read the tile stream over the cluster, so that the tile cell and the
+# kit cells it calls are replaced by those of the tile stream and all placements stay. All other cells
+# must keep their shapes, apart from duplicate shapes, which the stream-out of the top leaves in each
+# kit cell that the tile also calls.
 progress(f"the cluster stream differs from the tile stream, reading {arguments.tile} into it")
 cluster_top = cluster_layout.cell(arguments.cluster_name)
 tile_cell = cluster_layout.cell(arguments.tile_name)

@@ -26,8 +26,8 @@ HANDOFF_ODB_angora_aut = $(HANDOFF_TOP_ODB)
 HANDOFF_SPEF_angora_tile = $(HANDOFF_TILE_SPEF)
 HANDOFF_SPEF_angora_aut = $(HANDOFF_TOP_SPEF)
 
-# The databases are stamped by content rather than named as prerequisites, because the flow's own
-# rules for them would otherwise rebuild either level.
+# The databases are stamped by content rather than named as prerequisites, because the flow rules
+# for them would otherwise rebuild either level.
 $(HANDOFF_WORK)/stamps/%: FORCE
 	@mkdir -p $(dir $@)
 	@$(STAMP) $@ $(HANDOFF_$*)
@@ -63,8 +63,8 @@ $(HANDOFF)/angora_tile.gds $(HANDOFF)/angora_aut.gds &: $(HANDOFF_WORK)/stamps/S
 
 # ---------------------------------------------------------------- abstracts
 
-# The tile abstract is cut free of M1 to M5 in the keep-out, as for the cluster's own use, and must
-# equal the one that the cluster was built with.
+# The tile abstract is cut free of M1 to M5 in the keep-out, as the cluster uses it, and must equal
+# the one that the cluster was built with.
 $(HANDOFF)/angora_tile.lef: $(HANDOFF_STAMP_angora_tile) flow/angora_aut/tile_abstract.tcl flow/angora_aut/check_tile_lef.tcl \
 		flow/handoff/check_abstract.tcl
 	@echo "handoff: tile abstract"
@@ -110,7 +110,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_netlists,$(level))))
 
 # ---------------------------------------------------------------- constraints
 
-# Plain constraints and the slack they give against the project's own: level, mode, corner
+# Plain constraints and their slack against the project constraints: level, mode, corner
 # The project's constraints are timed on the final database in the session that measures the clock
 # arrivals. The plain ones are timed by OpenSTA alone on the hand-off netlist and parasitics.
 define handoff_constraints
@@ -136,7 +136,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 # ---------------------------------------------------------------- timing views
 
 # Timing views: level, corner
-# Each corner is written in its own session, because with several the fast view gets the slow
+# Each corner is written in a separate session, because with several the fast view gets the slow
 # clock-to-output. The functional constraints are read with scan_en and test_mode free, so that the
 # shift arcs are in the view, and without the input driver, which write_timing_model would count into
 # every arc.
