@@ -24,8 +24,8 @@ Rows and slots
 
 A limb holds 65,536 residues of 28 bits in slot order. It arrives as 4,096 data rows of
 16 lanes (448 bits), with lane i in bits [28i+27:28i] and slot 16m + i in lane i of row
-m. The row index m is 12 bits wide. Bit 11 is the half, so a half holds 32,768 slots in
-2,048 rows.
+m. The row index m is 12 bits wide. Bit 11 selects the half, and each half holds 32,768
+slots in 2,048 rows.
 
 Rotation
 ~~~~~~~~
@@ -68,17 +68,17 @@ k = (2,047 - q) mod 2,048.
 
 Each network holds its offset register at ~q (= 2,047 - q). For a pair, the low 11
 address bits are the row counter's low 11 bits plus the offset, and the half is the
-counter's bit 11. In the wrap cycle the counter has already moved past row 2,047, so its
-low 11 bits are 0 and the sum is the offset alone. The half of a wrap row is the inverse
+counter's bit 11. In the wrap cycle the counter has already moved past row 2,047. Its low
+11 bits are then 0, and the sum is the offset alone. The half of a wrap row is the inverse
 of the counter's bit 11.
 
 Row counting and limbs
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The tile counts data rows modulo 4,096 from reset or from the last configuration packet.
-A packet clears the count, so the next data row is row 0 of half 0 of a new limb. After
-row 4,095 the count returns to 0 by itself, and a second limb may follow without a packet
-under the settings in force.
+The tile counts data rows modulo 4,096 from reset or from the last configuration packet. A
+packet clears the count, and the next data row is then row 0 of half 0 of a new limb.
+After row 4,095 the count returns to 0 by itself, and a second limb may follow without a
+packet under the settings in force.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -144,7 +144,7 @@ packet that enables the network cannot expose a stale row (design review, R1).
 Reset state
 ~~~~~~~~~~~
 
-After reset every network is disabled with rotation index 0 (s = 0, offset 2,047), the
+After reset all networks are disabled with rotation index 0 (s = 0, offset 2,047), the
 row counter is 0, and the wrap flag, the skid entry and all valids are clear. Data rows
 that arrive before the first packet are counted and consumed. No network is enabled, and
 nothing is sent. Send a packet before the first limb.
@@ -199,8 +199,8 @@ top input pins to top output pins                  3         4
 tile input pins to tile output pins                2         3
 =================================================  ========  =========
 
-The wrap row is counted from row 2,047 of its half. The specification's limit of 4 cycles
-leaves no room for another stage on the row path.
+The wrap row is counted from row 2,047 of its half. The latency limit of 4 cycles leaves
+no room for another stage on the row path.
 
 Throughput
 ~~~~~~~~~~
@@ -211,7 +211,7 @@ the half before. Back-to-back limbs therefore keep each link busy. A packet betw
 limbs takes one beat. For two limbs with one packet between them, each link delivers 8,192
 rows in 8,193 cycles, counted from its first output row to its last. The tile then
 delivers 3 x 8,192 / 8,193 = 2.9996 rows per cycle, or 0.99988 per network, against the
-specification's minimum of 0.999 rows per network per cycle.
+required minimum of 0.999 rows per network per cycle.
 
 Register enables
 ~~~~~~~~~~~~~~~~
@@ -316,7 +316,7 @@ Reset
 -----
 
 The cluster has one clock domain. In test mode the clock mux replaces ``clk`` with
-``scan_clk`` at the root, and no register runs on both at once. Every register uses the
+``scan_clk`` at the root, and no register runs on both at once. All registers use the
 reset synchronously, because no ASAP7 scan flop has an asynchronous reset. Control
 registers (valids, full flags, counters, flags, settings, pending flags) are reset. Data
 registers (rows, addresses, cfg bits, the packet register) are not, and nothing uses them
@@ -339,7 +339,7 @@ the synchronizer's output together with the next state of every pending flag. It
 also falls with the stage. All of these load from the synchronizer on the same edge, and
 the top and all tiles clear together at the next edge. The top's ``out_valid`` pins are
 the tiles' ``out_valid`` through buffers, and each tile ANDs its O valid flops with its
-reset copy. Every handshake is therefore closed in the cycle before the clearing edge.
+reset copy. All handshakes are therefore closed in the cycle before the clearing edge.
 
 Edges are the rising edges of the clock at the root, numbered from the first edge that
 samples ``rst_n`` low (assertion) or high (release):
@@ -367,9 +367,10 @@ At the tile
 ~~~~~~~~~~~
 
 ``rst_n`` is synchronous to ``clk`` at the tile. Control registers clear at every rising
-edge at which ``rst_n`` is low. ``in_ready`` and ``out_valid`` are ANDed with ``rst_n``,
-so no transfer completes at such an edge. The first transfer can complete at the first
-edge at which ``rst_n`` is high again. The minimum reset length at the tile is 1 cycle.
+edge at which ``rst_n`` is low. Because ``in_ready`` and ``out_valid`` are ANDed with
+``rst_n``, no transfer completes at such an edge. The first transfer can complete at the
+first edge at which ``rst_n`` is high again. The minimum reset length at the tile is 1
+cycle.
 
 
 Clocks, modes and scan
@@ -394,9 +395,9 @@ capture    1              0            ``scan_clk``        no
 =========  =============  ===========  ==================  =========================
 
 The clock mux at the top's root selects ``scan_clk`` while ``test_mode`` is high
-(``clk_root = test_mode ? scan_clk : clk``, built from kit cells). The tiles see one clock
-pin, so the test clock arrives at a tile on ``clk``. Setup is closed at SS and hold at SS
-and FF, in both timed modes.
+(``clk_root = test_mode ? scan_clk : clk``, built from kit cells). The tiles have a single
+clock pin, and the test clock arrives at a tile on ``clk``. Setup is closed at SS and hold
+at SS and FF, in both timed modes.
 
 Clock gates
 ~~~~~~~~~~~
@@ -420,7 +421,7 @@ The tiles' clock pins get a separate branch from the root mux. The branch is a b
 tree of BUFx12 buffers along the tile row, balanced by its shape, since the eight pins
 stand one pitch apart. The tree builder clocks the top's flops and clock gates. A chain of
 buffers at the root then delays the top's tree until its mean arrival meets the tile
-pins' arrival plus the tile's insertion delay from its slow timing view. The flops on both
+pins' arrival plus the insertion delay of the tile's slow timing view. The flops on both
 sides of the boundary then see one clock.
 
 The two parts are estimated with different wire figures. The branch's long wires route
@@ -467,42 +468,43 @@ The last stage before fill adds no cell and changes no wire. An SLVT cell has th
 of its LVT twin, so the stage works by threshold swaps. Its steps are the tile offsets,
 the port register skew and the clock slew at SS, then hold at FF in each mode.
 
-The tile step brings each tile's flops to within 8 ps of the top's mean where it can. A
-tile that stands later takes its own delay buffers to SLVT, from the clock pin back. While
-the tiles stand early on balance, the top's trunk goes to SLVT one level at a time, which
-clocks all of the top's flops sooner. The trunk is each level below the root mux that has
-at most four buffers, and together these clock every register of the top. A swap stays
-only if the worst tile comes nearer the mean and setup WNS stays at 10 ps or no worse.
-The latest register may move 2 ps further out, since the skew step can bring it back, and
-the earliest no further than 44 ps or than before. On A11's ECO database two
-levels brought the tiles from -19.8 to +1.9 ps to -10.6 to +11.2 ps.
+The tile step brings the flops of each tile to within 8 ps of the top's mean where it can.
+For a tile that stands later, the delay buffers in front of its clock pin go to SLVT, from
+the clock pin back. While the tiles stand early on balance, the top's trunk goes to SLVT
+one level at a time, which clocks all of the top's flops sooner. The trunk is each level
+below the root mux that has at most four buffers, and together these clock all registers
+of the top. A swap stays only if the worst tile comes nearer the mean and setup WNS stays
+at 10 ps or no worse. The latest register may move 2 ps further out, since the skew step
+can bring it back, and the earliest no further than 44 ps or than before. On A11's ECO
+database two levels brought the tiles from -19.8 to +1.9 ps to -10.6 to +11.2 ps.
 
-The skew step holds the port registers away from sign-off's skew limit of 5% of the
-period (47.15 ps) around their mean. A10's worst row flop stood 47.145 ps after the mean,
-and two swaps of the hold stage moved the mean by the 0.005 ps that took it over. A leaf
-buffer whose registers all stand more than 40 ps after the mean goes to SLVT, where each
-register keeps 15 ps of setup slack, and stays so only if those registers come nearer the
-mean and no other register moves further from it. On A10 three swaps brought the worst
-register to 41.4 ps. The same step sharpens the clock edge where a register's clock pin reads
-more than 57 ps of slew at SS, 3 ps inside the 60 ps limit that the project's clock slew check
-holds at every corner. The leaf buffer goes to SLVT where its registers keep 15 ps of setup slack,
-and stays so if the slew falls and no register moves further than 44 ps, or than before, from the
-mean. In run A12b this took a BUFx8 in front of 30 row flops of tile 3 from 62.0 to 57.6 ps.
+The skew step holds the port registers away from sign-off's skew limit of 5% of the period
+(47.15 ps) around their mean. A10's worst row flop stood 47.145 ps after the mean, and two
+swaps of the hold stage moved the mean by the 0.005 ps that took it over. A leaf buffer
+with a register more than 40 ps after the mean goes to SLVT, where each of its registers
+keeps 15 ps of setup slack, and stays so only if the worst offset on that leaf shrinks and
+no register moves further from the mean. On A10 three swaps brought the worst register to
+41.4 ps. The same step sharpens the clock edge where a register's clock pin reads more
+than 57 ps of slew at SS, 3 ps inside the 60 ps limit that the project's clock slew check
+applies at all corners. The leaf buffer goes to SLVT where its registers keep 15 ps of
+setup slack, and stays so if the slew falls and no register moves further than 44 ps, or
+than before, from the mean. In run A12b this took a BUFx8 in front of 30 row flops of tile
+3 from 62.0 to 57.6 ps.
 
 The hold step reads the fast corner alone, then the extracted wires, then each mode's
 constraints, so that the port budgets count from the same register as in sign-off. A
 session that reads the constraints before the wires chooses that register from arrivals
 without wire delay. Up to run A11 the ECO stage read its database that way, and in run A10
-its register stood 23 ps after the fast corner's mean, so the ECO passed a port path from
-``in_valid[0]`` into tile 0's full flag that sign-off failed by 5.2 ps at FF. The ECO now
-reads the wires first as well.
+its register stood 23 ps after the mean at the fast corner, and the ECO passed a port path
+from ``in_valid[0]`` into tile 0's full flag that sign-off failed by 5.2 ps at FF. The ECO
+now reads the wires first as well.
 
 On each endpoint with less than 3 ps of hold slack, the stage takes SLVT cells of the data
 path back to LVT. It also clocks the capture flop sooner, by taking its LVT leaf buffer to
 SLVT when that buffer clocks at most eight registers, and the buffers above it that drive
 nothing else. A swap needs 15 ps of setup slack at the slow corner through the cell, or
-at every register that the leaf clocks. That slack is read before the swaps in a session
-of its own. A swap stays only if the endpoint gains and no other endpoint falls below the
+at each register that the leaf clocks. That slack is read before the swaps in a separate
+session. A swap stays only if the endpoint gains and no other endpoint falls below the
 3 ps. On A10's ECO database the functional mode's hold at FF went from -5.2 to +1.6 ps, with
 setup at SS at +23.3 ps.
 
@@ -525,13 +527,13 @@ indices, followed by the chains of tile 0 to tile 7, which run straight to the t
 ports.
 
 Top chain k runs through the input register under tile k. Its ``scan_in`` pin sits on the
-south edge under tile k's keep-out, and its ``scan_out`` pin in the channel east of
-tile k, or at the middle of the south edge where that spot falls among the middle pins.
-The flops are split into eight groups of equal count from west to east, and each group is
+south edge under tile k's keep-out, and its ``scan_out`` pin in the channel east of tile
+k, or at the middle of the south edge where that spot falls among the middle pins. The
+flops are split into eight groups of equal count from west to east, and each group is
 walked in columns 2.5 um wide from west to east. In the functional mode a scan output
-carries the last flop of its chain under the same 470 ps output budget as ``in_ready``, so a
-chain must end beside its pin. With chains in bands across the whole die, ``scan_out[3]``
-missed that budget by 662.6 ps at placement (run A4).
+carries the last flop of its chain under the same 470 ps output budget as ``in_ready``,
+and a chain must therefore end beside its pin. With chains in bands across the whole die,
+``scan_out[3]`` missed that budget by 662.6 ps at placement (run A4).
 
 SDFHx1 has only an inverted output, and each flop's QN drives the next flop's scan input.
 A value therefore inverts at every stage of a chain, and a pattern leaves a chain of L
@@ -555,7 +557,7 @@ each run.
 The height must also carry the row trunks. Operands A and B are built in the row band,
 so 868 trunks (448 of the previous row and 420 of operand B) run east to west across the
 tile and tap the same bit slice in each network column. A vertical cut through the
-middle of the tile can cross all of them. The height is therefore never set below 45 um.
+middle of the tile can cross all of them. The height is therefore kept at 45 um or more.
 The placed tile at 49.1 um used at most 32% of the free horizontal tracks at its mid cut. At
 46.4 um the global-route estimate at the cut is (*Tile placement*, run T5):
 
@@ -590,7 +592,7 @@ north edge        1,393 output pins, one group per network from the west and the
 ================  ======================================================================
 
 Pins alternate between M3 and M5 on both edges. The floorplan sets no region for the
-bands or the columns, so the placer arranges them from the pins and the netlist.
+bands or the columns, and the placer arranges them from the pins and the netlist.
 
 .. figure:: ../runs/tile_units.png
    :width: 100%
@@ -615,13 +617,13 @@ thermal sensor and a droop detector there. Tiles route on M1 to M6.
 Top floorplan
 ~~~~~~~~~~~~~
 
-The eight tiles sit in one row, all R0, on a pitch P = 121.248 um (a 113.292 um tile and
-a 7.956 um channel). The channels hold no cells. The pitch and the tile origins are
-multiples of 0.144 um, the grid common to the M3 and M5 tracks, so every tile pin lies on
-a track of the top. A rail's bumps repeat every 100 um along a row, and tile k sits at an
-offset of kP mod 100 um from them. These offsets are distinct for the eight tiles when
-100 / gcd(P, 100) is at least 8. With P in nanometres, gcd(121,248, 100,000) = 32, which
-gives 3,125 distinct offsets. Among the pitches on the 0.144 um grid that give eight
+The eight tiles sit in one row, all R0, on a pitch P = 121.248 um (a 113.292 um tile and a
+7.956 um channel). The channels hold no cells. The pitch and the tile origins are
+multiples of 0.144 um, the grid common to the M3 and M5 tracks. All tile pins therefore
+lie on tracks of the top. A rail's bumps repeat every 100 um along a row, and tile k sits
+at an offset of kP mod 100 um from them. These offsets are distinct for the eight tiles
+when 100 / gcd(P, 100) is at least 8. With P in nanometres, gcd(121,248, 100,000) = 32,
+which gives 3,125 distinct offsets. Among the pitches on the 0.144 um grid that give eight
 distinct offsets, the floorplan script takes the one whose channel is nearest 8 um, with
 the channel at most 10 um.
 
@@ -654,7 +656,7 @@ input links sit under their tile's pins in the same way. M7 is left to the grid.
 The sign-off checks require a buffer or pad at every switching port, and a port that
 meets only a tile pin has neither. The top's logic synthesises to 8,372 cells
 (3,675 flops). The placed top holds 14,871 port buffers, 8,710 logic cells and 811 tap
-and end-cap cells (run A2 in *Runs*), so the port buffers are most of its placed cells.
+and end-cap cells (run A2 in *Runs*), and most of its placed cells are port buffers.
 The top places nothing in a tile's keep-out and blocks M1 to M5 over it. The top routes
 signals on up to M7, and M8 and M9 carry power.
 
@@ -676,11 +678,11 @@ Bumps
 
 The bumps form a square array on a 50 um pitch in both directions, with VDD and VSS
 alternating in both directions. The array's origin is at (25, 10) um from the die's
-lower-left corner and carries VDD, so bump (i, j) at (25 + 50i, 10 + 50j) um is VDD
+lower-left corner and carries VDD. Bump (i, j) at (25 + 50i, 10 + 50j) um is therefore VDD
 when i + j is even. The floorplan makes the die at least 68 um high, so that two rows of
-bumps land on it. The rows lie at y = 10 and 60 um, each with 19 bumps from x = 25 to 925 um.
-VDD and VSS swap between the rows. Each rail therefore has a bump every 50 um along the
-die, or one bump per rail per 3,400 um2 of die. Each bump is fed in the grid analysis
+bumps land on it. The rows lie at y = 10 and 60 um, each with 19 bumps from x = 25 to 925
+um. VDD and VSS swap between the rows. Each rail therefore has a bump every 50 um along
+the die, or one bump per rail per 3,400 um2 of die. Each bump is fed in the grid analysis
 through a 16 um square pad on M9 centred on it.
 
 The first layout had a die of 60.75 um with the origin at (25, 25) um, which put only the
@@ -694,8 +696,8 @@ Power grid and IR drop
 ----------------------
 
 The tile's grid is M1 and M2 rails, vertical M5 straps and horizontal M6 straps, and the
-M6 straps are the tile's supply pins. The top adds vertical M7 straps that drop onto every
-M6 strap of every tile, horizontal M8 straps and the M9 pads under the bumps. The tile's
+M6 straps are the tile's supply pins. The top adds vertical M7 straps that drop onto all
+M6 straps of all tiles, horizontal M8 straps and the M9 pads under the bumps. The tile's
 M5 straps are 2.7 um apart. Their pitch was halved after the tile's first sign-off run
 read 0.55% on VSS under the clock drivers (*Tile sign-off*, S1). The same tile grid must
 serve all eight bump offsets, including the thinned corner at the keep-out.
@@ -735,7 +737,7 @@ micrometres before it reaches a tile, and that spreading takes most of the drop.
 fed from above at every M6 strap, carries its current only a few micrometres to the cells.
 The budget therefore gives the top the larger share. Static drop scales with current. A
 limit at 1.25 times peak, as the limits are stated, is therefore the same limit divided by
-1.25 at the workload's own power.
+1.25 at the workload's power.
 
 =============================  =====================  ===========================  =======
 Share                          At 1.25 x peak power   At the workload's own power  Required
@@ -748,18 +750,18 @@ total, bump to cell            3.0%                   2.4%                      
 You write the bump-to-cell IR maps with ``make ir-maps``. Cell power comes from the
 activity that the sign-off runs record for the peak workload and is scaled by 1.25. Each
 placement is solved once from the bumps to the cells of its tile. That tile's grid and
-cells are copied into the top at its origin, and the other seven tiles draw their power
-as abstracts. Each bump feeds the M9 straps of its rail under its 16 um pad at three
-points 5 um apart, read from the grid. M8 and M9 take 0.4 ohm a square, as in the sign-off
-analysis. The tile's part is its drop with every M6 strap held at the supply, and the top's
-part is the rest. The analysis is static at 0.70 V, so decoupling and peaks within a cycle
-are left out. With the tiles as abstracts and the workload's own power, the same analysis
-gives the sign-off figures of the top within 0.01 points (run A7), and the tile alone gives
-the 0.23% and 0.22% of run S6. In run A8 all rails of all placements are within 3%, and the
-tile's grid takes at most 0.29%. The worst is VDD of placement 7 at 1.57% (tile 0.22%,
-top 1.35%), in the northeast corner of the die, which lies farthest from a VDD bump. The
-sign-off analysis of the top draws each tile's current at its strap pins. It reads more,
-1.54% on VDD and 1.67% on VSS at the workload's own power (run A8).
+cells are copied into the top at its origin, and the other seven tiles draw their power as
+abstracts. Each bump feeds the M9 straps of its rail under its 16 um pad at three points 5
+um apart, read from the grid. M8 and M9 take 0.4 ohm a square, as in the sign-off
+analysis. The tile's part is its drop with every M6 strap held at the supply, and the
+top's part is the rest. The analysis is static at 0.70 V and leaves out decoupling and
+peaks within a cycle. With the tiles as abstracts and the workload's power, the same
+analysis gives the sign-off figures of the top within 0.01 points (run A7), and the tile
+alone gives the 0.23% and 0.22% of run S6. In run A8 all rails of all placements are
+within 3%, and the tile's grid takes at most 0.29%. The worst is VDD of placement 7 at
+1.57% (tile 0.22%, top 1.35%), in the northeast corner of the die, which lies farthest
+from a VDD bump. The sign-off analysis of the top draws each tile's current at its strap
+pins. It reads more, 1.54% on VDD and 1.67% on VSS at the workload's power (run A8).
 
 
 Timing budgets
@@ -839,11 +841,11 @@ The first is what the top takes of the period on that path, counted from the mea
 arrival of the top's flops. The second is an allowance for the offset between a tile's
 flops and the top's. The allowance is 15 ps. The ECO stage aims the tiles' flops at the
 top's mean plus 5 ps, its routing moves them by up to 20 ps (runs A10 and A11), and the
-swap stage brings them back. For an input the top's share is the arrival at the tile pin. For an output
-it is the period less the uncertainty and the required time at the tile pin.
-``make check-boundary`` measures both on the final layout at SS, with the wires read before the
-constraints. It fails when a share and the allowance exceed a budget, or when a tile's offset
-exceeds the allowance. On run A12b, which is not a clean run, it reads:
+swap stage brings them back. For an input the top's share is the arrival at the tile pin.
+For an output it is the period less the uncertainty and the required time at the tile pin.
+``make check-boundary`` measures both on the final layout at SS, with the wires read before
+the constraints. It fails when a share and the allowance exceed a budget, or when the offset
+of a tile exceeds the allowance. On run A12b, which is not a clean run, it reads:
 
 ==============================  ===========  ===========  ==========================
 Tile port                       Tile budget  Top's share  Budget that the share needs
@@ -864,20 +866,22 @@ On A11 the ``in_ready`` and ``in_data`` shares each held a hold buffer of about 
 SS. The ``in_data`` buffer came from the global route's repair, before the ECO aligned the
 tiles, and had 117.6 ps of hold slack at FF. The ``in_ready`` buffer came from the ECO's
 repair and sat ahead of the fork to the input register's full flag, which is the endpoint
-that needed the delay. The ECO now resizes each hold buffer within three cells of a tile pin
-to the fastest of BUFx2, HB1xp67, HB2xp67 and HB3xp67 that leaves 20 ps of hold slack at
-both corners, through the buffer or, for a tile input, at the tile pin. During its hold repair it marks the nets from each tile's
-``in_ready`` pin to the ports as not to be touched, so that the full flag's delay goes past
-the fork. On A11's routed database the ``in_data`` buffer went from 89.6 to 31.0 ps at SS,
-and no hold buffer went onto an ``in_ready`` net.
+that needed the delay. The ECO now resizes each hold buffer within three cells of a tile
+pin to the fastest of BUFx2, HB1xp67, HB2xp67 and HB3xp67 that leaves 20 ps of hold slack
+at both corners, through the buffer or, for a tile input, at the tile pin. During its hold
+repair it marks the nets from the ``in_ready`` pin of each tile to the ports as not to be
+touched, so that the full flag's delay goes past the fork. On A11's routed database the
+``in_data`` buffer went from 89.6 to 31.0 ps at SS, and no hold buffer went onto an
+``in_ready`` net.
 
-The scan chains of the input registers take the next flop's scan input from the net between a
-register and its tile pin, often ahead of the inverter, and the hold buffer that the scan path
-needs then delays the tile input as well. In run A12 such a buffer (92 ps at SS) made the top take
-229.8 ps of the 200 ps ``in_data`` budget. The ECO therefore puts the other loads of each net on
-such a path behind a BUFx2 of their own, and judges the hold buffer by the hold slack at the tile
-pin. During its hold repair, the nets into the tiles' registered inputs that have 15 ps of hold
-slack are not to be touched either, so that the scan input's delay goes onto its own branch.
+The scan chains of the input registers take the next flop's scan input from the net
+between a register and its tile pin, often ahead of the inverter, and the hold buffer that
+the scan path needs then delays the tile input as well. In run A12 such a buffer (92 ps at
+SS) made the top take 229.8 ps of the 200 ps ``in_data`` budget. The ECO therefore puts
+the other loads of each net on such a path behind a separate BUFx2, and judges the hold
+buffer by the hold slack at the tile pin. During its hold repair, the nets into the
+registered inputs of the tiles that have 15 ps of hold slack are not to be touched either,
+so that the delay of the scan input goes onto a separate branch.
 
 The tile's ``rst_n`` to ``in_ready`` arc (94 ps at SS) means that the tile cannot take a
 later ``rst_n`` and an earlier ``in_ready`` at once. A budget of 675 ps for ``in_ready``

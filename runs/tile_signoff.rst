@@ -22,8 +22,8 @@ each port and left nothing for the one-gate path from ``rst_n`` to ``out_valid``
 reset and the input link still come from the top's registers beside the tile. Their budget is
 therefore now 200 ps as in the functional mode (commit 97bad9d), with no exception.
 
-S2 ran on a database built before the output addresses got their reset (commit 3100751), so its
-``rtl`` and ``gatesim`` failures said only that the layout was older than the RTL. It was rebuilt.
+S2 ran on a database built before the output addresses got their reset (commit 3100751). Its ``rtl``
+and ``gatesim`` failures therefore said only that the layout was older than the RTL. It was rebuilt.
 
 S3 and S4
 ---------
@@ -86,8 +86,8 @@ sets it, not the driver. The incremental route failed each time::
 The first error came back with 5, 362 and 515 nets rerouted. With 519 nets rerouted it went away,
 and the violations fell from 1,482 to 6. The router then stopped in post-processing with the second
 error, and no database was written. The flow was left unchanged, and both misses stayed open. The
-next attempt is the other route in the sign-off tool's notes on closing (``signoff help closing``), which removes all signal wires and keeps the
-guides.
+next attempt is the other route in the sign-off tool's notes on closing (``signoff help closing``),
+which removes all signal wires and keeps the guides.
 
 E2 and S5, S6: the ECO stage
 ----------------------------
@@ -156,7 +156,7 @@ S7: the tile from a clean checkout
 
 Run A9 built the tile from RTL in a fresh clone at commit a573950 with an empty build folder. Its
 final DEF and netlist match the working build's tile byte for byte. The whole sign-off run S7 on
-that tile, at commit 370acc0 with ``--record``, gives the figures of S6 again, so
+that tile, at commit 370acc0 with ``--record``, gives the figures of S6 again, and
 ``runs/signoff.csv`` did not change::
 
     SIGNOFF PASS angora_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record

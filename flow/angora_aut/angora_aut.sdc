@@ -10,10 +10,10 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# The root mux passes one clock at a time, so clk and scan_clk never meet at a register.
+# Treat clk and scan_clk as exclusive, because the root mux passes only one of them at a time.
 set_clock_groups -physically_exclusive -group [get_clocks clk] -group [get_clocks scan_clk]
 
-# The functional mode holds scan_en and test_mode by case analysis, so they reach no clk register there,
-# and only the shift mode times them, against scan_clk. Drop their paths to clk registers here, where the
-# functional budgets of 470 ps would be checked against the core clock.
+# Drop the paths from scan_en and test_mode to clk registers. The functional mode holds both inputs by
+# case analysis, and only the shift mode times them, against scan_clk. Here the functional budgets of
+# 470 ps would otherwise be checked against the core clock.
 set_false_path -from [get_ports {scan_en test_mode}] -to [get_clocks clk]

@@ -9,7 +9,7 @@ if {![file readable $lef]} {
     exit 1
 }
 
-# Scan every pin and obstruction rectangle
+# Scan the pin and obstruction rectangles
 set input [open $lef r]
 set owner ""
 set layer ""

@@ -7,16 +7,16 @@ set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 
-# Estimate the tree's wires at M5
-# The platform's clock wire figure (51 ohm/um) is that of the lowest layers, and a tree sized for it is
+# Estimate clock wires on M5
+# The platform clock wire value (51 ohm/um) is that of the lowest layers, and a tree sized for it is
 # deeper and later than one on M5 (19 ohm/um).
 set_wire_rc -clock -layer M5
 
-# Take the tile clock pins off the root net
+# Disconnect the tile clock pins from the root net
 # The tree builder puts hardened blocks and clock gates on one macro tree and the free flops on another.
-# With the tiles on it, the tile pins came about 1 ns after the top's flops, and the input registers
-# spread over 100 ps, which hold repair could not mend. The tree is built for the flops and clock gates
-# alone, and the tiles get a branch of their own below.
+# With the tiles on it, the tile pins came about 1 ns after the top flops, and the input registers
+# spread over 100 ps, which hold repair could not fix. The tree is built for the flops and clock gates
+# only, and the tiles get a separate branch below.
 set block_clocks {}
 foreach tile [tiles_in_order] {
     set iterm [$tile findITerm clk]
@@ -25,8 +25,8 @@ foreach tile [tiles_in_order] {
 }
 progress "[llength $block_clocks] tile clock pins taken off the root net"
 
-# Build the tree below the root mux, to the top's flops and clock gates
-# Leaf clusters span at most 30 um. With the default span, the free-running flops of two input
+# Build the tree below the root mux, to the top flops and clock gates
+# Leaf clusters are limited to 30 um, because with the default span the free-running flops of two input
 # registers shared one leaf net 150 um long, whose far pins saw 198 ps of clock slew at TT.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -36,12 +36,12 @@ estimate_parasitics -placement
 
 set insertion [tile_insertion_delay]
 
-# Give the tiles a branch of their own from the root
-# The eight tile pins sit one tile pitch apart along the row, so a binary tree of buffers over them is
-# balanced by its shape alone. Each group of pins gets one buffer at its middle, fed from the middle of
-# the group above, with a repeater halfway along any wire over 150 um. The branch starts at the root
-# mux, ahead of the top's tree, since each tile's own tree must come ahead of the top's flops by the
-# tile's insertion delay.
+# Build a separate tile branch from the root
+# The eight tile pins are one tile pitch apart along the row, and a binary tree of buffers over them is
+# balanced by its shape. Each group of pins gets one buffer at its middle, fed from the middle of the
+# group above, with a repeater halfway along any wire over 150 um. The branch starts at the root mux,
+# ahead of the top tree, because the tree inside each tile must come ahead of the top flops by the tile
+# insertion delay.
 set dbu [$block getDbUnitsPerMicron]
 set branch_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set branch_y [expr {[lindex [[lindex [tiles_in_order] 0] getOrigin] 1] - 2 * [$branch_master getHeight]}]
@@ -96,12 +96,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # Delay the registers that the tree clocks early
-# Free-running flops, such as each tile's reset, block and full flags, hang on short branches and came
-# 66 ps ahead of the mean arrival, which sits with the 3,600 flops behind the row clock gates. That broke
-# the port skew limit (5% of the period), and the long leaf wires to them gave 190 ps of clock slew.
-# Each round puts one buffer beside the early flops of a leaf net, until every flop is within 25 ps.
-# Groups of more than eight flops get a BUFx8, as in the later stages, because in run A10 a BUFx4 in
-# front of 30 row flops gave their clock pins 76 ps of slew at SS.
+# Free-running flops, such as the reset, block and full flags of each tile, are on short branches and
+# came 66 ps ahead of the mean arrival, which is set by the 3,600 flops behind the row clock gates. This
+# broke the port skew limit (5% of the period), and the long leaf wires to them gave 190 ps of clock
+# slew. Each round places one buffer beside the early flops of a leaf net, until no flop is more than
+# 25 ps early. Groups of more than eight flops get a BUFx8, as in the later stages, because in run A10 a
+# BUFx4 in front of 30 row flops gave their clock pins 76 ps of slew at SS.
 set delay_buffers 0
 for {set round 0} {$round < 6} {incr round} {
     set_case_analysis 0 [get_ports test_mode]
@@ -147,13 +147,13 @@ foreach net [$block getNets] {
 progress "$delay_buffers buffers delay early registers"
 report_cts -out_file $reports/4_1_clock_tree_cts.rpt
 
-# Balance the tile branch against the top's tree
-# The branch's long wires run on M4 in open channels, where the extraction of run A7 read 18.9 ohm/um and
-# 0.114 fF/um, two thirds of the capacitance of the M5 figure, and with the M5 figure the branch came out
-# 60 ps later than extracted. The top's own tree, whose short leaves run among the cells, came within
-# 16 ps of its extraction with the M5 figure. Each part is therefore timed with its own figure here.
-# The balance comes after the leaf cut and the early registers, which moved the top's mean 45 ps later
-# in run A9 and left the tiles that much early after routing.
+# Balance the tile branch against the top tree
+# The long wires of the branch run on M4 in open channels. The extraction of run A7 read 18.9 ohm/um
+# and 0.114 fF/um there, two thirds of the M5 capacitance, and with the M5 values the branch came out
+# 60 ps later than extracted. The top tree, whose short leaves run among the cells, came within 16 ps
+# of its extraction with the M5 values. Each part is therefore timed with its own values here. The
+# balance is done after the leaf split and the early-register buffers, because in run A9 these moved the
+# top mean 45 ps later and left the tiles that much early after routing.
 proc tile_pin_arrivals {} {
     set_wire_rc -clock -resistance 0.0189 -capacitance 0.114
     estimate_parasitics -placement
@@ -173,7 +173,8 @@ proc branch_lag {} {
 }
 
 # Put a chain of buffers, one for each 20 ps of lag, in front of the later part
-# A late branch delays every other load of the root net, and an early branch delays the branch itself.
+# When the branch is late, the other loads of the root net are delayed, and when it is early, the
+# branch itself is delayed.
 proc delay_chain {name loads length} {
     global block branch_master root_net
     set root [$block findInst root_mux/select_cell]
@@ -221,18 +222,18 @@ if {$chain_length > 0} {
 }
 
 # Read the constraints again against the built tree
-# Port delays then count from the registers' mean clock arrival. Reading them again also resets the
-# clock wire figure, which is set back to M5 for the repair below.
+# Port delays then count from the mean clock arrival of the registers. Reading the constraints also
+# resets the clock wire values, which are set back to M5 for the repair below.
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_corner_slack "after the tree"
 
-# Report latency and skew of the top's registers and the tile pins
+# Report latency and skew of the top registers and the tile pins
 proc report_tree {stage} {
     global reports
-    # Write the latencies alone, since report_clock_skew crashes on this tree (signal 11 in ClkSkews).
+    # Write only the latencies, because report_clock_skew crashes on this tree (signal 11 in ClkSkews).
     tee -quiet -file $reports/${stage}_clock.rpt {report_clock_latency -digits 1}
     set arrivals [tile_pin_arrivals]
     set_case_analysis 0 [get_ports test_mode]
@@ -251,12 +252,14 @@ proc report_tree {stage} {
 report_tree 4_1_clock_tree
 
 # Repair setup, then hold at both corners
-# The flow's constraints leave test_mode and scan_en free, so hold is repaired for the functional and
-# shift paths in one run.
+# Hold is repaired for the functional and shift paths in one run, because the flow constraints leave
+# test_mode and scan_en free.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 report_corner_slack "after setup repair"
-# Every input row bit needs hold buffers, because its minimum input delay of 0 counts from the mean
-# arrival while its flop's late clock, with the 5% derate on the tree, lands some 50 to 100 ps after it.
+
+# Each input row bit needs hold buffers, because its minimum input delay of 0 counts from the mean
+# arrival, while the late clock of its flop, with the 5% derate on the tree, arrives some 50 to 100 ps
+# after it.
 repair_hold
 report_corner_slack "after hold repair"
 

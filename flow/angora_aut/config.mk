@@ -5,7 +5,7 @@ export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export PLATFORM    = asap7
 export DESIGN_NAME = angora_aut
 
-# Sources from the design description, without the tile's own module, which comes from its views
+# Sources from the design description, less the tile module, which comes from the tile views
 DESIGN_JSON := $(PROJECT_ROOT)/design.json
 export VERILOG_FILES := $(filter-out %/angora_tile.v,$(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")))
 export VERILOG_INCLUDE_DIRS := $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['inc']))"))

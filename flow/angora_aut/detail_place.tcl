@@ -10,7 +10,7 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Check that each fence holds its own cells
+# Check that fenced cells lie inside their fence
 set strays 0
 foreach region [$block getRegions] {
     set box [lindex [$region getBoundaries] 0]

@@ -6,7 +6,7 @@ progress "reading $::env(BUILD_DIR)/5_1_global_route.odb"
 read_db $::env(BUILD_DIR)/5_1_global_route.odb
 set reports $::env(BUILD_DIR)/reports
 
-# Route on the layers of the global route, M2 to M7 and the clock on M4 to M7
+# Route signals on M2 to M7 and the clock on M4 to M7, as in the global route
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/5_2_detail_route_drc.rpt -droute_end_iter 64 -verbose 1
 

@@ -11,7 +11,7 @@ report_corner_slack "before the ECO"
 
 global_route -start_incremental
 
-# Note each cell's master and place, so that only new and resized cells are legalized afterwards
+# Record the master and location of each cell, so that only new and resized cells are legalized later
 set masters {}
 set locations {}
 foreach inst [$block getInsts] {
@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
 }
 
-# Align the tile flops with the top's before any repair
+# Align the tile flops with the top flops before any repair
 # Hold and setup repair then see the boundary as it will stay. In run A6 the repairs ran against tiles
 # 45 to 75 ps early, and a hold buffer that they put on a tile's in_ready path cost 93 ps of output
 # setup once a later stage had moved the tiles.
@@ -63,14 +63,14 @@ dict for {key sinks} $early {
 }
 progress [format "mean register arrival %.1f ps at SS, %d early groups" $mean [dict size $early]]
 
-# Speed up the hold buffers on the tile port paths where the aligned clocks leave hold to spare
-# The global route's repair ran before the tiles were aligned. In run A11 a hold buffer that it left
-# between an input register and the inverter in front of a tile's in_data pin took 90 ps of the tile's
-# 200 ps budget at SS and had 118 ps of hold slack at FF. A buffer counts when a tile pin lies at most
-# three buffers or inverters away on either side. It takes the fastest of the candidates that leaves
-# 20 ps of hold slack, judged at the tile pin for a tile input and through the buffer otherwise. The
-# buffers are resized rather than removed, because removing one under the incremental global route
-# stopped it with GRT-0703.
+# Speed up hold buffers on the tile port paths
+# The repair at global route ran before the tiles were aligned, and the aligned clocks can leave hold
+# slack to spare. In run A11 a hold buffer left by that repair, between an input register and the
+# inverter in front of an in_data pin of a tile, took 90 ps of the 200 ps tile budget at SS and had
+# 118 ps of hold slack at FF. A buffer is considered when a tile pin lies at most three buffers or
+# inverters away on either side. It is given the fastest candidate that leaves 20 ps of hold slack,
+# judged at the tile pin for a tile input and through the buffer otherwise. The buffers are resized
+# rather than removed, because removing one under the incremental global route stopped it with GRT-0703.
 proc sta_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
@@ -129,11 +129,11 @@ proc buffer_delay {name} {
     return [tcl::mathfunc::max {*}$delays]
 }
 
-# Give the other loads of a tile input net their own buffer
-# A scan chain's next flop takes its scan input from the same inverter as the tile pin, and the hold
-# buffer that the scan path needs then delays the tile's input too (run A12: 92 ps of the 230 ps that
-# the top took of a 200 ps in_data budget). Behind a buffer of their own, those loads get their hold
-# delay from the repair below, clear of the tile's path.
+# Buffer the other loads of each tile input net
+# The next flop of a scan chain takes its scan input from the same inverter as the tile pin, and the
+# hold buffer that the scan path needs then also delays the tile input. In run A12 it took 92 ps of the
+# 230 ps that the top used of a 200 ps in_data budget. Behind a separate buffer, those loads get their
+# hold delay from the repair below, off the tile path.
 set branches 0
 set hold_paths {}
 foreach inst [$block getInsts] {
@@ -208,10 +208,10 @@ repair_design -slew_margin 10 -cap_margin 10
 set split [split_clock_leaves 60]
 progress "$split leaf buffers added"
 
-# Keep hold buffers off the paths from the tiles' in_ready pins to the top's ports
-# These paths are the top's share of the tile's in_ready budget, and they fork to the input register's
-# full flag, which is the endpoint that needs the delay. In run A11 a hold buffer ahead of the fork took
-# 90 ps of that share at SS.
+# Keep hold buffers off the paths from the tile in_ready pins to the top ports
+# These paths are the top share of the in_ready budget of each tile. They fork to the full flag of the
+# input register, which is the endpoint that needs the delay, and in run A11 a hold buffer ahead of the
+# fork took 90 ps of that share at SS.
 set protected {}
 foreach tile [tiles_in_order] {
     set pin [$tile findITerm in_ready]
@@ -222,9 +222,9 @@ set protected [lsort -unique $protected]
 if {[llength $protected] == 0} { utl::error FLW 987 "no path from a tile's in_ready pin to a port" }
 set outputs [llength $protected]
 
-# Keep hold buffers off the registered inputs of the tiles that have 15 ps of hold slack
+# Keep hold buffers off the registered tile inputs that have 15 ps of hold slack
 # Each path runs from an input register through buffers and inverters to the tile pin, and any other
-# load on it has a buffer of its own from the step above or its own branch.
+# load on it is behind a buffer from the step above or on a separate branch.
 foreach tile [tiles_in_order] {
     foreach iterm [$tile getITerms] {
         if {![$iterm isInputSignal] || ![regexp {^(in_data|in_cfg|in_valid|rst_n)} [[$iterm getMTerm] getName]]} continue
@@ -253,7 +253,7 @@ global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100
 report_corner_slack "after the repairs"
 
-# Legalize the new and resized cells alone
+# Legalize only the new and resized cells
 set held {}
 set changed 0
 foreach inst [$block getInsts] {
@@ -269,8 +269,8 @@ foreach inst [$block getInsts] {
 progress "$changed new or resized cells to legalize"
 detailed_placement
 
-# Give a resized cell its old master back when legalizing took it more than 10 um away
-# The north band is full, and a port buffer upsized there was moved 51 um into the south band (run A7),
+# Revert resized cells that legalization moved more than 10 um
+# The north band is full, and in run A7 a port buffer upsized there was moved 51 um into the south band,
 # which put 100 um of wire on an out_ready path.
 set reverted {}
 foreach inst [$block getInsts] {
@@ -290,10 +290,10 @@ if {[llength $reverted] > 0} {
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Reroute the nets of the new and resized cells and of every pin within 2 um of one
-# A pin next to a moved cell can lose its access point while its old wire stays. A tile counts only with
-# its pins near a changed cell, because in run A9 the buffers in front of the tile clock pins brought in
-# all of the tiles' pins, and 93 changed cells rerouted 20,945 nets in 35 minutes and 38 GB.
+# Reroute the nets of the new and resized cells and of any pin within 2 um of one
+# A pin next to a moved cell can lose its access point while its old wire stays. Only the tile pins near
+# a changed cell are counted, because in run A9 the buffers in front of the tile clock pins brought in
+# all tile pins, and 93 changed cells rerouted 20,945 nets in 35 minutes and 38 GB.
 set halo [expr {2 * $dbu}]
 set boxes {}
 foreach inst [$block getInsts] {
@@ -327,9 +327,10 @@ progress "[llength $boxes] changed cells, [dict size $reroute] nets to route aga
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-# Count the detailed router's markers alone
-# The incremental global route keeps congestion markers of its own in the database, and the router
-# had routed through the five that it left at the clock root in run A10.
+
+# Count only the markers of the detailed router
+# The incremental global route keeps its own congestion markers in the database, and in run A10 the
+# router had routed through the five that it left at the clock root.
 set markers 0
 foreach marker_category [$block getMarkerCategories] {
     if {[$marker_category getName] eq "DRC"} { incr markers [$marker_category getMarkerCount] }

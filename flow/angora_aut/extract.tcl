@@ -7,7 +7,7 @@ set output $::env(EXTRACT_SPEF)
 progress "reading $input"
 read_db $input
 
-# Extract with the kit's rules, which hold for every corner
+# Extract with the PDK rules, which apply to all corners
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $output
 progress "wrote $output"

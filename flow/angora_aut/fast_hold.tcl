@@ -2,10 +2,10 @@
 
 source flow/angora_aut/session.tcl
 
-# Read the fast corner alone, its wires, and then the mode's own constraints
+# Read only the fast corner, its wires, and then the constraints of the mode
 # The port budgets count from one register that is chosen when the constraints are read. The ECO reads
-# both corners and only then the wires, and in run A10 its register stood 23 ps after the fast corner's
-# mean, so it passed port hold paths that sign-off failed by 5.2 ps.
+# both corners and only then the wires. In run A10 its register was 23 ps after the fast-corner mean,
+# and the ECO passed port hold paths that sign-off failed by 5.2 ps.
 set ::clock_tree_built 1
 set input $::env(HOLD_INPUT)
 set mode $::env(HOLD_MODE)
@@ -31,11 +31,11 @@ close $handle
 progress "setup slack of [dict size $setup] pins read from $::env(SLACK_LIST)"
 
 # Swap thresholds on the worst hold paths
-# The routed layout takes no new cell here. A path is slowed by an SLVT cell taken back to LVT, or its
-# capture flop is clocked sooner by LVT buffers taken to SLVT: the leaf buffer, where it clocks at most
-# eight registers, and those above it that drive nothing else. A swap needs 15 ps of setup slack at the
-# slow corner through the cell, or at every register that the leaf clocks, and is kept only if the
-# endpoint gains and no other path loses below the margin.
+# No new cells are added to the routed layout here. A path is slowed by taking an SLVT cell on it back
+# to LVT, or its capture flop is clocked sooner by taking LVT buffers to SLVT. These are the leaf buffer,
+# where it clocks at most eight registers, and the buffers above it that drive nothing else. A swap
+# needs 15 ps of setup slack at the slow corner through the cell, or at each register that the leaf
+# clocks, and is kept only if the endpoint gains and no other path falls below the margin.
 set margin 3.0
 set floor 15.0
 set swaps 0
@@ -94,7 +94,7 @@ proc swap_candidates {path_end} {
 set start [sta::worst_slack -min]
 progress [format "%s mode, fast corner: hold WNS %.1f ps, TNS %.1f ps before the swaps" $mode $start [sta::total_negative_slack -min]]
 for {set round 1} {$round <= 3} {incr round} {
-    # Keep the endpoints alone, since a swap invalidates every path found before it
+    # Keep only the endpoints, because a swap invalidates the paths found before it
     set endpoints {}
     foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
         lappend endpoints [get_property $path_end endpoint]

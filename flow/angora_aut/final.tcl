@@ -9,8 +9,8 @@ set final $::env(BUILD_DIR)/final
 file mkdir $final
 
 # Fill the rows
-# Fill cells alone, since decap cells placed after routing can break spacing to the wires. Each
-# threshold flavour needs its own fill beside it.
+# Use fill cells only, because decap cells placed after routing can break the spacing to the wires.
+# Each threshold flavour needs fill of the same flavour beside it.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement

@@ -55,9 +55,9 @@ set tile_height [$tile_master getHeight]
 progress "$tile_count tiles of [um $tile_width] x [um $tile_height] um"
 
 # Choose the tile pitch
-# Tile origins stay on a common grid of the M3 and M5 tracks, so that every tile pin lies on a track of
-# the top. The channel is at most 10 um, and the pitch nearest the tile width plus 8 um is taken among
-# those that put each tile at its own offset to the 100 um period of a rail's bumps.
+# Tile origins are kept on a common grid of the M3 and M5 tracks, so that each tile pin lies on a track
+# of the top. The channel is at most 10 um. Of the pitches that give each tile a different offset to
+# the 100 um bump period of a rail, the one nearest the tile width plus 8 um is taken.
 set pitch_m3 [[$tech findLayer M3] getPitchX]
 set pitch_m5 [[$tech findLayer M5] getPitchX]
 set track_grid $pitch_m3
@@ -82,8 +82,8 @@ progress "tile pitch [um $tile_pitch] um, channel [um $channel] um, bump offsets
 
 # Rows and edges
 # Four rows at the die edges hold the pins and the rail ends. The tile row starts on a multiple of
-# 2.16 um, where the rows and the M4 tracks meet, and one free row on either side keeps the bands' rails
-# off the tile's own edge rails.
+# 2.16 um, where the rows and the M4 tracks meet, and one free row on either side keeps the band rails
+# off the edge rails of the tile.
 foreach lib [$db getLibs] {
     if {[$lib findSite asap7sc7p5t] ne "NULL"} { set site [$lib findSite asap7sc7p5t] }
 }
@@ -94,9 +94,9 @@ set edge [expr {4 * $row_height}]
 set halo $row_height
 
 # Size the bands from the cells that go into them
-# The south band takes the top's logic after the scan swap and a buffer at every south port, and the
-# north band a buffer at every north port. A band is filled to 40%, which leaves room for the clock
-# tree, hold and repair buffers.
+# The south band holds the top logic after the scan swap and a buffer at each south port, and the north
+# band a buffer at each north port. Each band is sized for 40% utilization, which leaves room for the
+# clock tree, hold and repair buffers.
 set standard_cells {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} { lappend standard_cells $inst }
@@ -124,7 +124,7 @@ set north_height [expr {int(ceil($north_area / ($core_width * $band_utilization)
 progress [format "south band %.0f um2 for [llength $south_ports] ports and the logic, north band %.0f um2 for [llength $north_ports] ports" $south_area $north_area]
 
 # Make the die tall enough for two rows of bumps
-# Bumps stand on a 50 um grid from (25, 10) um with 16 um pads. A die with a single row gave each rail one
+# Bumps are on a 50 um grid from (25, 10) um with 16 um pads. A die with a single row gave each rail one
 # bump every 100 um along the row and 3.5% of static drop. With two rows a rail has a bump every 50 um,
 # as VDD and VSS alternate between the rows, and the extra height goes to the south band.
 set bump_row_y 10.0
@@ -163,7 +163,7 @@ foreach row [$block getRows] {
     }
 }
 
-# Block each tile's keep-out
+# Block the keep-out of each tile
 set keepout [expr {round(12.0 * $dbu)}]
 foreach tile $tiles {
     set x [lindex [$tile getOrigin] 0]
@@ -175,11 +175,12 @@ foreach tile $tiles {
 progress "keep-outs of [um $keepout] um with placement and M1 to M5 blockages"
 
 # Fence the south band
-# Each tile's input register is fenced under its own tile. The configuration steering, the reset and the
-# clock root are fenced at the middle, over the channel between the two middle tiles and the keep-out
-# east of it, where their pins are. Port buffers join the fence of their cells when they are inserted.
-# The placer keeps every other cell out of a fence, so the fences fill 60% of the bottom rows of the
-# band, and the rows above stay free for the repair, tree and hold buffers, which join no fence.
+# The input register of each tile is fenced under that tile. The configuration steering, the reset and
+# the clock root are fenced at the middle, over the channel between the two middle tiles and the
+# keep-out east of it, where their pins are. Port buffers join the fence of their cells when they are
+# inserted. The placer keeps all other cells out of a fence. The fences therefore take the bottom rows
+# of the band at 60% utilization, and the rows above stay free for the repair, tree and hold buffers,
+# which join no fence.
 set fence_utilization 0.60
 set tile_fence_cells {}
 set tile_fence_area 0.0
@@ -219,10 +220,10 @@ foreach tile $tiles {
     incr index
 }
 
-# Give each tie cell its own load
+# Give each tie cell a single load
 repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 
-# Ports go where their tile pin is, so that each link runs straight up or down.
+# Place each port at its tile pin, so that each link runs straight up or down
 suppress_message PPL 70
 proc place_at_tile_pin {port iterm edge} {
     set block [ord::get_db_block]
@@ -248,7 +249,7 @@ foreach port $north_ports {
     incr placed
 }
 
-# Tile chain outputs above the tile's own scan outputs, which the chains reach once they are stitched
+# Tile chain outputs above the scan outputs of their tile, which the chains reach once stitched
 for {set bit $top_chains} {$bit < [llength [bus_bits scan_out]]} {incr bit} {
     set tile [lindex $tiles [expr {($bit - $top_chains) / $tile_chains}]]
     set chain [expr {($bit - $top_chains) % $tile_chains}]
@@ -283,8 +284,8 @@ for {set bit 0} {$bit < [llength [bus_bits scan_in]]} {incr bit} {
     }
 }
 
-# The top's own chains, each along the input register under one tile
-# Chain k starts under tile k's keep-out, which has no tile pins, and ends in the channel east of the
+# Top-level chains, each along the input register under one tile
+# Chain k starts under the keep-out of tile k, which has no tile pins, and ends in the channel east of the
 # tile, so that the scan stage can run it from west to east through that register. A port that falls
 # at the middle joins the middle ports.
 set middle_low $channel_left
@@ -310,7 +311,7 @@ for {set chain 0} {$chain < $top_chains} {incr chain} {
 place_edge_pins $middle_ports south [um $middle_low] [um $middle_high]
 incr placed [llength $middle_ports]
 
-# Check that every port has a place
+# Check that all ports are placed
 set unplaced 0
 foreach bterm [$block getBTerms] {
     set pins [$bterm getBPins]
@@ -321,7 +322,7 @@ if {$unplaced > 0 || $placed != [llength [$block getBTerms]]} {
 }
 progress "$placed ports placed, [llength $middle_ports] of them at the middle"
 
-# Record the outline, the pitch and each tile's offset to the bump period
+# Record the outline, the pitch and the offset of each tile to the bump period
 file mkdir $::env(BUILD_DIR)/reports
 set summary [open $::env(BUILD_DIR)/reports/floorplan.txt w]
 puts $summary "die [um $die_width] x [um $die_height] um, tile [um $tile_width] x [um $tile_height] um"

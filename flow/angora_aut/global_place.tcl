@@ -5,7 +5,7 @@ source flow/angora_aut/session.tcl
 load_top_stage $::env(BUILD_DIR)/2_3_grid.odb
 set block [ord::get_db_block]
 
-# Take the fences' groups off for global placement
+# Remove the fence groups for global placement
 # With them, the global placer counts more fixed area in each fence than the fence holds (GPL-0302) and
 # diverges (GPL-0305).
 set members {}
@@ -19,8 +19,9 @@ foreach region [$block getRegions] {
 # Place
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 
-# Put the groups back, and move each fenced cell that was left outside its fence to the nearest place
-# inside, so that the repair below sees the wires that detailed placement will give.
+# Restore the groups and move stray cells into their fences
+# Each fenced cell left outside its fence is moved to the nearest place inside, so that the repair below
+# sees the wires that detailed placement will give.
 set moved 0
 dict for {name insts} $members {
     set region [$block findRegion $name]
@@ -44,7 +45,7 @@ progress "$moved fenced cells moved into their fences"
 estimate_parasitics -placement
 repair_design
 
-# Repair setup at the slow corner, so that placement slack is read after repair
+# Repair setup at the slow corner
 report_setup_slack "before timing repair"
 repair_timing -setup -repair_tns 100
 report_setup_slack "after timing repair"

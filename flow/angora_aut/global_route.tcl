@@ -8,15 +8,15 @@ set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports
 
 # Estimate clock wires as the tree stage did
-# Reading the constraints sets the platform's clock figure of 51 ohm/um, against which the hold repair
+# Reading the constraints sets the platform clock value of 51 ohm/um, against which the hold repair
 # below saw the clocks later than the tree stage did. In run A6 it added 10,274 hold buffers to the
 # 8,615 of the tree stage.
 set_wire_rc -clock -layer M5
 
-# Signals route on M2 to M7 and the clock on M4 to M7
-# M1 holds the cells' pins and rails, and M8 and M9 carry power alone. The keep-outs keep the M1 to M5
-# obstructions of the floorplan. The clock tree was built against M5 wires, and on M2 and M3 its gated
-# branches came out later than that, so the free-running flops missed hold and port skew after routing.
+# Route signals on M2 to M7 and the clock on M4 to M7
+# M1 holds the cell pins and rails, and M8 and M9 carry only power. The keep-outs keep the M1 to M5
+# obstructions of the floorplan. The clock tree was built against M5 wires. Routed on M2 and M3, its
+# gated branches came out later than that, and the free-running flops missed hold and port skew.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
@@ -35,7 +35,7 @@ estimate_parasitics -global_routing
 report_corner_slack "after global route"
 
 # Legalize once before any buffer goes in
-# insert_buffer legalizes the new cell's place with the detailed placer, which crashed (signal 11 in
+# insert_buffer legalizes each new cell with the detailed placer, which crashed (signal 11 in
 # Opendp::pointOffMacro) when this session had not run it yet.
 detailed_placement
 

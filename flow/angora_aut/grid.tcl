@@ -6,9 +6,9 @@ load_top_stage $::env(BUILD_DIR)/2_2_port_buffers.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Tap and end-cap every row
-# Taps stand 50 um apart in a row and are staggered by 25 um between rows, so no cell lies more than
-# 25 um from a tap of its own row, against the kit's rule of 30 um.
+# Add taps and end caps
+# Taps are 50 um apart in a row and staggered by 25 um between rows. No cell is then more than 25 um
+# from a tap in its row, against the PDK rule of 30 um.
 set tap_cell TAPCELL_ASAP7_75t_L
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 0 -halo_width_y 0
 set taps [llength [lsearch -all -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] $tap_cell]]
@@ -21,19 +21,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump array
-# Bumps stand on a 50 um grid from (25, 10) um at the die's lower-left corner, VDD there, and VDD and
-# VSS alternate along rows and columns, so the die's two rows give each rail a bump every 50 um along
-# the row. Pads are 16 um square.
+# Bumps are on a 50 um grid from (25, 10) um at the lower-left corner of the die, with VDD there. VDD
+# and VSS alternate along rows and columns, and the two bump rows give each rail a bump every 50 um
+# along the row. Pads are 16 um square.
 set bump_origin 25.0
 set bump_pitch 50.0
 set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $dbu}]
 
 # Rails and straps
-# M7 straps (0.544 um, the widest that M7 allows, a pair every 5.4 um) cross every M6 supply strap of
-# each tile and every rail stack of the bands. M8 (1.9 um, a pair every 6 um) spreads the bump current
-# along the row, and its 1.1 um spacing stays above the 1.0 um that the technology asks of wide M8.
-# With two bump rows the drop sat between the grid and the tile pins and in M9 above the pads. The
+# M7 straps (0.544 um, the widest that M7 allows, a pair every 5.4 um) cross each M6 supply strap of
+# the tiles and each rail stack of the bands. M8 (1.9 um, a pair every 6 um) spreads the bump current
+# along the row, and its 1.1 um spacing stays above the 1.0 um that the technology requires for wide
+# M8. With two bump rows the drop was between the grid and the tile pins and in M9 above the pads. The
 # sign-off run with M7 pairs every 10.8 um, 1.6 um M8 and 1.6 um M9 read 2.74% on VSS against 2.0%.
 # The same analysis on trial grids of this floorplan read 2.33% with the wider and added M9 below,
 # 1.81% with M7 pairs every 5.4 um as well, and 1.67% with the wider M8 too.
@@ -45,10 +45,11 @@ add_pdn_stripe -grid top -layer M8 -width 1.9 -spacing 1.1 -pitch 6.0 -offset 1.
 
 # M9 under the bump columns and between them
 # Each column gets four 3 um straps, VDD and VSS alternating over 15.6 um, inside the 16 um pad, so that
-# a pad of either supply, in any row, lands on two straps of its own. Eight 1.6 um straps, alternating,
-# fill the 34.4 um between columns and carry the current up and down the die. Each group is one command,
-# because pdngen drops a strap of a later command that comes within about 2 um of a strap of the other
-# supply from an earlier one. Split into two commands, the column group lost one VDD strap a column.
+# a pad of either supply, in any row, lands on two straps of its net. Eight 1.6 um straps, alternating,
+# fill the 34.4 um between columns and carry the current up and down the die. Each group is added in one
+# command, because pdngen drops a strap of a later command that comes within about 2 um of a strap of
+# the other supply from an earlier one. Split into two commands, the column group lost one VDD strap per
+# column.
 set column_width 3.0
 set column_spacing 1.2
 set column_span [expr {4 * $column_width + 3 * $column_spacing}]
@@ -62,8 +63,9 @@ add_pdn_stripe -grid top -layer M9 -width $between_width -spacing $between_spaci
     -nets {VDD VSS VDD VSS VDD VSS VDD VSS}
 
 # Vias
-# Every connection that makes V6 or V9 cuts spreads them to the sign-off deck's cut spacing. The band
-# stacks from M2 to M7 made V6 cuts 34 nm apart at the default pitch, against the 45 nm that V6.S asks.
+# Connections that make V6 or V9 cuts spread them to the cut spacing of the sign-off deck. At the
+# default pitch the band stacks from M2 to M7 made V6 cuts 34 nm apart, against the 45 nm that V6.S
+# requires.
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}

@@ -4,7 +4,7 @@ IR := build/ir_maps
 IR_MAPS := runs/ir_maps
 IR_PLACEMENTS := 0 1 2 3 4 5 6 7
 
-# Databases and the workload's activity, which the sign-off runs of both levels write
+# Databases and workload activity, written by the sign-off runs of both levels
 IR_TOP_ODB ?= $(TOP)/final/6_final.odb
 IR_TOP_SPEF ?= $(TOP)/final/6_final.spef
 IR_TILE_ODB ?= build/angora_tile/final/6_final.odb
@@ -15,8 +15,9 @@ IR_TILE_ACTIVITY ?= build/signoff/angora_tile/activity/activity.tcl
 IR_RUN ?=
 
 # Analysis settings
-# M8 and M9 take 1e-2 kOhm per um, the 0.4 ohm a square of the sign-off analysis, since the platform
-# has none. The kit's extraction rules give 8.4e-3 and 8.9e-3, which read the top's part 8% lower.
+# M8 and M9 are given 1e-2 kOhm per um, the 0.4 ohm per square of the sign-off analysis, because the
+# platform has no value for them. The PDK extraction rules give 8.4e-3 and 8.9e-3, with which the top
+# part of the drop reads 8% lower.
 IR_SCALE ?= 1.25
 IR_M8_RESISTANCE ?= 1.0e-2
 IR_M9_RESISTANCE ?= 1.0e-2
@@ -40,7 +41,7 @@ $(IR)/top_power.tsv: $(IR_TOP_ODB) $(IR_TOP_SPEF) $(IR_TOP_ACTIVITY) $(IR_TILE_L
 		IR_MACRO_LIB=$(IR_TILE_LIB) IR_ACTIVITY=$(IR_TOP_ACTIVITY) IR_POWER_FILE=$@ \
 		$(IR_OPENROAD) -log $(IR)/top_power.log $(TOP_FLOW)/ir_power.tcl | grep -e '^ir power:' -e 'ERROR'
 
-# Drop of the tile's own grid, fed at its pins
+# Drop in the tile grid alone, fed at the tile pins
 $(IR)/tile/tile_summary.txt: $(IR_TILE_ODB) $(IR)/tile_power.tsv flow/angora_tile/ir_tile.tcl
 	@echo "ir: tile grid at $(IR_SCALE) times the workload's power"
 	$(IR_ENV) IR_SCALE=$(IR_SCALE) IR_TILE_DB=$(IR_TILE_ODB) IR_TILE_POWER=$(IR)/tile_power.tsv IR_REPORTS=$(IR)/tile \
@@ -57,7 +58,7 @@ $(IR)/placement_%/summary.txt: $(IR_TOP_ODB) $(IR_TILE_ODB) $(IR)/top_power.tsv 
 		| grep -e '^ir map' -e 'ERROR' || { tail -5 $(IR)/placement_$*.log; exit 1; }; \
 	echo "ir: placement $* took $$(( $$(date +%s) - start )) s"
 
-# Table and pictures, judged against 3% in all and 1.5% in the tile
+# Table and pictures, judged against 3% overall and 1.5% in the tile
 $(IR_MAPS)/ir_maps.csv: $(foreach placement,$(IR_PLACEMENTS),$(IR)/placement_$(placement)/summary.txt) \
 		$(TOP_FLOW)/ir_summary.tcl
 	IR_BUILD=$(IR) IR_OUTPUT=$(IR_MAPS) IR_SUPPLY=0.70 IR_SCALE=$(IR_SCALE) IR_LIMIT_PCT=3.0 IR_TILE_LIMIT_PCT=1.5 \
@@ -67,7 +68,7 @@ $(IR_MAPS)/ir_maps.csv: $(foreach placement,$(IR_PLACEMENTS),$(IR)/placement_$(p
 ir-maps: $(IR_MAPS)/ir_maps.csv
 top-ir: ir-maps
 
-# Both levels at the workload's own power, with the tiles as abstracts, for comparison with sign-off
+# Both levels at the unscaled workload power, with the tiles as abstracts, for comparison with sign-off
 ir-maps-check: $(IR)/top_power.tsv $(IR)/tile_power.tsv
 	@mkdir -p $(IR)/check
 	$(IR_ENV) IR_SCALE=1.0 IR_TILE_DB=$(IR_TILE_ODB) IR_TILE_POWER=$(IR)/tile_power.tsv IR_REPORTS=$(IR)/check/tile \
@@ -76,7 +77,7 @@ ir-maps-check: $(IR)/top_power.tsv $(IR)/tile_power.tsv
 		IR_TILE_POWER=$(IR)/tile_power.tsv IR_REPORTS=$(IR)/check/top \
 		$(IR_OPENROAD) -log $(IR)/check/top.log $(TOP_FLOW)/ir_maps.tcl | grep -e '^ir map' -e 'ERROR'
 
-# Read the tile's activity against the top, and require the power step to refuse it
+# Check that the power step refuses the tile activity when it is applied to the top
 ir-maps-bad: $(IR_TOP_ODB) $(IR_TOP_SPEF) $(IR_TILE_ACTIVITY) $(IR_TILE_LIB)
 	@mkdir -p $(IR)/bad
 	@if $(IR_ENV) IR_LEVEL=top IR_DB=$(IR_TOP_ODB) IR_SPEF=$(IR_TOP_SPEF) IR_SDC=constraints/angora_aut_func.sdc \

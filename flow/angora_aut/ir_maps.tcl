@@ -32,9 +32,10 @@ set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Set the kit's layer resistance in its own units
-# No Liberty is read, because the solver would add each cell's Liberty power to the power set here.
-# Without Liberty set_wire_rc has no units, so only the set_layer_rc lines of the kit's file are run.
+# Set the PDK layer resistance in the units of its RC file
+# No Liberty is read, because the solver would add the Liberty power of each cell to the power set
+# here. Without Liberty, set_wire_rc has no units, and only the set_layer_rc lines of the PDK file are
+# run.
 set_cmd_units -time ps -capacitance fF -resistance kOhm -distance um
 set handle [open $platform_dir/setRC.tcl]
 foreach line [split [read $handle] \n] {
@@ -84,12 +85,12 @@ if {[llength $tiles] != 8} {
 }
 set first_x [lindex [[lindex $tiles 0] getOrigin] 0]
 
-# Replace the placed tile by its own grid and cells
-# The tile's M6 straps, rails, vias and every cell with a supply pin are copied into the top at the tile's
-# origin, so that the top's M7 vias land on the tile's own straps and one solve runs from the bumps to
-# the cells. The other seven tiles stay abstracts. The solver draws an abstract's current at the middle
-# of each pin strap, which misplaces it by up to half the tile width, so an abstract's own drop is not
-# used as that of its cells.
+# Replace the placed tile by its grid and cells
+# The M6 straps, rails and vias of the tile, and each cell with a supply pin, are copied into the top at
+# the tile origin. The M7 vias of the top then land on the tile straps, and one solve runs from the
+# bumps to the cells. The other seven tiles stay abstracts. The solver draws the current of an abstract
+# at the middle of each pin strap, which misplaces it by up to half the tile width, and the drop at an
+# abstract is therefore not used as that of its cells.
 set flat_prefix "flat_tile/"
 if {$placement ne "none"} {
     set tile [lindex $tiles $placement]
@@ -171,7 +172,7 @@ if {$placement ne "none"} {
     progress "$cells tile cells copied"
 }
 
-# Load every cell with its scaled power
+# Load each cell with its scaled power
 set loaded 0
 set total 0.0
 foreach inst [$block getInsts] {
@@ -195,9 +196,9 @@ progress [format "%d instances loaded, %.2f mW at %.2f times the workload's powe
     $loaded [expr {$total * 1e3}] $scale [expr {$scale * $tile_power * 1e3}]]
 
 # Feed each rail from the M9 straps under its pads
-# A bump feeds every M9 strap of its own rail that lies under its pad, at three points 5 um apart along
-# the strap, because one point a bump overstates the spreading in the thin M9. The straps are taken from
-# the grid, so a strap added or lost under a pad changes the feed with it.
+# A bump feeds each M9 strap of its rail that lies under its pad, at three points 5 um apart along the
+# strap, because a single point per bump overstates the spreading in the thin M9. The straps are read
+# from the grid, and a strap added or lost under a pad changes the feed with it.
 lassign $::env(IR_BUMP_ORIGIN) origin_x origin_y
 set pitch $::env(IR_BUMP_PITCH)
 set pad $::env(IR_BUMP_PAD)

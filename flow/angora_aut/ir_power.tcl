@@ -30,9 +30,9 @@ foreach vt {LVT SLVT} {
     }
 }
 
-# Read the tile's view with its clock-to-output arcs made combinational
-# Activity is not carried across a rising_edge arc. Without this, every cell behind a tile output (hold
-# and port buffers) would be left without the workload's activity and counted at no switching power.
+# Read the tile view with its clock-to-output arcs made combinational
+# Activity is not carried across a rising_edge arc. Without this change, the cells behind a tile output
+# (hold and port buffers) would get no workload activity and be counted at no switching power.
 if {[info exists ::env(IR_MACRO_LIB)]} {
     set handle [open $::env(IR_MACRO_LIB)]
     set view [read $handle]
@@ -50,15 +50,15 @@ if {[info exists ::env(IR_MACRO_LIB)]} {
 read_db $::env(IR_DB)
 read_spef $::env(IR_SPEF)
 
-# Take the loads, drivers and constants of the constraints, without the clock
-# Activity does not pass a clock pin either, so the clock is removed. The workload's own toggle rate of
-# every clock pin is annotated below.
+# Take the loads, drivers and constants of the constraints, and remove the clock
+# Activity does not pass a clock pin either. The toggle rate of each clock pin in the workload is
+# annotated below.
 read_sdc $::env(IR_SDC)
 delete_clock -all
 
-# Annotate the workload's activity
-# The file sets the toggle rate and duty of every pin and port that the workload's simulation saw. It
-# keeps its table in the namespace ::so, which must exist before it is sourced.
+# Annotate the workload activity
+# The file sets the toggle rate and duty of each pin and port seen in the workload simulation. It keeps
+# its table in the namespace ::so, which must exist before the file is sourced.
 progress "$level: activity from $::env(IR_ACTIVITY)"
 namespace eval ::so {}
 if {[catch {source $::env(IR_ACTIVITY)} message]} {
@@ -66,8 +66,8 @@ if {[catch {source $::env(IR_ACTIVITY)} message]} {
 }
 
 # Count the pins left to propagated activity
-# A stale activity file from another netlist would leave most pins unannotated and the power far too
-# low, so more than 5% of them stops the run.
+# The run stops when more than 5% of the pins are unannotated, because a stale activity file from
+# another netlist would leave most pins unannotated and the power far too low.
 set pins 0
 set unannotated 0
 foreach inst [sta::network_leaf_instances] {

@@ -71,7 +71,7 @@ proc write_png {file width rows} {
 }
 
 # Read which tile cells draw current
-# The worst drop is taken over these alone, and the map shows every cell, fill included.
+# The worst drop is taken over these cells only, while the map shows all cells, fill included.
 set powered [dict create]
 set handle [open_input $build/tile_power.tsv]
 gets $handle
@@ -80,7 +80,7 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# Read the tile's own drop below its pins
+# Read the drop of the tile alone, below its pins
 set own [dict create]
 set tile_worst [dict create]
 foreach rail {VDD VSS} {
@@ -93,9 +93,9 @@ foreach rail {VDD VSS} {
 }
 
 # Judge each placement and draw its map
-# A pixel is 0.54 um, one rail of each net, and shows the worst cell in it, or that of a neighbour in the
-# row where a wide cell leaves it empty. The picture holds VDD above VSS and a scale from no drop to
-# the limit below, with a tick every 0.5%.
+# A pixel is 0.54 um (one rail of each net) and shows the worst cell in it, or that of a neighbour in
+# the row where a wide cell leaves it empty. The picture shows VDD above VSS, with a scale below from no
+# drop to the limit and a tick every 0.5%.
 set pixel 0.54
 set zoom 3
 set grey [binary format ccc 225 225 225]

@@ -42,8 +42,9 @@ foreach kind {input internal output through} {
     progress [format "worst %s path %.1f ps to %s" $kind [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
 }
 
-# Write the interface paths that set the budgets: the configuration handshake to the pending flags
-# under the far tiles, out_ready through the top to the tiles, and the tiles' in_ready to the pins
+# Write the interface paths that set the budgets
+# These are the configuration handshake to the pending flags under the far tiles, out_ready through the
+# top to the tiles, and in_ready from the tiles to the pins.
 set interface [list \
     configuration [list -from [get_ports {cfg_valid cfg_tiles[*]}]] \
     out_ready [list -from [get_ports {out_ready[*]}]] \

@@ -18,8 +18,8 @@ proc port_is_buffered {bterm} {
     return [string match BUFx* [[[[lindex $iterms 0] getInst] getMaster] getName]]
 }
 
-# Buffer the clocks and the inputs under case analysis, which buffer_ports leaves
-# The top's own scan inputs reach no cell until the chains are stitched, and get their buffers then.
+# Buffer the clocks and the inputs under case analysis, which buffer_ports skips
+# The top-level scan inputs reach no cell until the chains are stitched, and are buffered then.
 set unloaded {}
 foreach bterm [$block getBTerms] {
     if {[llength [[$bterm getNet] getITerms]] == 0} {
@@ -32,7 +32,7 @@ foreach bterm [$block getBTerms] {
     progress "buffered $name"
 }
 
-# Check every port
+# Check the port buffers
 set unbuffered {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getName] in $unloaded} continue

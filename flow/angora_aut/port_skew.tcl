@@ -23,16 +23,16 @@ proc leaf_offset {net} {
     return $worst
 }
 
-# Clock the latest registers sooner by their leaf buffer in SLVT
-# Sign-off holds every register on a port path within 5% of the period (47.15 ps) of the mean. In run
-# A10 a row flop of tile 0 stood 47.145 ps after it, and the hold stage's swaps moved the mean by
-# 0.005 ps. A leaf buffer whose registers all stand more than 40 ps after the mean goes to SLVT, if
-# each of them keeps 15 ps of setup slack, and stays so only if their offset shrinks and no register
-# moves further from the mean.
+# Clock the latest registers sooner by swapping their leaf buffer to SLVT
+# Sign-off requires each register on a port path to be within 5% of the period (47.15 ps) of the mean.
+# In run A10 a row flop of tile 0 was 47.145 ps after it, and the swaps of the hold stage moved the mean
+# by 0.005 ps. A leaf buffer with a register more than 40 ps after the mean goes to SLVT if each of its
+# registers keeps 15 ps of setup slack. The swap is kept only if the worst offset on that leaf shrinks
+# and no register moves further from the mean.
 set limit 40.0
 set floor 15.0
 
-# Whether every register on a leaf keeps the setup floor at its data pins
+# Whether all registers on a leaf keep the setup floor at their data pins
 proc setup_fit {net} {
     global floor
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
@@ -77,12 +77,12 @@ dict for {name net} $leaves {
     }
 }
 
-# Sharpen the clock edge where a clock pin reads within 3 ps of the 60 ps slew limit at SS
-# The project's clock slew check holds the clock pins of registers and gates to 60 ps at SS. In run
-# A12b a BUFx8 that the global route's early-register step put in front of 30 row flops gave them
-# 62.0 ps, and its SLVT twin 57.6 ps. Such a leaf buffer goes to SLVT where its registers keep the
-# setup floor, and stays so if its pins' slew falls and no register moves further than 44 ps, or
-# than before, from the mean.
+# Swap leaf buffers to SLVT where a clock pin reads within 3 ps of the 60 ps slew limit at SS
+# The clock slew check of the project limits the clock pins of registers and clock gates to 60 ps at SS.
+# In run A12b a BUFx8 that the early-register step of the global route put in front of 30 row flops
+# gave them 62.0 ps, and its SLVT twin 57.6 ps. Such a leaf buffer goes to SLVT where its registers keep
+# the setup floor. The swap is kept if the slew at its pins falls and no register moves further than
+# 44 ps, or than before, from the mean.
 proc leaf_slew {net} {
     set worst 0.0
     foreach load [get_pins -of_objects $net -filter "direction == input"] {

@@ -4,9 +4,10 @@ source flow/angora_aut/session.tcl
 source flow/common/pins.tcl
 source flow/common/scan.tcl
 
-# Order flops by location: groups of equal count from the west, one per chain, and inside a group
-# columns about column_width um wide, walked south to north and back, so that each chain runs from the
-# west end of its group to the east end
+# Order flops by location
+# The flops are split from the west into groups of equal count, one per chain. Inside a group they are
+# walked in columns about column_width um wide, south to north and back, so that each chain runs from
+# the west end of its group to the east end.
 proc chain_order_by_columns {flops chains column_width} {
     set located {}
     foreach flop $flops { lappend located [list {*}[flop_centre $flop] $flop] }
@@ -36,9 +37,10 @@ load_top_stage $::env(BUILD_DIR)/3_1_global_place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Swap the top's own flops
-# The placer has already spread them, so the swap goes after global placement and the detailed placer
-# absorbs the wider scan flops. Each flop is created again, so it gets back its place and its fence.
+# Swap the top-level flops
+# The swap runs after global placement, because the placer has already spread the flops, and the
+# detailed placer absorbs the wider scan flops. The swap creates each flop again, and the loop below
+# gives it back its location and fence.
 set places {}
 foreach inst [$block getInsts] {
     if {[string match DFFHQN* [[$inst getMaster] getName]]} {
@@ -74,7 +76,7 @@ if {$buffered_net ne "NULL"} {
     }
 }
 
-# Derive the top's own chain count and check it against the ports
+# Derive the top-level chain count and check it against the ports
 set tiles [tiles_in_order]
 set tile_chains [llength [lsearch -all -inline -glob [lmap iterm [[lindex $tiles 0] getITerms] { [$iterm getMTerm] getName }] {scan_in*}]]
 set ports [llength [bus_bits scan_in]]
@@ -84,11 +86,11 @@ if {$needed != $chains || $swapped > $chains * $chain_limit} {
     utl::error FLW 950 "$swapped flops need $needed chains of at most $chain_target, but the top has $chains of its own"
 }
 
-# Order by location, with the reset synchronizer's second stage right after its first
+# Order by location, with the second reset synchronizer stage right after the first
 # Each chain takes the flops of one input register and runs west to east, from its scan input under the
-# tile's keep-out to its scan output in the channel beyond the tile, since a scan output is timed like
-# every other port in the functional mode. A chain that leaves the synchronizer's first stage for any
-# other flop breaks the synchronizer's structure.
+# tile keep-out to its scan output in the channel beyond the tile, because a scan output is timed like
+# any other port in the functional mode. A chain that goes from the first synchronizer stage to any
+# other flop breaks the synchronizer structure.
 set flops [scan_flops]
 set order [chain_order_by_columns $flops $chains 2.5]
 set first [$block findInst reset_synchronizer/sample_q\$_DFF_P_]
@@ -109,13 +111,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lset order $chain $walk
 }
 
-# Stitch the top's chains to the low scan ports
+# Stitch the top-level chains to the low scan ports
 file mkdir $::env(BUILD_DIR)/reports
 stitch_scan_chains $order $::env(BUILD_DIR)/reports/scan_chains.txt
 set lengths [lmap walk $order { llength $walk }]
 progress "$chains chains of the top stitched, lengths $lengths, order in reports/scan_chains.txt"
 
-# Join each tile's chain outputs to their top ports through a buffer of their own
+# Join the tile chain outputs to their top ports, each through a separate buffer
 set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set outputs [bus_bits scan_out]
 set joined 0

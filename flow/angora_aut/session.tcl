@@ -1,10 +1,10 @@
-# Session setup for the top's own stages
+# Session setup for the top-level stages
 
 source flow/common/session.tcl
 
-# Read the kit, the tile's slow view, the database and the constraints
-# The repairs get the platform's list of cells to leave alone, as in the stock flow, and DFFHQx4, which
-# has no scan twin.
+# Read the PDK, the slow tile view, the database and the constraints
+# The repairs get the dont-use list of the platform, as in the stock flow, and DFFHQx4, which has no
+# scan twin.
 proc load_top_stage {db_file} {
     progress "reading $db_file"
     read_libraries
@@ -58,13 +58,12 @@ proc report_setup_slack {label} {
         [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 }
 
-# Read the slow and fast corners, each with the tile's view of the same corner, for the stages that
-# repair hold
-# The wires, where given, come before the constraints, because the port budgets count from a register
-# that is chosen when the constraints are read. Chosen without wires, it stood 30 ps after the slow
-# corner's mean and 23 ps after the fast corner's in run A10. With the wires first, this session read
-# A10's hold at FF 2.4 ps better than the fast corner alone, and the hold stage after the ECO closes
-# that gap.
+# Read the slow and fast corners, each with its tile view, for the stages that repair hold
+# The wires, where given, are read before the constraints, because the port budgets count from a
+# register that is chosen when the constraints are read. Chosen without wires, that register was 30 ps
+# after the slow-corner mean and 23 ps after the fast-corner mean in run A10. With the wires first, this
+# session read the A10 hold at FF 2.4 ps better than the fast corner alone, and the hold stage after the
+# ECO closes that gap.
 proc load_top_corners {db_file {spef ""}} {
     global platform_dir
     progress "reading $db_file at the slow and fast corners"
@@ -95,22 +94,23 @@ proc report_corner_slack {label} {
     }
 }
 
-# Repair hold with the kit's delay cells
-# The platform's list bars them with every other *xp* cell, and without them each input row bit took
-# about five BUFx2, 20,000 in all. They are barred again afterwards, so that setup repair never picks them.
-# The margin of 12 ps covers the 7 ps hold miss that sign-off read where this flow's own timing read none.
+# Repair hold with the PDK delay cells
+# The dont-use list of the platform bars them with the other *xp* cells, and without them each input
+# row bit took about five BUFx2, 20,000 in all. They are barred again afterwards to keep setup repair
+# from using them. The 12 ps margin covers the 7 ps hold violation that sign-off reported where the
+# timing of this flow showed none.
 proc repair_hold {} {
     unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
     repair_timing -hold -hold_margin 12 -max_buffer_percent 80
     set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 }
 
-# Give each group of clock sinks on a leaf net that spans more than span um its own driver
-# The tree builder's net repair drove the free-running flops of two input registers, and the clock
-# gates of two, from one buffer over up to 150 um, whose far pins saw 141 ps of clock slew at TT. Such
-# a leaf is cut where its sinks lie 10 um apart along the row, and every 30 um, and each group gets a
-# buffer at its centre, a BUFx8 from nine sinks up. When a group lies more than 50 um from the leaf's
-# driver, every group buffer gets a BUFx12 halfway to the driver, because in run A8 the shared wire
+# Split clock leaf nets that span more than span um, with a driver for each group of sinks
+# The net repair of the tree builder drove the free-running flops of two input registers, and the
+# clock gates of two, from one buffer over up to 150 um, whose far pins saw 141 ps of clock slew at TT.
+# Such a leaf is cut where its sinks lie 10 um apart along the row, and every 30 um. Each group gets a
+# buffer at its centre, a BUFx8 from nine sinks up. When a group lies more than 50 um from the leaf
+# driver, each group buffer gets a BUFx12 halfway to the driver, because in run A8 the shared wire
 # alone brought 160 ps of slew to the far group buffers and clocked their flops 98 ps late.
 proc split_clock_leaves {span} {
     set block [ord::get_db_block]
@@ -130,8 +130,8 @@ proc split_clock_leaves {span} {
         if {$net ne "NULL"} { dict set gates [$net getName] 1 }
     }
 
-    # Take every load of a leaf whose registers spread, or of a clock gate's net, delay buffers included
-    # A leaf whose registers lie together keeps its other loads, which are the tree builder's own.
+    # Take all loads of a spread leaf or of a clock gate net, delay buffers included
+    # A leaf whose registers lie together keeps its other loads, which the tree builder placed.
     set added 0
     foreach net [lsort -unique [concat [dict keys $leaves] [dict keys $gates]]] {
         if {[dict exists $leaves $net] && ![dict exists $gates $net]} {
@@ -186,7 +186,7 @@ proc split_clock_leaves {span} {
     return $added
 }
 
-# Tile's insertion delay, the larger of rise and fall of its clock tree path, from its slow view
+# Tile insertion delay, the larger of rise and fall of the clock tree path in the slow tile view
 proc tile_insertion_delay {} {
     set handle [open $::env(TILE_VIEWS)/angora_tile_SS.lib]
     set view [read $handle]
@@ -197,7 +197,7 @@ proc tile_insertion_delay {} {
     return [expr {max($rise, $fall)}]
 }
 
-# Late clock arrivals at the slow corner, in ps: the mean of the top's flops, and each tile pin
+# Late clock arrivals at the slow corner, in ps: the mean of the top flops, and each tile pin
 proc late_clock_arrivals {} {
     set_case_analysis 0 [get_ports test_mode]
     set registers {}
@@ -215,11 +215,12 @@ proc late_clock_arrivals {} {
     return [list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] $tile_pins]
 }
 
-# Delay each tile's clock pin until its flops come just after the top's flops
-# The out_ready paths into a tile need its flops no earlier than the mean of the top's flops, and the
-# in_ready and out_data paths out of it lose what the tile comes later, so the aim is the mean plus 5 ps.
-# Buffers in front of the pin add about 20 ps each at SS. A BUFx12 goes in while the tile is more than
-# 10 ps early, and the last one takes the size, from BUFx2 to BUFx12, that lands the flops nearest the aim.
+# Delay each tile clock pin until the tile flops come just after the top flops
+# The out_ready paths into a tile need its flops no earlier than the mean of the top flops, and the
+# in_ready and out_data paths out of it lose whatever the tile comes later. The aim is therefore the
+# mean plus 5 ps. Buffers in front of the pin add about 20 ps each at SS. A BUFx12 is added while the
+# tile is more than 10 ps early, and the last one is resized, from BUFx2 to BUFx12, to bring the flops
+# nearest the aim.
 proc align_tile_clocks {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -231,10 +232,10 @@ proc align_tile_clocks {} {
     set aim [expr {$register_mean + 5.0}]
     progress [format "top flops at %.1f ps late mean, tile insertion %.1f ps, aim %.1f ps" $register_mean $insertion $aim]
 
-    # Delay the top's tree when a tile comes more than 15 ps after the aim
-    # Buffers in front of a tile can only delay it, and the routed branch spread the tiles over 29 ps,
-    # the east ones latest (run A8). Every load of the root mux but the branch then moves behind BUFx12
-    # buffers at the root, and the other tiles are delayed to meet the new aim.
+    # Delay the top tree when a tile comes more than 15 ps after the aim
+    # Buffers in front of a tile can only delay it, and in run A8 the routed branch spread the tiles over
+    # 29 ps, with the east tiles latest. All loads of the root mux except the branch are then moved
+    # behind BUFx12 buffers at the root, and the other tiles are delayed to meet the new aim.
     set latest [tcl::mathfunc::max {*}[lmap entry $tile_pins { lindex $entry 1 }]]
     set root_buffers [expr {int(round(($latest + $insertion - $aim - 5.0) / 21.0))}]
     if {$root_buffers > 0} {
@@ -297,7 +298,7 @@ proc align_tile_clocks {} {
     return $added
 }
 
-# Clock arrival of each of the top's registers, midway between early and late, against their mean
+# Clock arrival of each top register, midway between early and late, against their mean
 # The caller holds test_mode at 0.
 proc register_offsets {} {
     set arrivals {}

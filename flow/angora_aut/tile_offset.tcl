@@ -14,8 +14,8 @@ read_constraints
 set_propagated_clock [all_clocks]
 set insertion [tile_insertion_delay]
 
-# Tile offsets from the top's mean, the latest and earliest top register against their own mean, and
-# the setup WNS, in ps
+# Tile offsets from the top mean, the latest and earliest top registers against their mean, and the
+# setup WNS, in ps
 proc measure {} {
     global insertion
     lassign [late_clock_arrivals] mean tile_pins
@@ -40,11 +40,11 @@ proc show {label state} {
         $label [join [lmap offset [dict values $offsets] { format %+.1f $offset }] " "] {*}$skew $setup]
 }
 
-# Swap cells to SLVT and keep the swap only if the tiles come nearer the top's mean
+# Swap cells to SLVT and keep the swap only if the tiles come nearer the top mean
 # Sign-off allows a port register 47.15 ps either side of the mean. The port skew step after this one
-# can bring late registers sooner but no early one later, so a swap may move the latest register 2 ps
-# further out, and the earliest no further than 44 ps or than before. Setup WNS must stay at 10 ps or
-# no worse than before.
+# can bring late registers sooner but cannot make early ones later. A swap may therefore move the latest
+# register 2 ps further out, and the earliest no further than 44 ps or than before. Setup WNS must stay
+# at 10 ps or no worse than before.
 proc try_swap {cells label} {
     upvar state state
     lassign $state offsets skew setup
@@ -71,14 +71,16 @@ proc try_swap {cells label} {
     return 0
 }
 
+# Correct the tile offsets by threshold swaps
 # The ECO aligns the tiles on estimated wires for the nets that it changes, and its route then moves
-# the branch. In run A11 tiles 2 to 7 came 14 to 20 ps ahead of the top's mean, against 15 ps allowed.
-# Threshold swaps correct that without a new route, since an SLVT cell has its LVT twin's footprint.
+# the branch. In run A11 tiles 2 to 7 came 14 to 20 ps ahead of the top mean, against 15 ps allowed.
+# Threshold swaps correct this without a new route, because an SLVT cell has the same footprint as its
+# LVT twin.
 set limit 8.0
 set state [measure]
 show "before the swaps" $state
 
-# Bring a late tile sooner by its own delay buffers, from the pin back
+# Bring a late tile sooner by swapping its delay buffers, from the pin back
 foreach tile [tiles_in_order] {
     set iterm [$tile findITerm clk]
     while {[dict get [lindex $state 0] [$tile getName]] > $limit} {
@@ -90,9 +92,9 @@ foreach tile [tiles_in_order] {
     }
 }
 
-# Bring the top's flops sooner, one level of its trunk at a time, while the tiles stand early
-# The trunk is every level below the root mux with at most four buffers, which together clock all of
-# the top's registers. The tile branch is left alone.
+# Bring the top flops sooner, one trunk level at a time, while the tiles are early
+# The trunk is made of the levels below the root mux that have at most four buffers, which together
+# clock all top registers. The tile branch is left alone.
 set block [ord::get_db_block]
 set nets [list [[[$block findInst root_mux/select_cell] findITerm Y] getNet]]
 set level 0

@@ -7,7 +7,7 @@ set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 # Read the tile
 read_db $::env(TILE_ODB)
 
-# Read the kit's Liberty of this corner for each flavor that the tile uses
+# Read the PDK Liberty files of this corner for each flavor that the tile uses
 set flavors {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> tag]} {
@@ -45,14 +45,14 @@ if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
     puts "Tile cells are not placed yet, so the view has no wire delay"
 }
 
-# Count the clock from the tile pin, since the top's tree reaches it
+# Count the clock from the tile pin, because the top tree reaches it
 set_clock_latency -source 0 [all_clocks]
 
-# Propagate the clock once the tile has its own tree
-# The arcs then include the tile's insertion delay, which the view also gives as its clock tree path and
-# which the top's tree balances against. Without a tree the pin drives every flop through one net, whose
-# delay no tree will keep, so the arcs start at an ideal clock and the clock tree path is set to zero.
-# A tree is taken as built when no net drives more than 100 flop clock pins.
+# Propagate the clock once the tile has a clock tree
+# The arcs then include the tile insertion delay, which the view also gives as its clock tree path and
+# against which the top tree is balanced. Without a tree the pin drives all flops through one net,
+# whose delay no tree will keep. The arcs then start at an ideal clock, and the clock tree path is set
+# to zero. A tree is taken as built when no net drives more than 100 flop clock pins.
 set widest 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue

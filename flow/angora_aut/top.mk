@@ -6,12 +6,12 @@ TOP_FLOW_SDC := $(TOP_FLOW)/angora_aut.sdc
 TOP_SDC := $(TOP_FLOW_SDC) constraints/angora_aut_func.sdc constraints/angora_aut_shift.sdc
 TOP_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-# The top runs on eight threads, whatever the tile uses.
+# Thread count of the top, independent of the tile
 TOP_THREADS := 8
 
 # Tile views
-# They are written from the routed tile with its extraction. TOP_TILE_ODB can name an earlier stage of
-# the tile to start sooner, and the views then estimate the tile's wires.
+# The views are written from the routed tile with its extraction. TOP_TILE_ODB can name an earlier
+# tile stage to start sooner, and the views then estimate the tile wires.
 TILE_VIEWS := build/angora_tile/views
 TOP_TILE_ODB ?= build/angora_tile/final/6_final.odb
 TOP_TILE_SPEF := $(if $(filter %/final/6_final.odb,$(TOP_TILE_ODB)),$(dir $(TOP_TILE_ODB))6_final.spef)
@@ -30,13 +30,14 @@ $(TILE_VIEWS)/angora_tile.lef: $(TOP)/stamps/views
 		$(TOP_OPENROAD) -log $(TOP)/logs/tile_abstract.log $(TOP_FLOW)/tile_abstract.tcl > /dev/null
 	TILE_LEF=$@ $(TOP_OPENROAD) $(TOP_FLOW)/check_tile_lef.tcl | tee $(TOP)/logs/check_tile_lef.log | tail -1
 
-# The views are written with scan_en free, so that the shift arcs are in them, and without the input
-# driver, which write_timing_model would count into every arc.
+# Leave scan_en free, so that the views contain the shift arcs, and drop the input driver, which
+# write_timing_model would add to every arc.
 $(TILE_VIEWS)/angora_tile_views.sdc: $(TOP)/stamps/views
 	@mkdir -p $(TILE_VIEWS)
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis' constraints/angora_tile_func.sdc > $@
 
-# Each corner in its own session, because a session with several gives every view the slow clock-to-output.
+# Write each corner in a separate session, because a session with several corners gives all views the
+# slow clock-to-output.
 $(TILE_VIEWS)/angora_tile_%.lib: $(TILE_VIEWS)/angora_tile_views.sdc
 	@echo "top: tile timing view $*"
 	@mkdir -p $(TOP)/logs
@@ -45,8 +46,8 @@ $(TILE_VIEWS)/angora_tile_%.lib: $(TILE_VIEWS)/angora_tile_views.sdc
 		$(TOP_OPENROAD) -log $(TOP)/logs/tile_timing_model_$*.log $(TOP_FLOW)/tile_timing_model.tcl > /dev/null
 
 # Synthesis
-# The platform sets DONT_USE_CELLS itself, so the list is given on make's command line. DFFHQx4 is kept
-# out because it has no scan twin, and SLVT is left to timing repair.
+# The list is given on the make command line, because the platform sets DONT_USE_CELLS itself. DFFHQx4
+# is kept out because it has no scan twin, and SLVT is left to timing repair.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_SL
 
 ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -72,7 +73,7 @@ $(TOP)/synth/1_synth.odb: $(TOP)/stamps/synth
 	cp $(TOP)/synth/1_2_yosys.v $(TOP)/synth/1_synth.v
 	@grep -E 'Chip area|cells$$' $(TOP)/synth/reports/synth_stat.txt | tail -2
 
-# Own stages: name, script, input database, further inputs
+# Top stages: name, script, input database, further inputs
 TOP_ENV = DESIGN_NAME=angora_aut BUILD_DIR=$(TOP) FLOW_SDC=$(TOP_FLOW_SDC) NUM_CORES=$(TOP_THREADS) \
 	TILE_VIEWS=$(TILE_VIEWS) FLOW_HOME=$(FLOW_HOME)
 
@@ -94,7 +95,7 @@ $(eval $(call top_stage,2_1_floorplan,floorplan,$(TOP)/synth/1_synth.odb,$(TILE_
 $(eval $(call top_stage,2_2_port_buffers,port_buffers,$(TOP)/2_1_floorplan.odb,))
 $(eval $(call top_stage,2_3_grid,grid,$(TOP)/2_2_port_buffers.odb,))
 
-# Check that the grid reaches every supply strap of every tile
+# Check that the grid reaches each supply strap of the tiles
 $(TOP)/reports/check_tile_straps.log: $(TOP)/2_3_grid.odb $(TOP_FLOW)/check_tile_straps.tcl
 	CHECK_ODB=$< $(TOP_OPENROAD) $(TOP_FLOW)/check_tile_straps.tcl | tee $@.partial | tail -1
 	mv $@.partial $@
@@ -103,8 +104,8 @@ $(eval $(call top_stage,3_1_global_place,global_place,$(TOP)/2_3_grid.odb $(TOP)
 $(eval $(call top_stage,3_1_scan,scan,$(TOP)/3_1_global_place.odb,flow/common/scan.tcl flow/common/pins.tcl))
 $(eval $(call top_stage,3_2_detail_place,detail_place,$(TOP)/3_1_scan.odb,))
 
-# Timing of the functional mode at the slow corner, and pictures of the placement drawn off screen by
-# the GUI, which alone honours the display controls
+# Placement timing of the functional mode at the slow corner, and placement pictures
+# The pictures are drawn off screen by the GUI, because only the GUI honours the display controls.
 $(TOP)/reports/place_die.png: $(TOP)/3_2_detail_place.odb $(TOP_FLOW)/place_report.tcl
 	@echo "top: placement report"
 	@start=$$(date +%s); \
@@ -119,7 +120,7 @@ $(eval $(call top_stage,4_1_clock_tree,clock_tree,$(TOP)/3_2_detail_place.odb,$(
 $(eval $(call top_stage,5_1_global_route,global_route,$(TOP)/4_1_clock_tree.odb,))
 $(eval $(call top_stage,5_2_detail_route,detail_route,$(TOP)/5_1_global_route.odb,))
 
-# ECO on the routed top, judged on its own extraction
+# ECO on the routed top, timed on its extraction
 $(TOP)/5_2_detail_route.spef: $(TOP)/5_2_detail_route.odb $(TOP_FLOW)/extract.tcl
 	@echo "top: extraction of 5_2_detail_route"
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/logs/5_2_extract.log $(TOP_FLOW)/extract.tcl > /dev/null \
@@ -128,10 +129,9 @@ $(TOP)/5_2_detail_route.spef: $(TOP)/5_2_detail_route.odb $(TOP_FLOW)/extract.tc
 $(eval $(call top_stage,5_3_eco,eco,$(TOP)/5_2_detail_route.odb,$(TOP)/5_2_detail_route.spef))
 $(TOP)/stamps/5_3_eco: $(TOP)/5_2_detail_route.spef
 
-# Tile clock offsets, port register skew and hold at the fast corner, by threshold swaps on the routed
-# layout
-# The slow corner's tile offsets, skew and setup slack come first, each from a session of its own, and
-# each mode's hold then from a session with the fast corner alone.
+# Tile clock offsets, port register skew and fast-corner hold, by threshold swaps on the routed layout
+# The tile offsets, skew and setup slack at the slow corner come first, each in a separate session,
+# and then the hold of each mode in a session with only the fast corner.
 $(TOP)/5_3_eco.spef: $(TOP)/5_3_eco.odb $(TOP_FLOW)/extract.tcl
 	@echo "top: extraction of 5_3_eco"
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/logs/5_3_extract.log $(TOP_FLOW)/extract.tcl > /dev/null \
@@ -191,8 +191,8 @@ $(TOP)/final/6_final.spef: $(TOP)/final/6_final.odb $(TOP_FLOW)/extract.tcl
 		|| { tail -20 $(TOP)/logs/6_extract.log; exit 1; }
 	@grep -h '^flow:' $(TOP)/logs/6_extract.log
 
-# Stream out, with the tile's own layout where it exists
-# Until the tile is routed its cell stays empty in the stream, which GDS_ALLOW_EMPTY lets pass.
+# Stream out, with the tile layout where it exists
+# Until the tile is routed, its cell stays empty in the stream, and GDS_ALLOW_EMPTY lets this pass.
 KIT := $(FLOW_HOME)/platforms/asap7
 TILE_GDS := build/angora_tile/final/6_final.gds
 TOP_GDS_INPUTS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds $(wildcard $(TILE_GDS))

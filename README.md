@@ -17,7 +17,7 @@ only by M6 straps.
 ## Status
 
 The design is **not signed off**. The last clean run, A11, passed sign-off at both levels, but two
-of the project's own checks failed in it. The flow at commit 9482b3b closes both on the top's
+of the project's checks failed in it. The flow at commit 9482b3b closes both on the top's
 layout of run A12b, which is not a clean run, and the clean `make signoff` of that flow has not
 been run yet. Release 1.0 waits for it.
 
@@ -25,9 +25,9 @@ Run A11 is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at co
 an empty build folder. It built both levels from RTL to GDS with their ECO stages and gave
 `SIGNOFF PASS angora_tile` (27 checks) and `SIGNOFF PASS angora_aut` (29 checks), both recorded in
 `runs/signoff.csv`. The tile it built equals the tile of S6 and S7 byte for byte. Scan shift through
-every chain, four-state reset on RTL and netlists, flat timing across both levels and the
+all chains, four-state reset on RTL and netlists, flat timing across both levels and the
 measurements (SLVT share, utilization, chain lengths, clock tree) passed, as did the IR maps of the
-eight placements and the hand-off views. Two of the project's checks failed, and each stands with
+eight placements and the hand-off views. Two of the project's checks failed, and each is listed with
 its figure in `signoff/pending`:
 
 - The boundary check. The top took 659.2 ps of the tile's 600 ps `in_ready` budget and 201.6 ps
@@ -38,11 +38,11 @@ its figure in `signoff/pending`:
 
 Runs A12 and A12b rebuilt the top in a working clone on A11's tile. The ECO now reads the wires
 before the constraints, speeds up the hold buffers on the tile port paths where hold allows, gives
-the scan inputs that share a net with a tile input a buffer of their own, and keeps new hold
+the scan inputs that share a net with a tile input a separate buffer, and keeps new hold
 buffers off the `in_ready` paths and the registered tile inputs. The swap stage after it brings the
 tiles to the top's mean and sharpens clock edges near the slew limit, by threshold swaps alone.
-On A12b, sign-off gave `SIGNOFF PASS angora_aut` (30 checks, not recorded) and every check of the
-project passed. The top took 577.5 ps of `in_ready` and 170.9 ps of `in_data`, the tiles stood
+On A12b, sign-off gave `SIGNOFF PASS angora_aut` (30 checks, not recorded) and all of the
+project's checks passed. The top took 577.5 ps of `in_ready` and 170.9 ps of `in_data`, the tiles stood
 -13.3 to +9.8 ps from the top's flops, and the worst clock pin read 57.6 ps at SS. The run records
 are in *Top back end and sign-off* and *Tile sign-off*.
 
@@ -150,8 +150,9 @@ The cluster stream is rebuilt from both streams when its tile cell differs from 
 
 ## RTL freeze
 
-The RTL is frozen from commit 6242d3f, which declared it here, and has not changed since 3100751. A later RTL change needs a reason from a
-report, a review or a failing test, written in its commit message.
+The RTL was declared frozen in this file at commit 6242d3f and has not changed since 3100751.
+A later RTL change needs a reason from a report, a review or a failing test, written in its
+commit message.
 
 ## Contents
 
