@@ -43,7 +43,10 @@ buffers off the `in_ready` paths and the registered tile inputs. The swap stage 
 tiles to the top's mean and sharpens clock edges near the slew limit, by threshold swaps alone.
 On A12b, sign-off gave `SIGNOFF PASS angora_aut` (30 checks, not recorded) and all of the
 project's checks passed. The top took 577.5 ps of `in_ready` and 170.9 ps of `in_data`, the tiles stood
--13.3 to +9.8 ps from the top's flops, and the worst clock pin read 57.6 ps at SS. The run records
+-13.3 to +9.8 ps from the top's flops, and the worst clock pin read 57.6 ps at SS. Two of these
+margins are small. Tile 7 stands 1.7 ps inside the 15 ps allowance, because the ECO still
+estimates the tile branch 14 to 20 ps later than it routes and the swap stage corrects the rest by
+one level of the top's trunk. The clock pin stands 2.4 ps inside the slew limit. The run records
 are in *Top back end and sign-off* and *Tile sign-off*.
 
 Each figure names the run and the commit that made it. The runs are recorded in
