@@ -298,3 +298,27 @@ is routed. The last column links the record of each run that decided something.
      - 3,115
      - not read
      - :doc:`tile_signoff`
+   * - A13
+     - tile, release make signoff
+     - 32c1c90
+     - final, sign-off (PASS), recorded; release bars (PASS)
+     - +8.96
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router, 0 judged
+     - 3,115
+     - 26,704
+     - :doc:`tile_signoff`
+   * - A13
+     - top, release make signoff
+     - 32c1c90
+     - final, sign-off (PASS), recorded; release bars (PASS)
+     - +23.0
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 router, 0 judged
+     - 3,818
+     - 33,243
+     - :doc:`top_signoff`

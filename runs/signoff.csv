@@ -3,20 +3,20 @@ angora_aut,bench_cycles,8216
 angora_aut,bench_latency_cycles,4
 angora_aut,bench_networks,3
 angora_aut,bench_rows_per_cycle,2.99963
-angora_aut,cell_area_um2,3807.87
+angora_aut,cell_area_um2,3818.4
 angora_aut,core_area_um2,65071.6
 angora_aut,die_area_um2,67314.7
 angora_aut,excepted_endpoints,4
 angora_aut,exceptions,8
-angora_aut,hold_slack_ns,0.001631
+angora_aut,hold_slack_ns,0.005057
 angora_aut,max_delays_ns,5.47
 angora_aut,period_ns,0.943
-angora_aut,power_mw,159.521
+angora_aut,power_mw,159.773
 angora_aut,rows_per_network_cycle,0.999877
-angora_aut,setup_slack_ns,0.023378
+angora_aut,setup_slack_ns,0.023001
 angora_aut,synth_cells,8364
 angora_aut,timed_endpoints,44368
-angora_aut,wire_length_um,244981
+angora_aut,wire_length_um,245659
 angora_tile,bench_cycles,8210
 angora_tile,bench_latency_cycles,3
 angora_tile,bench_networks,3

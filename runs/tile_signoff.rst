@@ -175,3 +175,24 @@ once more::
 
 The tile's rows of ``runs/signoff.csv`` did not change. The tile stages took 35 minutes on 8
 threads (detailed route 824 s, ECO 721 s), and its sign-off run 6.3 minutes.
+
+
+A13: the tile in the release run
+--------------------------------
+
+Run A13 (``make signoff`` with ``--record`` in a fresh clone at commit 32c1c90) built the tile from
+RTL once more. Its final DEF and netlist equal A11's byte for byte, and its whole sign-off run
+again gives S6's figures::
+
+    SIGNOFF PASS angora_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The tile's rows of ``runs/signoff.csv`` did not change. The tile stages took 44 minutes on 8
+threads (detailed route 975 s, ECO 936 s). A second run with sign-off's release bars
+(``signoff run signoff/angora_tile.toml --release``, 4 threads) on the same build also passed,
+with the record check comparing its figures against ``runs/signoff.csv``::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS angora_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Sign-off does not record a run with ``--release``, so the release run leaves the file as the first
+run wrote it.
