@@ -11,8 +11,8 @@ M7, and M8 and M9 carry only power, across the whole die.
 The function, the ports and the handshakes are given in the specification (*Angora-AUT
 specification*) and in the interface document (*Angora-AUT interface*). Each measured figure
 names the run that made it. The runs are recorded in *Top back end and sign-off* and *Tile
-sign-off*. Both levels passed sign-off in run A11, but the design is not signed off yet (see
-Open items).
+sign-off*. Both levels passed sign-off, and every check of the project passed, in run A13 at
+commit 32c1c90, which is release 1.0 of the cluster.
 
 
 Pins
@@ -94,8 +94,8 @@ specification (*Power grid and IR drop*).
 =====  ==========================  ============  ===========================================
 Level  Measured                    Limit         Run
 =====  ==========================  ============  ===========================================
-tile   VDD 0.23%, VSS 0.22%        0.4%          S6
-top    VDD 1.54%, VSS 1.67%        2.0%          A8
+tile   VDD 0.23%, VSS 0.22%        0.4%          S6, A13
+top    VDD 1.54%, VSS 1.67%        2.0%          A13
 =====  ==========================  ============  ===========================================
 
 The bump-to-cell maps of the eight tile placements (``make ir-maps``) are listed in the project
@@ -206,10 +206,10 @@ The clock mux at the root, in the middle of the south band, is an AO22x2 with an
 clocks are stopped. The tiles have one clock pin, and the test clock reaches them on ``clk``.
 
 The clock tree of the top is balanced against the flops in the tiles, and your tree ends at the
-``clk`` pin of the cluster. At SS the clock reaches the flops of the top 560.9 ps after that pin on
-average, and the flops in the tiles lie within -19.8 to +2.0 ps of them (run A11). The mean
-arrival at the port registers, from which the port budgets count, is 524.7 ps at SS, 395.6 ps at
-TT and 321.5 ps at FF (run A11).
+``clk`` pin of the cluster. At SS the clock reaches the flops of the top 554.6 ps after that pin on
+average, and the flops in the tiles lie within -13.2 to +9.9 ps of them (run A13). The mean
+arrival at the port registers, from which the port budgets count, is 519.2 ps at SS, 392.4 ps at
+TT and 319.7 ps at FF (run A13).
 
 ``rst_n`` is asynchronous. It passes a two-flop synchronizer on the root clock and then one reset
 stage per tile slot. It must be low at two successive rising edges of the root clock. Counting the
@@ -241,7 +241,7 @@ tiles        edge, ``scan_out`` over it on the north edge
 Shift runs on ``scan_clk`` at 10 ns with ``test_mode`` and ``scan_en`` high. The SDFH flops have
 only an inverted output. A chain of odd length therefore returns its pattern inverted, and a chain
 of even length (top chains 2, 5 and 7) returns it as loaded. The project's scan check shifted 760
-cycles through all 64 chains of run A8 and found each chain whole and inverting as stated. Capture
+cycles through all 64 chains of run A13 and found each chain whole and inverting as stated. Capture
 is not timed.
 
 
@@ -338,18 +338,18 @@ tile at the 16.42 mW of the tile run.
 Level    Power     Parts                                                               Run
 =======  ========  ==================================================================  =====
 tile     16.42 mW  internal 9.26 mW, switching 7.13 mW, leakage 0.03 mW                S6
-cluster  159.5 mW  eight tiles 131.4 mW, top logic 28.1 mW (clock 3.50 mW)             A11
+cluster  159.8 mW  eight tiles 131.4 mW, top logic 28.4 mW (clock 3.73 mW)             A13
 =======  ========  ==================================================================  =====
 
-Four clusters draw about 650 mW on this workload.
+Four clusters draw about 640 mW on this workload.
 
 
 Open items
 ----------
 
-The last clean run, A11, failed two of the project's checks. The top took 659.2 ps of the tile's
-600 ps ``in_ready`` budget and 201.6 ps of its 200 ps ``in_data`` budget, and tiles 2 to 7 stood
-14.4 to 19.8 ps ahead of the top's flops against the 15 ps allowance. Row flops of tile 3 read
-76.4 ps of clock slew at SS against 60 ps. The flow at commit 9482b3b passes both checks on run
-A12b, with sign-off passing as well, but A12b is not a clean run. Until the clean run of that flow
-passes, treat the budgets and clock figures above as those of A11.
+No item stands open in release 1.0. Three margins of run A13 are small. Tile 7's flops stand
+13.2 ps ahead of the top's flops at SS, 1.8 ps inside the 15 ps allowance that the tile's port
+budgets assume. The worst clock pin of the top reads 57.6 ps of slew at SS against 60 ps. Hold
+at FF is met by 5.1 ps at the top and 5.8 ps at the tile. A cluster built again with another
+tool version or seed can miss any of them, so read the project's boundary and clock slew checks
+on every new build.

@@ -488,8 +488,8 @@ no register moves further from the mean. On A10 three swaps brought the worst re
 than 57 ps of slew at SS, 3 ps inside the 60 ps limit that the project's clock slew check
 applies at all corners. The leaf buffer goes to SLVT where its registers keep 15 ps of
 setup slack, and stays so if the slew falls and no register moves further than 44 ps, or
-than before, from the mean. In run A12b this took a BUFx8 in front of 30 row flops of tile
-3 from 62.0 to 57.6 ps.
+than before, from the mean. In runs A12b and A13 this took a BUFx8 in front of 30 row flops
+of tile 3 from 62.0 to 57.6 ps.
 
 The hold step reads the fast corner alone, then the extracted wires, then each mode's
 constraints, so that the port budgets count from the same register as in sign-off. A
@@ -845,7 +845,7 @@ swap stage brings them back. For an input the top's share is the arrival at the 
 For an output it is the period less the uncertainty and the required time at the tile pin.
 ``make check-boundary`` measures both on the final layout at SS, with the wires read before
 the constraints. It fails when a share and the allowance exceed a budget, or when the offset
-of a tile exceeds the allowance. On run A12b, which is not a clean run, it reads:
+of a tile exceeds the allowance. On run A13, the release run, it reads:
 
 ==============================  ===========  ===========  ==========================
 Tile port                       Tile budget  Top's share  Budget that the share needs
@@ -859,8 +859,9 @@ Tile port                       Tile budget  Top's share  Budget that the share 
 ``out_*``                       460 ps       423.8 ps     439 ps
 ==============================  ===========  ===========  ==========================
 
-The tiles stand -13.3 to +9.8 ps from the top's mean. The last clean run, A11, read 201.6 ps for
-``in_data`` and 659.2 ps for ``in_ready``, with tiles up to 19.8 ps early.
+The tiles stand -13.2 to +9.9 ps from the top's mean. Run A11, before the fixes below,
+read 201.6 ps for ``in_data`` and 659.2 ps for ``in_ready``, with tiles up to 19.8 ps
+early.
 
 On A11 the ``in_ready`` and ``in_data`` shares each held a hold buffer of about 90 ps at
 SS. The ``in_data`` buffer came from the global route's repair, before the ECO aligned the

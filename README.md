@@ -16,81 +16,72 @@ only by M6 straps.
 
 ## Status
 
-The design is **not signed off**. The last clean run, A11, passed sign-off at both levels, but two
-of the project's checks failed in it. The flow at commit 9482b3b closes both on the top's
-layout of run A12b, which is not a clean run, and the clean `make signoff` of that flow has not
-been run yet. Release 1.0 waits for it.
+The design is **signed off**. Run A13 is one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout at commit 32c1c90 with an empty build folder. It built both levels from RTL to GDS with
+their ECO stages and gave `SIGNOFF PASS angora_tile` (27 checks) and `SIGNOFF PASS angora_aut`
+(29 checks), both recorded in `runs/signoff.csv`. Every check of the project passed on the same
+build: scan shift through all 64 chains, four-state reset on RTL and netlists, flat timing across
+both levels, the tile's port budgets against the top, clock-pin slew at SS, TT and FF, and the
+measurements (SLVT share, utilization, chain lengths, clock tree). The IR maps of the eight
+placements and the hand-off views were built and passed their checks in the same run. Sign-off's
+release bars (`--release`) then passed on that build at both levels (28 and 30 checks).
+`signoff/pending` is empty.
 
-Run A11 is one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at commit 5d38862 with
-an empty build folder. It built both levels from RTL to GDS with their ECO stages and gave
-`SIGNOFF PASS angora_tile` (27 checks) and `SIGNOFF PASS angora_aut` (29 checks), both recorded in
-`runs/signoff.csv`. The tile it built equals the tile of S6 and S7 byte for byte. Scan shift through
-all chains, four-state reset on RTL and netlists, flat timing across both levels and the
-measurements (SLVT share, utilization, chain lengths, clock tree) passed, as did the IR maps of the
-eight placements and the hand-off views. Two of the project's checks failed, and each is listed with
-its figure in `signoff/pending`:
+Three margins of A13 are small, and a change to the flow or the design should watch them:
 
-- The boundary check. The top took 659.2 ps of the tile's 600 ps `in_ready` budget and 201.6 ps
-  of its 200 ps `in_data` budget, each through a hold buffer of about 90 ps at SS, and tiles 2 to 7
-  stood 14.4 to 19.8 ps ahead of the top's flops against an allowance of 15 ps.
-- The clock slew check at SS, with 76.4 ps against 60 ps on row flops of tile 3 (54.3 ps at TT,
-  where sign-off judges it).
+- Tile 7's flops stand 13.2 ps ahead of the top's mean at SS, 1.8 ps inside the 15 ps allowance
+  that the tile's port budgets assume. The ECO still estimates the tile branch 14 to 20 ps later than
+  it routes, and the swap stage corrects the rest by one level of the top's trunk.
+- The worst clock pin of the top reads 57.6 ps of slew at SS against 60 ps, after the swap stage
+  took its leaf buffer to SLVT.
+- Hold at FF is met by 5.1 ps at the top and 5.8 ps at the tile.
 
-Runs A12 and A12b rebuilt the top in a working clone on A11's tile. The ECO now reads the wires
-before the constraints, speeds up the hold buffers on the tile port paths where hold allows, gives
-the scan inputs that share a net with a tile input a separate buffer, and keeps new hold
-buffers off the `in_ready` paths and the registered tile inputs. The swap stage after it brings the
-tiles to the top's mean and sharpens clock edges near the slew limit, by threshold swaps alone.
-On A12b, sign-off gave `SIGNOFF PASS angora_aut` (30 checks, not recorded) and all of the
-project's checks passed. The top took 577.5 ps of `in_ready` and 170.9 ps of `in_data`, the tiles stood
--13.3 to +9.8 ps from the top's flops, and the worst clock pin read 57.6 ps at SS. Two of these
-margins are small. Tile 7 stands 1.7 ps inside the 15 ps allowance, because the ECO still
-estimates the tile branch 14 to 20 ps later than it routes and the swap stage corrects the rest by
-one level of the top's trunk. The clock pin stands 2.4 ps inside the slew limit. The run records
-are in *Top back end and sign-off* and *Tile sign-off*.
+The tile of A13 equals the tile of S6, S7 and A11 byte for byte, and the top's figures equal those
+of run A12b, which ran the same flow on a working clone. The run records are in *Top back end and
+sign-off* and *Tile sign-off*.
 
 Each figure names the run and the commit that made it. The runs are recorded in
 [Runs](runs/index.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | A11, 5d38862 (and S7, 370acc0) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | A11, 5d38862 |
-| Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | A11, 5d38862 |
-| Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | A11, 5d38862 |
-| Setup, top, all modes and corners | >= 0 | +23.4 ps (func, SS); output setup +26.2 ps | A11, 5d38862 |
-| Hold, top, all modes and corners | >= 0 | +1.6 ps (func, FF); shift +2.3 ps | A11, 5d38862 |
-| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 54.3 ps | A11 |
-| Clock-pin slew at SS, TT and FF, all clock pins (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 76.4 / 54.3 / 43.9 ps at row flops (fails at SS); top 57.6 / 52.2 / 50.9 ps on A12b | A11; A12b, 9482b3b |
-| Port skew | at most 47.15 ps | tile 16.7 ps; top 41.4 ps | A11 |
-| Flat timing across both levels | >= 0 | setup +109.8 ps (SS, func), hold +11.4 ps (FF) | A11 |
-| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | fails on A11: in_ready 659.2 of 600 ps, in_data 201.6 of 200 ps, tiles up to 19.8 ps ahead; passes on A12b: in_ready 577.5 ps, in_data 170.9 ps, tiles -13.3 to +9.8 ps | A11; A12b, 9482b3b |
-| Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | A11, 5d38862 |
-| Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | A11, 5d38862 |
-| IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | A11 |
-| DRC and LVS | clean | clean at both levels (DRC on sign-off's sample of windows) | A11 |
-| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | A11 |
-| Tile cells, synthesised | nearest 22,000 over 3 to 5 networks | 20,994 at 3 networks (21,244 after the address reset) | first synthesis, edbd5f4; S6 |
-| Tile utilization and aspect | 52% at the scan swap, 2.4 | 52.4%, 2.33 (113.292 x 48.6 um) | T7 |
-| Outline | tile 5,450 to 5,560 um2, top at most 68,000 um2 | 5,506 um2; 67,315 um2 | A11 |
-| Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; all 64 chains of the cluster shift | A11 |
-| SLVT share | at most 25% of cells | tile 0.0%, top 0.3% | A11 |
-| Latency, input pins to output pins | at most 4 cycles | 4 (top), 3 (tile) | A11 benches, workload run |
-| Rows per network per cycle | at least 0.999 | 0.99988 | A11 benches, workload run |
-| Coverage, lines and branches | 90% | 100% at both levels | CI, A11 |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | CI, A11 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with the release bars | A13, 32c1c90 |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars | A13, 32c1c90 |
+| Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | A13, 32c1c90 |
+| Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | A13, 32c1c90 |
+| Setup, top, all modes and corners | >= 0 | +23.0 ps (func, SS); output setup +116.6 ps | A13, 32c1c90 |
+| Hold, top, all modes and corners | >= 0 | +5.1 ps (func, FF); shift +5.7 ps | A13, 32c1c90 |
+| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 52.2 ps | A13, 32c1c90 |
+| Clock-pin slew at SS, TT and FF, all clock pins of registers, gates and tiles (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 57.6 / 52.2 / 50.9 ps | A13, 32c1c90 |
+| Port skew | at most 47.15 ps | tile 16.7 ps; top 42.75 ps | A13, 32c1c90 |
+| Flat timing across both levels | >= 0 | setup +152.8 ps (SS, func), hold +13.7 ps (FF) | A13, 32c1c90 |
+| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | in_ready 577.5 of 600 ps, in_data 170.9 of 200 ps, tiles -13.2 to +9.9 ps from the top's mean | A13, 32c1c90 |
+| Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | A13, 32c1c90 |
+| Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | A13, 32c1c90 |
+| IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | A13, 32c1c90 |
+| DRC and LVS | clean | clean at both levels (DRC on sign-off's sample of windows) | A13, 32c1c90 |
+| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | A13 |
+| Tile cells, synthesised | nearest 22,000 over 3 to 5 networks | 20,994 at 3 networks (21,244 after the address reset) | first synthesis, edbd5f4; A13 |
+| Tile utilization and aspect | 52% at the scan swap, 2.4 | 52.4%, 2.33 (113.292 x 48.6 um) | A13 |
+| Outline | tile 5,450 to 5,560 um2, top at most 68,000 um2 | 5,506 um2; 67,315 um2 | A13 |
+| Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; all 64 chains of the cluster shift | A13 |
+| SLVT share | at most 25% of cells | tile 0.0%, top 0.2% | A13 |
+| Latency, input pins to output pins | at most 4 cycles | 4 (top), 3 (tile) | A13 benches, workload run |
+| Rows per network per cycle | at least 0.999 | 0.99988 | A13 benches, workload run |
+| Coverage, lines and branches | 90% | 100% at both levels | CI, A13 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | CI, A13 |
 
 The table below gives the bump-to-cell IR drop of the eight tile placements at 1.25 times the
-workload's power (run A11, `make ir-maps`). The maps and the full table are in `runs/ir_maps/`.
+workload's power (run A13, `make ir-maps`). The maps and the full table are in `runs/ir_maps/`.
 Each figure is the worst drop at a cell of that tile, given as the part in the tile plus the part
 in the top. The limits are 3% in all and 1.5% in the tile.
 
 | Placement | Bump offset | VDD | VSS |
 |---|---|---|---|
-| 0 | 0.000 um | 1.24% (0.21 + 1.03) | 1.00% (0.27 + 0.73) |
+| 0 | 0.000 um | 1.24% (0.21 + 1.02) | 1.00% (0.27 + 0.73) |
 | 1 | 21.248 um | 0.90% (0.21 + 0.69) | 0.95% (0.27 + 0.69) |
 | 2 | 42.496 um | 1.02% (0.29 + 0.73) | 0.96% (0.27 + 0.69) |
-| 3 | 63.744 um | 1.02% (0.29 + 0.73) | 0.86% (0.23 + 0.62) |
+| 3 | 63.744 um | 1.02% (0.29 + 0.73) | 0.86% (0.23 + 0.63) |
 | 4 | 84.992 um | 1.02% (0.29 + 0.74) | 0.94% (0.24 + 0.69) |
 | 5 | 6.240 um | 0.94% (0.29 + 0.65) | 0.98% (0.27 + 0.71) |
 | 6 | 27.488 um | 0.91% (0.21 + 0.69) | 0.96% (0.27 + 0.68) |
@@ -99,6 +90,27 @@ in the top. The limits are 3% in all and 1.5% in the tile.
 These maps draw the current of each tile at the cells of that tile. The sign-off analysis of the
 top draws it at the strap pins of the tiles and reads more (1.54% and 1.67% at the workload's
 power, 1.9% and 2.1% when scaled to 1.25 times).
+
+## Release 1.0
+
+Release 1.0 is the design and flow at commit 32c1c90. Its figures come from run A13, one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout at that commit, with the IR maps and
+the hand-off views in it, and from `signoff run signoff/NAME.toml --release` at both levels on the
+same build. Later commits change only documents and run records.
+
+| Item | State in release 1.0 |
+|---|---|
+| `angora_tile` | signed off: `SIGNOFF PASS` (27 checks, recorded), release bars pass (28 checks) |
+| `angora_aut` | signed off: `SIGNOFF PASS` (29 checks, recorded), release bars pass (30 checks) |
+| Project checks | pass: scan shift, four-state reset, flat timing, port budgets, clock-pin slew, measurements |
+| IR maps of the eight placements | pass, worst 1.57% against 3% |
+| Hand-off views | built by `make handoff`, constraints read back within 0.0044 ps |
+| Open items | none (`signoff/pending` is empty) |
+
+The small margins listed under Status stand in release 1.0. DRC ran on sign-off's seeded sample
+of windows (138 of 686 at the top, 36 of 60 at the tile), not on the whole die. The flow's error
+codes FLW 921, 950 and 951 are each used by more than one stage, so a failing stage is named by
+its message and log, not by the code alone.
 
 ## Tools
 
