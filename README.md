@@ -108,9 +108,10 @@ same build. Later commits change only documents and run records.
 | Open items | none (`signoff/pending` is empty) |
 
 The small margins listed under Status stand in release 1.0. DRC ran on sign-off's seeded sample
-of windows (138 of 686 at the top, 36 of 60 at the tile), not on the whole die. The flow's error
-codes FLW 921, 950 and 951 are each used by more than one stage, so a failing stage is named by
-its message and log, not by the code alone.
+of windows (138 of 686 at the top, 36 of 60 at the tile), not on the whole die, and did not judge
+the markers in rules that the kit's stock blocks break too (306,154 at the top and 20,445 at the
+tile, in 16 and 12 rules). The flow's error codes FLW 921, 950 and 951 are each used by more
+than one stage, so a failing stage is named by its message and log, not by the code alone.
 
 ## Tools
 
