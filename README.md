@@ -100,12 +100,12 @@ same build. Later commits change only documents and run records.
 
 | Item | State in release 1.0 |
 |---|---|
-| `angora_tile` | signed off: `SIGNOFF PASS` (27 checks, recorded), release bars pass (28 checks) |
-| `angora_aut` | signed off: `SIGNOFF PASS` (29 checks, recorded), release bars pass (30 checks) |
-| Project checks | pass: scan shift, four-state reset, flat timing, port budgets, clock-pin slew, measurements |
-| IR maps of the eight placements | pass, worst 1.57% against 3% |
-| Hand-off views | built by `make handoff`, constraints read back within 0.0044 ps |
-| Open items | none (`signoff/pending` is empty) |
+| `angora_tile` | signed off with `SIGNOFF PASS` (27 checks, recorded) and the release bars passed (28 checks) |
+| `angora_aut` | signed off with `SIGNOFF PASS` (29 checks, recorded) and the release bars passed (30 checks) |
+| Project checks | scan shift, four-state reset, flat timing, port budgets, clock-pin slew and measurements pass |
+| IR maps of the eight placements | pass with 1.57% at worst against 3% |
+| Hand-off views | built by `make handoff`, with the constraints read back within 0.0044 ps |
+| Open items | none, and `signoff/pending` is empty |
 
 The small margins listed under Status stand in release 1.0. DRC ran on sign-off's seeded sample
 of windows (138 of 686 at the top, 36 of 60 at the tile), not on the whole die, and did not judge
