@@ -40,14 +40,19 @@ LEVEL_DEFINES = $(shell python3 -c "import json; print(' '.join(f'{name}={value}
 TILE_READY_PINS := $(if $(VARIANT),middle,grouped)
 TILE_WIRES_FIRST := $(if $(VARIANT),1,0)
 TILE_ECO_SETUP := $(if $(VARIANT),1,0)
+TILE_READY_HOLD := $(if $(VARIANT),fork,pin)
 TOP_CHANNEL := $(if $(VARIANT),6,8)
 TOP_FLAG_LEAD := $(if $(VARIANT),0,25)
 TOP_TILE_BRANCH := $(if $(VARIANT),buffered,plain)
 TOP_FENCE_ENTRY := $(if $(VARIANT),spread,nearest)
 TOP_RAIL_CUT_PITCH := $(if $(VARIANT),0.144,default)
-TILE_SETTINGS := TILE_READY_PINS=$(TILE_READY_PINS) TILE_WIRES_FIRST=$(TILE_WIRES_FIRST) TILE_ECO_SETUP=$(TILE_ECO_SETUP)
+TOP_TILE_REFERENCE := $(if $(VARIANT),mean,latest)
+TOP_READY_HOLD := $(if $(VARIANT),free,repaired)
+TILE_SETTINGS := TILE_READY_PINS=$(TILE_READY_PINS) TILE_WIRES_FIRST=$(TILE_WIRES_FIRST) TILE_ECO_SETUP=$(TILE_ECO_SETUP) \
+	TILE_READY_HOLD=$(TILE_READY_HOLD)
 TOP_SETTINGS := TOP_CHANNEL=$(TOP_CHANNEL) TOP_FLAG_LEAD=$(TOP_FLAG_LEAD) TOP_TILE_BRANCH=$(TOP_TILE_BRANCH) \
-	TOP_FENCE_ENTRY=$(TOP_FENCE_ENTRY) TOP_RAIL_CUT_PITCH=$(TOP_RAIL_CUT_PITCH)
+	TOP_FENCE_ENTRY=$(TOP_FENCE_ENTRY) TOP_RAIL_CUT_PITCH=$(TOP_RAIL_CUT_PITCH) TOP_TILE_REFERENCE=$(TOP_TILE_REFERENCE) \
+	TOP_READY_HOLD=$(TOP_READY_HOLD)
 
 # ---------------------------------------------------------------- tile
 
@@ -127,8 +132,9 @@ $(eval $(call tile_stage,6_global_place,global_place,$(TILE)/5_scan_swap.odb,flo
 $(eval $(call tile_stage,7_scan_stitch,scan_stitch,$(TILE)/6_global_place.odb,flow/common/pins.tcl flow/common/scan.tcl))
 $(eval $(call tile_stage,8_detail_place,detail_place,$(TILE)/7_scan_stitch.odb,flow/common/reports.tcl $(TILE_SDC)))
 $(eval $(call tile_stage,9_cts,cts,$(TILE)/8_detail_place.odb,flow/common/clock.tcl flow/common/resynth.tcl flow/common/reports.tcl $(TILE_SDC)))
-$(eval $(call tile_stage,10_hold,hold,$(TILE)/9_cts.odb,flow/common/reports.tcl $(TILE_SDC)))
-$(eval $(call tile_stage,11_global_route,global_route,$(TILE)/10_hold.odb,flow/common/reports.tcl $(TILE_SDC)))
+$(eval $(call tile_stage,10_hold,hold,$(TILE)/9_cts.odb,flow/common/reports.tcl $(TILE_SDC) $(TILE)/stamps/setting_TILE_READY_HOLD))
+$(eval $(call tile_stage,11_global_route,global_route,$(TILE)/10_hold.odb,flow/common/reports.tcl $(TILE_SDC) \
+	$(TILE)/stamps/setting_TILE_READY_HOLD))
 $(eval $(call tile_stage,12_detail_route,detail_route,$(TILE)/11_global_route.odb,flow/common/reports.tcl))
 $(eval $(call tile_stage,13_fill,fill,$(TILE)/12_detail_route.odb,flow/common/reports.tcl))
 

@@ -143,7 +143,7 @@ check-flat-timing-bad: $(CHECK_BUILD)/angora_aut/netlist.v $(CHECK_BUILD)/angora
 
 # Check tile port budgets against the top share, allowing 15 ps of clock offset
 .PHONY: check-boundary check-boundary-bad
-BOUNDARY = TILE_VIEWS=$(TILE_VIEWS) BOUNDARY_ALLOWANCE=15 FLOW_SDC=flow/angora_aut/angora_aut.sdc \
+BOUNDARY = TILE_VIEWS=$(TILE_VIEWS) TOP_TILE_REFERENCE=$(TOP_TILE_REFERENCE) BOUNDARY_ALLOWANCE=15 FLOW_SDC=flow/angora_aut/angora_aut.sdc \
 	FLOW_HOME=$(FLOW_HOME) BUILD_DIR=$(CHECK_BUILD) NUM_CORES=$(CHECK_THREADS)
 
 check-boundary:

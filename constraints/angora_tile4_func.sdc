@@ -31,11 +31,13 @@ set_output_delay {*}$outside -min 0 [get_ports in_ready]
 # Output links to the accumulators
 # The ready inputs get 540 ps instead of release 1.0's 600 ps, because at four networks their path into
 # the clock gate enables does not fit in what 600 ps leaves. The top's share stays below 525 ps
-# (Timing budgets of the tile).
+# (Timing budgets of the tile). Their minimum is 30 ps ahead of the mean, because the top aligns the
+# tile's mean with its own and reaches the tile pins through its port buffers alone. The hold delay
+# that this needs then lies inside the tile, after the fork to the clock-gate enables.
 set_output_delay {*}$outside -max 460 [get_ports {out_data[*] out_addr[*] out_valid[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {out_data[*] out_addr[*] out_valid[*]}]
 set_input_delay {*}$outside -max 540 [get_ports {out_ready[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {out_ready[*]}]
+set_input_delay {*}$outside -min -30 [get_ports {out_ready[*]}]
 
 # Reset and test
 set_input_delay {*}$outside -max 200 [get_ports {rst_n scan_en scan_in[*]}]

@@ -26,7 +26,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["out_ready*"]
 modes = ["func"]
-input_ns = [0.0, 0.540]
+input_ns = [-0.030, 0.540]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 

@@ -239,9 +239,18 @@ foreach tile [tiles_in_order] {
         }
     }
 }
+
+# Keep hold buffers off the out_ready paths that have 5 ps of hold slack at the tile pin
+foreach net [ready_port_nets] {
+    set slack ""
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] isBlock] && [$iterm isInputSignal]} { set slack [get_property [sta_pin $iterm] slack_min] }
+    }
+    if {$slack eq "" || $slack >= 5.0} { lappend protected $net }
+}
 set protected [lsort -unique $protected]
 foreach net $protected { $net setDoNotTouch 1 }
-progress "$outputs nets from the tiles' in_ready pins to the ports and [expr {[llength $protected] - $outputs}] nets into the tiles' registered inputs kept free of hold buffers"
+progress "$outputs nets from the tiles' in_ready pins to the ports and [expr {[llength $protected] - $outputs}] nets into the tiles' inputs kept free of hold buffers"
 repair_hold
 foreach net $protected { $net setDoNotTouch 0 }
 

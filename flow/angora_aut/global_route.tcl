@@ -87,7 +87,10 @@ repair_design -slew_margin 20 -cap_margin 20
 split_clock_leaves 60
 repair_timing -setup -setup_margin 20 -repair_tns 100
 estimate_parasitics -placement
+set ready_nets [ready_port_nets]
+foreach net $ready_nets { $net setDoNotTouch 1 }
 repair_hold
+foreach net $ready_nets { $net setDoNotTouch 0 }
 detailed_placement
 check_placement -verbose
 tee -quiet -variable route_log [list global_route -congestion_report_file $reports/5_1_global_route_congestion.rpt -verbose]

@@ -188,7 +188,21 @@ proc split_clock_leaves {span} {
 }
 
 # Tile insertion delay, the larger of rise and fall of the clock tree path in the slow tile view
+# With TOP_TILE_REFERENCE set to mean it is the mean arrival of the tile's registers, from which the
+# tile's port budgets count. The latest register, which the slow view gives, stood 33 ps after that
+# mean in run A4-3, so tiles aligned by it were clocked 33 ps early for their out_ready budget.
 proc tile_insertion_delay {} {
+    set reference $::env(TOP_TILE_REFERENCE)
+    if {$reference ni {latest mean}} { utl::error FLW 928 "TOP_TILE_REFERENCE is latest or mean, not $reference" }
+    if {$reference eq "mean"} {
+        set name $::env(TILE_VIEWS)/angora_tile_SS.mean
+        if {![file readable $name]} { utl::error FLW 926 "no mean clock arrival of the tile in $name" }
+        set handle [open $name]
+        set mean [string trim [read $handle]]
+        close $handle
+        if {![string is double -strict $mean] || $mean <= 0.0} { utl::error FLW 927 "$name holds no mean arrival: $mean" }
+        return $mean
+    }
     set handle [open $::env(TILE_VIEWS)/angora_tile_SS.lib]
     set view [read $handle]
     close $handle
@@ -196,6 +210,33 @@ proc tile_insertion_delay {} {
         utl::error FLW 921 "no clock tree path in the tile's slow view"
     }
     return [expr {max($rise, $fall)}]
+}
+
+# Nets from the out_ready ports through buffers to the tile pins, kept free of hold buffers
+# With TOP_READY_HOLD set to free the list is filled. The tiles then take the hold delay of these paths
+# behind their own fork, since their out_ready minimum lies 30 ps ahead of their mean. In run A4-3 a
+# hold buffer here cost the setup path into the clock-gate enables 16 ps at SS.
+proc ready_port_nets {} {
+    set mode $::env(TOP_READY_HOLD)
+    if {$mode ni {repaired free}} { utl::error FLW 929 "TOP_READY_HOLD is repaired or free, not $mode" }
+    set found {}
+    if {$mode ne "free"} { return $found }
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match out_ready* [$bterm getName]]} continue
+        set net [$bterm getNet]
+        for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+            lappend found $net
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads $iterm }
+            }
+            if {[llength $loads] != 1} break
+            set inst [[lindex $loads 0] getInst]
+            if {[$inst isBlock] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+            set net [[$inst findITerm Y] getNet]
+        }
+    }
+    return $found
 }
 
 # Late clock arrivals at the slow corner, in ps: the mean of the top flops, and each tile pin

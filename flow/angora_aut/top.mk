@@ -45,6 +45,10 @@ $(TILE_VIEWS)/angora_tile_%.lib: $(TILE_VIEWS)/angora_tile_views.sdc
 		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 		$(TOP_OPENROAD) -log $(TOP)/logs/tile_timing_model_$*.log $(TOP_FLOW)/tile_timing_model.tcl > /dev/null
 
+# The mean register arrival of each corner is written with its view
+$(TILE_VIEWS)/angora_tile_%.mean: $(TILE_VIEWS)/angora_tile_%.lib
+	@test -s $@ || { echo "top: $< was written without $@"; exit 1; }
+
 # Synthesis
 # The list is given on the make command line, because the platform sets DONT_USE_CELLS itself. DFFHQx4
 # is kept out because it has no scan twin, and SLVT is left to timing repair.
@@ -124,8 +128,10 @@ $(TOP)/reports/place_die.png: $(TOP)/3_2_detail_place.odb $(TOP_FLOW)/place_repo
 
 # Clock tree, routing and fill
 $(eval $(call top_stage,4_1_clock_tree,clock_tree,$(TOP)/3_2_detail_place.odb,$(TILE_VIEWS)/angora_tile_FF.lib \
-	$(TOP)/stamps/setting_TOP_FLAG_LEAD $(TOP)/stamps/setting_TOP_TILE_BRANCH))
-$(eval $(call top_stage,5_1_global_route,global_route,$(TOP)/4_1_clock_tree.odb,$(TOP)/stamps/setting_TOP_FLAG_LEAD))
+	$(TILE_VIEWS)/angora_tile_SS.mean $(TOP)/stamps/setting_TOP_FLAG_LEAD $(TOP)/stamps/setting_TOP_TILE_BRANCH \
+	$(TOP)/stamps/setting_TOP_TILE_REFERENCE))
+$(eval $(call top_stage,5_1_global_route,global_route,$(TOP)/4_1_clock_tree.odb,$(TOP)/stamps/setting_TOP_FLAG_LEAD \
+	$(TOP)/stamps/setting_TOP_READY_HOLD))
 $(eval $(call top_stage,5_2_detail_route,detail_route,$(TOP)/5_1_global_route.odb,))
 
 # ECO on the routed top, timed on its extraction
@@ -134,7 +140,8 @@ $(TOP)/5_2_detail_route.spef: $(TOP)/5_2_detail_route.odb $(TOP_FLOW)/extract.tc
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(TOP_ENV) $(TOP_OPENROAD) -log $(TOP)/logs/5_2_extract.log $(TOP_FLOW)/extract.tcl > /dev/null \
 		|| { tail -20 $(TOP)/logs/5_2_extract.log; exit 1; }
 
-$(eval $(call top_stage,5_3_eco,eco,$(TOP)/5_2_detail_route.odb,$(TOP)/5_2_detail_route.spef $(TOP)/stamps/setting_TOP_FLAG_LEAD))
+$(eval $(call top_stage,5_3_eco,eco,$(TOP)/5_2_detail_route.odb,$(TOP)/5_2_detail_route.spef $(TOP)/stamps/setting_TOP_FLAG_LEAD \
+	$(TOP)/stamps/setting_TOP_TILE_REFERENCE $(TOP)/stamps/setting_TOP_READY_HOLD))
 $(TOP)/stamps/5_3_eco: $(TOP)/5_2_detail_route.spef
 
 # Tile clock offsets, port register skew and fast-corner hold, by threshold swaps on the routed layout
@@ -148,9 +155,11 @@ $(TOP)/5_3_eco.spef: $(TOP)/5_3_eco.odb $(TOP_FLOW)/extract.tcl
 TOP_HOLD_SCRIPTS := $(TOP_FLOW)/tile_offset.tcl $(TOP_FLOW)/port_skew.tcl $(TOP_FLOW)/setup_slack.tcl $(TOP_FLOW)/fast_hold.tcl
 TOP_SETUP_ENV = $(TOP_ENV) FLOW_SDC=constraints/angora_aut_func.sdc
 
-$(TOP)/stamps/5_4_fast_hold: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef FORCE
+$(TOP)/stamps/5_4_fast_hold: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TILE_VIEWS)/angora_tile_SS.mean \
+		$(TOP)/stamps/setting_TOP_TILE_REFERENCE FORCE
 	@$(STAMP) $@ $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_HOLD_SCRIPTS) $(TOP_FLOW)/session.tcl $(TOP_SDC) \
-		$(TILE_VIEWS)/angora_tile_SS.lib $(TILE_VIEWS)/angora_tile_FF.lib
+		$(TILE_VIEWS)/angora_tile_SS.lib $(TILE_VIEWS)/angora_tile_FF.lib $(TILE_VIEWS)/angora_tile_SS.mean \
+		$(TOP)/stamps/setting_TOP_TILE_REFERENCE
 
 $(TOP)/5_4_fast_hold.odb: $(TOP)/stamps/5_4_fast_hold
 	@echo "top: 5_4_fast_hold"

@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 report_corner_slack 11_before_repair
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
-set ready_nets [get_nets out_ready*]
+set ready_nets [ready_nets]
 set_dont_touch $ready_nets
 repair_timing -hold -hold_margin 15 -repair_tns 100 -max_buffer_percent 40
 unset_dont_touch $ready_nets

@@ -19,9 +19,9 @@ report_corner_slack 9_cts
 # they took more buffers than the resizer allows by default (RSZ-0060 after 4,506).
 set hold_margin 15
 
-# Keep hold buffers off the nets from the out_ready pins, so that they go on the branches to the
-# valid flops and stay out of the clock-gate enables. A buffer at the pin cost the enables 20 ps.
-set ready_nets [get_nets out_ready*]
+# Keep hold buffers off the ready nets, so that they go on the branches to the valid flops and stay
+# out of the clock-gate enables. A buffer at the pin cost the enables 20 ps.
+set ready_nets [ready_nets]
 set_dont_touch $ready_nets
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 40
 unset_dont_touch $ready_nets

@@ -78,3 +78,25 @@ proc cell_area {{pattern *}} {
     }
     return $area
 }
+
+# Nets that carry the ready inputs to the advance logic
+# With TILE_READY_HOLD set to pin these are the port nets alone. With fork they continue through the
+# input buffers up to the first net with more than one load, so that hold delay goes on the branches
+# to the valid flops and not ahead of the clock-gate enables. In run T4-4 a hold buffer behind the
+# input buffer of out_ready[1] cost the enables 22 ps.
+proc ready_nets {} {
+    set found {}
+    foreach port [get_ports out_ready*] {
+        set net [get_nets -of_objects $port]
+        while {$net ne ""} {
+            lappend found $net
+            if {$::env(TILE_READY_HOLD) ne "fork"} break
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $loads] != 1} break
+            set cell [get_cells -of_objects $loads]
+            if {![string match BUF* [get_property $cell ref_name]]} break
+            set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+    }
+    return $found
+}
