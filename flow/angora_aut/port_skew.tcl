@@ -77,6 +77,93 @@ dict for {name net} $leaves {
     }
 }
 
+# Climb the clock path of the latest register, where TOP_SKEW_CLIMB is 1
+# A leaf that the tree split into groups gains a buffer level. In run A4-3 the leaf step left 119 row
+# flops of tile 5 up to 52.5 ps after the mean, behind such a group buffer and its parent, whose other
+# group was late too. Each buffer on the path from the leaf up to the first clock gate goes to SLVT if
+# every register below it lies after the mean, none of them is a tile, and each keeps the setup floor.
+# A swap is kept if the worst offset shrinks.
+if {$::env(TOP_SKEW_CLIMB) ni {0 1}} { utl::error FLW 931 "TOP_SKEW_CLIMB is 0 or 1, not $::env(TOP_SKEW_CLIMB)" }
+
+# Registers in the clock fan-out of a cell, through buffers and clock gates
+proc clock_fanout {cell} {
+    set found {}
+    set cells [list $cell]
+    while {[llength $cells]} {
+        set next {}
+        foreach member $cells {
+            foreach output [get_pins -of_objects $member -filter "direction == output"] {
+                set net [get_nets -quiet -of_objects $output]
+                if {[llength $net] != 1} continue
+                foreach load [get_pins -of_objects $net -filter "direction == input"] {
+                    set load_cell [get_cells -of_objects $load]
+                    set master [get_property $load_cell ref_name]
+                    if {[regexp {^(BUF|ICG)} $master]} {
+                        lappend next $load_cell
+                    } else {
+                        lappend found $load
+                    }
+                }
+            }
+        }
+        set cells $next
+    }
+    return $found
+}
+
+set climbed 0
+for {set round 0} {$::env(TOP_SKEW_CLIMB) && $round < 12 && [worst_offset] > $limit} {incr round} {
+    set offsets [register_offsets]
+    set latest [lindex [lsort -real -decreasing -index 1 $offsets] 0 0]
+    set offset_of {}
+    foreach entry $offsets { dict set offset_of [get_full_name [lindex $entry 0]] [lindex $entry 1] }
+    set net [get_nets -of_objects $latest]
+    set kept 0
+    while {!$kept} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set buffer [get_cells -of_objects $driver]
+        set master [get_property $buffer ref_name]
+        if {![regexp {^BUF} $master]} break
+        set below [clock_fanout $buffer]
+        set fit 1
+        foreach pin $below {
+            set name [get_full_name $pin]
+            if {[get_property [get_cells -of_objects $pin] ref_name] eq "angora_tile"
+                    || ([dict exists $offset_of $name] && [dict get $offset_of $name] < 0.0)} { set fit 0; break }
+        }
+        if {$fit} {
+            foreach pin $below {
+                foreach data [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+                    if {[get_property $data lib_pin_name] eq "CLK"} continue
+                    set slack [get_property $data slack_max]
+                    if {$slack ne "" && $slack < $floor} { set fit 0 }
+                }
+            }
+        }
+        if {$fit && [regexp {^(BUF\S*)_ASAP7_75t_L$} $master -> base]} {
+            set before [worst_offset]
+            replace_cell $buffer ${base}_ASAP7_75t_SL
+            set after [worst_offset]
+            if {$after < $before - 0.01} {
+                set kept 1
+                incr climbed
+                progress [format "%s to %s_ASAP7_75t_SL above %d registers, worst offset %.2f to %.2f ps" \
+                    [get_full_name $buffer] $base [llength $below] $before $after]
+            } else {
+                replace_cell $buffer $master
+            }
+        }
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $buffer -filter "direction == input"]]
+        if {[llength $net] != 1} break
+    }
+    if {!$kept} {
+        progress [format "no buffer above %s brings it sooner" [get_full_name $latest]]
+        break
+    }
+}
+if {$::env(TOP_SKEW_CLIMB)} { progress "$climbed buffers to SLVT on the paths of the latest registers" }
+
 # Swap leaf buffers to SLVT where a clock pin reads within 3 ps of the 60 ps slew limit at SS
 # The clock slew check of the project limits the clock pins of registers and clock gates to 60 ps at SS.
 # In run A12b a BUFx8 that the early-register step of the global route put in front of 30 row flops

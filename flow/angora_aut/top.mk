@@ -141,7 +141,7 @@ $(TOP)/5_2_detail_route.spef: $(TOP)/5_2_detail_route.odb $(TOP_FLOW)/extract.tc
 		|| { tail -20 $(TOP)/logs/5_2_extract.log; exit 1; }
 
 $(eval $(call top_stage,5_3_eco,eco,$(TOP)/5_2_detail_route.odb,$(TOP)/5_2_detail_route.spef $(TOP)/stamps/setting_TOP_FLAG_LEAD \
-	$(TOP)/stamps/setting_TOP_TILE_REFERENCE $(TOP)/stamps/setting_TOP_READY_HOLD))
+	$(TOP)/stamps/setting_TOP_TILE_REFERENCE $(TOP)/stamps/setting_TOP_READY_HOLD $(TOP)/stamps/setting_TOP_HOLD_MEND))
 $(TOP)/stamps/5_3_eco: $(TOP)/5_2_detail_route.spef
 
 # Tile clock offsets, port register skew and fast-corner hold, by threshold swaps on the routed layout
@@ -156,10 +156,10 @@ TOP_HOLD_SCRIPTS := $(TOP_FLOW)/tile_offset.tcl $(TOP_FLOW)/port_skew.tcl $(TOP_
 TOP_SETUP_ENV = $(TOP_ENV) FLOW_SDC=constraints/angora_aut_func.sdc
 
 $(TOP)/stamps/5_4_fast_hold: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TILE_VIEWS)/angora_tile_SS.mean \
-		$(TOP)/stamps/setting_TOP_TILE_REFERENCE FORCE
+		$(TOP)/stamps/setting_TOP_TILE_REFERENCE $(TOP)/stamps/setting_TOP_SKEW_CLIMB FORCE
 	@$(STAMP) $@ $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_HOLD_SCRIPTS) $(TOP_FLOW)/session.tcl $(TOP_SDC) \
 		$(TILE_VIEWS)/angora_tile_SS.lib $(TILE_VIEWS)/angora_tile_FF.lib $(TILE_VIEWS)/angora_tile_SS.mean \
-		$(TOP)/stamps/setting_TOP_TILE_REFERENCE
+		$(TOP)/stamps/setting_TOP_TILE_REFERENCE $(TOP)/stamps/setting_TOP_SKEW_CLIMB
 
 $(TOP)/5_4_fast_hold.odb: $(TOP)/stamps/5_4_fast_hold
 	@echo "top: 5_4_fast_hold"

@@ -86,8 +86,7 @@ proc cell_area {{pattern *}} {
 # input buffer of out_ready[1] cost the enables 22 ps.
 proc ready_nets {} {
     set found {}
-    foreach port [get_ports out_ready*] {
-        set net [get_nets -of_objects $port]
+    foreach net [get_nets out_ready*] {
         while {$net ne ""} {
             lappend found $net
             if {$::env(TILE_READY_HOLD) ne "fork"} break
