@@ -82,7 +82,8 @@ dict for {name net} $leaves {
 # flops of tile 5 up to 52.5 ps after the mean, behind such a group buffer and its parent, whose other
 # group was late too. Each buffer on the path from the leaf up to the first clock gate goes to SLVT if
 # every register below it lies after the mean, none of them is a tile, and each keeps the setup floor.
-# A swap is kept if the worst offset shrinks.
+# A swap is kept if the latest register below it comes 0.5 ps sooner and the worst offset of all grows
+# by at most 0.1 ps, since the swap also moves the mean. The next round takes the new latest register.
 if {$::env(TOP_SKEW_CLIMB) ni {0 1}} { utl::error FLW 931 "TOP_SKEW_CLIMB is 0 or 1, not $::env(TOP_SKEW_CLIMB)" }
 
 # Registers in the clock fan-out of a cell, through buffers and clock gates
@@ -111,8 +112,18 @@ proc clock_fanout {cell} {
     return $found
 }
 
+# Latest offset among the given clock pins
+proc fanout_offset {pins} {
+    set names [lmap pin $pins { get_full_name $pin }]
+    set worst -1e9
+    foreach entry [register_offsets] {
+        if {[get_full_name [lindex $entry 0]] in $names} { set worst [expr {max($worst, [lindex $entry 1])}] }
+    }
+    return $worst
+}
+
 set climbed 0
-for {set round 0} {$::env(TOP_SKEW_CLIMB) && $round < 12 && [worst_offset] > $limit} {incr round} {
+for {set round 0} {$::env(TOP_SKEW_CLIMB) && $round < 40 && [worst_offset] > $limit} {incr round} {
     set offsets [register_offsets]
     set latest [lindex [lsort -real -decreasing -index 1 $offsets] 0 0]
     set offset_of {}
@@ -143,9 +154,10 @@ for {set round 0} {$::env(TOP_SKEW_CLIMB) && $round < 12 && [worst_offset] > $li
         }
         if {$fit && [regexp {^(BUF\S*)_ASAP7_75t_L$} $master -> base]} {
             set before [worst_offset]
+            set below_before [fanout_offset $below]
             replace_cell $buffer ${base}_ASAP7_75t_SL
             set after [worst_offset]
-            if {$after < $before - 0.01} {
+            if {[fanout_offset $below] < $below_before - 0.5 && $after <= $before + 0.1} {
                 set kept 1
                 incr climbed
                 progress [format "%s to %s_ASAP7_75t_SL above %d registers, worst offset %.2f to %.2f ps" \

@@ -21,7 +21,12 @@ set hold_margin 15
 
 # Keep hold buffers off the ready nets, so that they go on the branches to the valid flops and stay
 # out of the clock-gate enables. A buffer at the pin cost the enables 20 ps.
+if {$::env(TILE_READY_HOLD) eq "fork"} {
+    progress "[branch_ready_nets] ready nets gave their other loads a buffer"
+    estimate_parasitics -placement
+}
 set ready_nets [ready_nets]
+progress "[llength $ready_nets] ready nets kept free of hold buffers"
 set_dont_touch $ready_nets
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100 -max_buffer_percent 40
 unset_dont_touch $ready_nets

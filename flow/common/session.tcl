@@ -79,23 +79,45 @@ proc cell_area {{pattern *}} {
     return $area
 }
 
-# Nets that carry the ready inputs to the advance logic
-# With TILE_READY_HOLD set to pin these are the port nets alone. With fork they continue through the
-# input buffers up to the first net with more than one load, so that hold delay goes on the branches
-# to the valid flops and not ahead of the clock-gate enables. In run T4-4 a hold buffer behind the
-# input buffer of out_ready[1] cost the enables 22 ps.
+# Nets that carry the ready inputs to the clock-gate enables
+# With TILE_READY_HOLD set to pin these are the port nets alone. With fork they are every net on a path
+# from a ready input to a clock-gate enable, so that hold delay can only go on the branches to the
+# valid flops. In run T4-4 a hold buffer behind the input buffer of out_ready[1] cost the enables 22 ps.
 proc ready_nets {} {
-    set found {}
-    foreach net [get_nets out_ready*] {
-        while {$net ne ""} {
-            lappend found $net
-            if {$::env(TILE_READY_HOLD) ne "fork"} break
-            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-            if {[llength $loads] != 1} break
-            set cell [get_cells -of_objects $loads]
-            if {![string match BUF* [get_property $cell ref_name]]} break
-            set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-        }
+    set mode $::env(TILE_READY_HOLD)
+    if {$mode ni {pin fork}} { utl::error FLW 903 "TILE_READY_HOLD is pin or fork, not $mode" }
+    set found [get_nets out_ready*]
+    if {$mode eq "pin"} { return $found }
+    set cone {}
+    foreach pin [get_fanin -to [get_pins -hierarchical */ENA] -flat] { dict set cone [get_full_name $pin] 1 }
+    foreach pin [get_fanout -from [get_ports out_ready*] -flat] {
+        if {[get_property $pin direction] ne "output" || ![dict exists $cone [get_full_name $pin]]} continue
+        lappend found [get_nets -of_objects $pin]
     }
     return $found
+}
+
+# Give the loads of each ready net that lead to no clock-gate enable a buffer of their own
+# Hold repair can then delay those branches while the ready nets themselves stay untouched.
+proc branch_ready_nets {} {
+    set cone {}
+    foreach pin [get_fanin -to [get_pins -hierarchical */ENA] -flat] { dict set cone [get_full_name $pin] 1 }
+    set branches 0
+    foreach net [ready_nets] {
+        set off {}
+        set on 0
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {[dict exists $cone [get_full_name $load]]} {
+                incr on
+            } else {
+                set iterm [sta::sta_to_db_pin $load]
+                lappend off [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        if {$on == 0 || [llength $off] == 0} continue
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[sta::sta_to_db_net $net] getName] -load_pins $off \
+            -buffer_name ready_branch -net_name ready_branch_net
+        incr branches
+    }
+    return $branches
 }
