@@ -25,7 +25,10 @@ set outside [at_mean_arrival clk]
 # Input link from the top's input register
 set_input_delay {*}$outside -max 200 [get_ports {in_data[*] in_cfg in_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {in_data[*] in_cfg in_valid}]
-set_output_delay {*}$outside -max 600 [get_ports in_ready]
+# The ready output gets 670 ps instead of release 1.0's 600 ps. At the top it also feeds the pending
+# flags of the configuration steering at the middle of the die, and on the derivative's longer die the
+# top's share of it is 641.5 ps (run A4-3).
+set_output_delay {*}$outside -max 670 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
 # Output links to the accumulators

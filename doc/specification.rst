@@ -1077,16 +1077,29 @@ Setting                    Release 1.0  Derivative    Read by
 ``TILE_READY_PINS``        grouped      middle        tile floorplan
 ``TILE_WIRES_FIRST``       0            1             tile ECO and final reports
 ``TILE_ECO_SETUP``         0            1             tile ECO
+``TILE_READY_HOLD``        pin          fork          tile hold repair and global route
 ``TOP_CHANNEL``            8            6             top floorplan
 ``TOP_FENCE_ENTRY``        nearest      spread        top global placement
 ``TOP_RAIL_CUT_PITCH``     default      0.144         top grid
 ``TOP_FLAG_LEAD``          25           0             top tree, global route and ECO
 ``TOP_TILE_BRANCH``        plain        buffered      top tree
+``TOP_TILE_REFERENCE``     latest       mean          top tree, ECO, swap stage, boundary
+                                                      check
+``TOP_READY_HOLD``         repaired     free          top global route and ECO
+``TOP_HOLD_MEND``          0            1             top ECO
+``TOP_SKEW_CLIMB``         0            1             top swap stage
 =========================  ===========  ============  =======================================
 
 ``TILE_WIRES_FIRST`` reads the extraction before the constraints. The port budgets count
 from the register at the mean clock arrival, which a session picks when it reads the
 constraints, and without the wires the tile's ECO picked one 11.7 ps early and read that
 much more slack than sign-off (run T4-2). ``TILE_ECO_SETUP`` lets the tile's ECO size and
-swap cells for setup before it routes again. Release 1.0 keeps its settings, so that its
-layout stays as released.
+swap cells for setup before it routes again. ``TILE_READY_HOLD`` keeps hold buffers off
+every net from a ready input to a clock-gate enable and gives the other loads of those nets
+a buffer of their own, so that the hold delay of the valid flops lies on their branches.
+``TOP_TILE_REFERENCE`` aligns each tile by the mean clock arrival of its registers, which the
+view of each corner writes beside it, instead of by its latest register. ``TOP_READY_HOLD``
+keeps hold buffers off the paths from the ``out_ready`` ports to the tiles. ``TOP_HOLD_MEND``
+gives each hold endpoint that the ECO's repair leaves a delay cell of its own, and
+``TOP_SKEW_CLIMB`` lets the swap stage take clock buffers above the latest port registers to
+SLVT. Release 1.0 keeps its settings, so that its layout stays as released.

@@ -33,7 +33,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["in_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.670]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
