@@ -205,3 +205,74 @@ The same sign-off run reads the top's static drop at the workload's power as 1.8
 
     VDD.log: Worstcase IR drop: 1.28e-02 V   Percentage drop  : 1.83 %
     VSS.log: Worstcase IR drop: 1.33e-02 V   Percentage drop  : 1.90 %
+
+A4-3: cause of the ``out_ready`` miss
+-------------------------------------
+
+A timing session of A4-3's final layout at SS reads the worst ``out_ready`` path as the port's
+470 ps after the reference register at 663.3 ps, two buffers of 15.8 ps and 15.5 ps (the first a
+hold buffer that the ECO had already made faster), and a tile clock pin at 370.2 ps. The tile's own
+session of T4-4 counts the same budget from its mean register at 204.1 ps after its clock pin::
+
+    Startpoint: out_ready[25] (input port clocked by clk)
+    Endpoint: tiles[6].rotation_tile (rising edge-triggered flip-flop clocked by clk)
+      1166.4   data arrival time
+      1131.3   data required time
+       -35.0   slack (VIOLATED)
+
+The tiles were aligned with the top's mean by their latest register, which the slow view gives as
+its clock tree path (237.4 ps), not by the mean register from which their budgets count. The view
+of each corner now also writes that mean (195.3 ps at SS for T4-4 with an ideal clock pin), and the
+flat timing of the project's checks shows the same offset on A4-3: every tile's registers stand
+32.8 to 44.0 ps ahead of the top's mean at SS::
+
+    flat SS func: skew across the boundary: tiles[6].rotation_tile registers 619.0 ps mean, -44.0 ps from the top's (at most 47.2): ok
+
+The hold buffer on each ``out_ready`` path came from the global route's repair, while the tiles
+were still 22 to 67 ps late. Without it the path at FF keeps 5 ps of hold slack. The fix has three
+parts: the top aligns tiles by their mean (``TOP_TILE_REFERENCE``), keeps hold buffers off the
+``out_ready`` paths (``TOP_READY_HOLD``), and the tile takes the hold delay of its ready inputs
+behind the fork to its clock gates, with an ``out_ready`` minimum 30 ps ahead of its mean (run
+T4-5).
+
+Sign-off's hold miss on scan inputs of tile 1's input register was left by the ECO's repair, which
+read the fast corner at -10.2 ps after it had run (RSZ-0064 leaves a few endpoints in each round).
+The ECO now gives each such endpoint a delay cell of its own (``TOP_HOLD_MEND``).
+
+The port skew miss (52.5 ps) sits on row flops of tiles 4 and 5 behind the group buffers that the
+tree stage adds where it splits a spread leaf, a level that the other leaves do not have. The swap
+stage's leaf step tried each leaf alone and kept a swap only if the worst register of the whole top
+did not move, but each of these groups has a late twin on a neighbouring leaf. Run on A4-3's
+database, the new climbing step (``TOP_SKEW_CLIMB``) takes 14 buffers on those paths to SLVT, one
+at a time and each for the latest register left, and ends at 39.8 ps::
+
+    flow: clock_leaf_buffer19094 to BUFx8_ASAP7_75t_SL above 25 registers, worst offset 52.11 to 50.18 ps
+    flow: clkbuf_1_1__f_tiles[4].input_stage/row_clk to BUFx12_ASAP7_75t_SL above 240 registers, worst offset 41.18 to 39.82 ps
+
+The project's checks on A4-3 (``make -k checks VARIANT=4``, not recorded) pass the scan shift of
+all 72 chains, the four-state reset on RTL and netlists, flat timing (setup +44.2 ps, hold +8.5 ps
+at FF across the boundary), clock pin slew (top 52.8 / 41.3 / 40.7 ps and tile 54.9 / 45.8 /
+43.2 ps at SS / TT / FF) and the measurements, and fail the boundary check on ``in_ready``::
+
+    boundary: in_ready   top takes  641.5 ps of the   600 ps budget, margin  -56.5 ps at tiles[0].rotation_tile/in_ready: FAIL
+
+At the top, a tile's ``in_ready`` also feeds the pending flags of the configuration steering at the
+middle of the die, about half the die's length from tile 0. The derivative's tile therefore gets 670 ps for
+``in_ready`` (641.5 ps and the 15 ps allowance, rounded up). Its own path from the ready flop to
+the pin is short, so the tile keeps a wide margin against that budget.
+
+A4-3x: ECO with the tiles aligned by their mean
+-----------------------------------------------
+
+A4-3's routed database went through the ECO again in a scratch folder, with the tile views of T4-4
+and the mean alignment, before T4-5 existed. The ECO needed one root buffer instead of three, so
+the top's registers moved 46 ps earlier, and its repairs ended with setup met at SS::
+
+    flow: top flops at 599.1 ps late mean, tile insertion 195.3 ps, aim 604.1 ps
+    flow: 1 buffers at the root: top flops at 611.0 ps late mean, aim 616.0 ps
+    flow: after the repairs, slow corner: setup WNS 10.3 ps, TNS 0.0 ps; hold WNS -4.0 ps, TNS -5.9 ps
+
+Its detailed route ended clean after 47 minutes with a peak of 37.7 GB, above A4-3's 30.9 GB. The
+run then stopped where it writes its database, with a Tcl error on the call that saves the stage
+(``wrong # args: should be "save_stage name"``), which the same script passed in A4-3. Its cause
+was not found, and A4-3x has no database and no sign-off.

@@ -380,9 +380,13 @@ foreach marker_category [$block getMarkerCategories] {
     if {[$marker_category getName] eq "DRC"} { incr markers [$marker_category getMarkerCount] }
 }
 progress "$markers violations left by the router"
+# Write the database with write_db itself
+# In run A4-3x the call of the save procedure stopped with a Tcl error after a clean route, and the
+# routed database was lost.
 if {$markers > 0} {
-    save_stage 5_3_eco_failed
+    write_db $::env(BUILD_DIR)/5_3_eco_failed.odb
     utl::error FLW 985 "$markers routing violations left; the database is kept as 5_3_eco_failed.odb"
 }
+write_db $::env(BUILD_DIR)/5_3_eco.odb
+progress "wrote $::env(BUILD_DIR)/5_3_eco.odb"
 
-save_stage 5_3_eco
