@@ -25,10 +25,11 @@ set outside [at_mean_arrival clk]
 # Input link from the top's input register
 set_input_delay {*}$outside -max 200 [get_ports {in_data[*] in_cfg in_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {in_data[*] in_cfg in_valid}]
-# The ready output gets 670 ps instead of release 1.0's 600 ps. At the top it also feeds the pending
+# The ready output gets 660 ps instead of release 1.0's 600 ps. At the top it also feeds the pending
 # flags of the configuration steering at the middle of the die, and on the derivative's longer die the
-# top's share of it is 641.5 ps (run A4-3).
-set_output_delay {*}$outside -max 670 [get_ports in_ready]
+# top's share of it is 641.5 ps (run A4-3). The reset input gives up 45 ps for it, because the reset
+# also reaches in_ready through three gates in the tile.
+set_output_delay {*}$outside -max 660 [get_ports in_ready]
 set_output_delay {*}$outside -min 0 [get_ports in_ready]
 
 # Output links to the accumulators
@@ -43,7 +44,9 @@ set_input_delay {*}$outside -max 540 [get_ports {out_ready[*]}]
 set_input_delay {*}$outside -min -30 [get_ports {out_ready[*]}]
 
 # Reset and test
-set_input_delay {*}$outside -max 200 [get_ports {rst_n scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 155 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 200 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 460 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

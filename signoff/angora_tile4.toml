@@ -17,9 +17,16 @@ sdc = ["constraints/angora_tile_shift.sdc"]
 
 # Tile budgets, derived from the top's in the specification (Timing budgets of the tile)
 [[timing.port]]
-name = ["in_data*", "in_cfg", "in_valid", "rst_n", "scan_en", "scan_in*"]
+name = ["in_data*", "in_cfg", "in_valid", "scan_en", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.155]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
@@ -33,7 +40,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["in_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.670]
+output_ns = [0.0, 0.660]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
