@@ -973,26 +973,44 @@ The die stays 70.2 um high. Two bump rows need 68 um, and the bands move in step
 Tile budgets
 ~~~~~~~~~~~~
 
-The tile's budgets are those of release 1.0 except ``out_ready``, which gets 540 ps instead
-of 600 ps. At four networks the ready inputs reach the clock gate enables of all four links
-and the row band through four gates and about 50 um of wire. A clock gate is clocked at the
-root of its subtree, about 140 ps ahead of the flops whose mean arrival the budgets count
-from. With 600 ps the tile missed by 24.6 ps at global route (run T4-1). The top's share of
-``out_ready`` was 517.5 ps in release 1.0 (run A13), and the derivative's top must keep its
-share, with the 15 ps allowance for the tile clock offset, within 540 ps.
+The tile's budgets are those of release 1.0 except for three ports.
 
-The routed derivative top does not. Its ``out_ready`` ports reach the tile pins through a port
-buffer alone, and the tile's view asks for the data 59 to 67 ps after the tile's clock pin at FF,
-because the port delays count from the top registers' mean while the tiles' flops are aligned
-with the top's latest mean plus 5 ps. Before its ECO, A4-3 put a hold buffer of 79 ps (SS) on
-each of these ports, and the paths then missed setup at the tile pins by up to 48.3 ps. Without
-the buffer they would have 31 ps of setup slack, while hold at FF needs about 30 ps of delay
-there (run A4-3 at global route), about 50 ps at SS. The top therefore needs about 560 to 575 ps
-for ``out_ready``, while the tile met 540 ps by
-7.7 ps (T4-4) and missed 600 ps by 24.6 ps at global route (T4-1). This boundary stands open.
-Closing it needs about 35 ps on the tile's paths from ``out_ready`` to its clock gate enables,
-for example by letting each gate drive its leaf buffers without a driver stage, or a change of
-the boundary itself.
+=============  ===========  ===========  =============  ==========================
+Tile port      Release 1.0  Derivative   Top's share    Run of the share
+=============  ===========  ===========  =============  ==========================
+``out_ready``  600 ps       540 ps,      507.2 ps       A4-3
+                            minimum
+                            -30 ps
+``in_ready``   600 ps       660 ps       641.5 ps       A4-3
+``rst_n``      200 ps       155 ps       132.4 ps       A4-3
+=============  ===========  ===========  =============  ==========================
+
+At four networks the ready inputs reach the clock-gate enables of all four links and the row
+band through four gates and about 50 um of wire. A clock gate is clocked at the root of its
+subtree, about 140 ps ahead of the flops whose mean arrival the budgets count from. With
+600 ps the tile missed by 24.6 ps at global route (run T4-1), so ``out_ready`` gets 540 ps.
+
+Both levels close against these numbers only if the top aligns each tile by the register
+from which the tile's budgets count. Until run A4-3 the top aligned a tile by its latest
+register, the clock tree path of its slow view, which stood 42 ps after the mean of its
+registers (237.4 against 195.3 ps in T4-4). The tiles' registers then stood 33 to 44 ps
+ahead of the top's, and A4-3 missed setup at the ``out_ready`` pins by 35.0 ps although the
+top's share met the budget with the allowance. Each view now also gives the mean arrival of
+the tile's registers, and the derivative's top aligns the tiles by it.
+
+Aligned that way, a tile's flops stand later against the top's at FF, where the top's
+``out_ready`` ports reach the tile pins through one port buffer. The tile therefore takes the
+hold delay of these paths itself, with a minimum 30 ps ahead of its mean, and keeps that delay
+on the branches to its valid flops, after the fork to its clock-gate enables. The top keeps hold
+buffers off these paths, which cost 16 ps of setup at SS in A4-3.
+
+At the top, a tile's ``in_ready`` also feeds the pending flags of the configuration steering
+at the middle of the die, about half the die's length from the outer tiles. Its share grew
+from 577.5 ps in release 1.0 to 641.5 ps, so the tile gets 660 ps. The reset reaches
+``in_ready`` through three gates in the tile (90.3 ps at SS in T4-5), so the reset and
+``in_ready`` budgets together must leave that path its time. The reset's share is 132.4 ps,
+and its budget comes down to 155 ps. Both budgets cover the shares of A4-3 with the 15 ps
+allowance. The next top's shares are measured by ``make check-boundary``.
 
 Configuration broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~

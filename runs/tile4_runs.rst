@@ -149,3 +149,61 @@ is short.
 
 Hold at FF (+3.9 ps) and the clock pin slew at SS (54.9 ps of 60 ps) are thin. T4-4 was built in a
 working tree, not from a clean checkout, so its record stands until the clean run of release 1.1.
+
+T4-5: hold delay behind the fork, and the budgets of the derivative's top
+-------------------------------------------------------------------------
+
+T4-5 was built at commit 9b73015 in a separate clone, with the tile's ``out_ready`` minimum at
+30 ps ahead of its mean and hold buffers kept off every net on a path from a ready input to a
+clock-gate enable (``TILE_READY_HOLD``). Two earlier forms of that setting were stopped at the hold
+stage. The first ended on an STA error (``unsupported object type Port``) and the second kept
+only the nets up to the first gate, so that the repair put a hold buffer behind the OR gate of the
+advance, still ahead of the enables. In the third, the other loads of those 34 nets get a buffer
+of their own before the repair::
+
+    flow: 6 ready nets gave their other loads a buffer
+    flow: 34 ready nets kept free of hold buffers
+    flow: 11_global_route at SS: setup WNS 16.2 ps, hold WNS 30.4 ps
+    flow: final at default: setup WNS 16.5 ps, hold WNS 27.0 ps
+    flow: final at FF: setup WNS 64.0 ps, hold WNS 2.0 ps
+
+At global route the worst path now ends at a valid flop (+16.2 ps), not at a clock-gate enable, and
+T4-4 had read +8.4 ps at the same stage. The ECO removed the eight hold buffers that sat on the valid
+flops' setup paths.
+
+A first sign-off run of T4-5, with an ``in_ready`` budget of 670 ps and the reset at 200 ps, failed
+one path: the reset reaches ``in_ready`` through an input buffer and three gates (90.3 ps), and the
+two budgets left it 43 ps::
+
+    fail output_setup/func/SS: -0.047339 ns (at least 0), rst_n to in_ready; 1 of 1853 endpoints miss
+
+With ``in_ready`` at 660 ps and the reset at 155 ps (specification, *Four-network derivative*),
+``signoff run signoff/angora_tile4.toml`` on the same layout passed, not recorded. The worst setup
+path is that reset path::
+
+    figures: ... power_mw=20.955 period_ns=0.943 setup_slack_ns=0.007662 hold_slack_ns=0.002039 ...
+    SIGNOFF PASS angora_tile4: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - T4-4
+     - T4-5
+   * - setup, func SS, worst path in the flow
+     - +7.7 ps (``out_ready`` to a clock-gate enable)
+     - +16.5 ps (``out_ready`` to a valid flop)
+   * - setup, func SS, sign-off
+     - +7.7 ps
+     - +7.7 ps (reset to ``in_ready``, against the new budgets)
+   * - hold, FF
+     - +3.9 ps
+     - +2.0 ps (a row register to an output register)
+   * - ``out_ready`` minimum
+     - 0 ps
+     - -30 ps
+   * - power at the workload
+     - 20.97 mW
+     - 20.96 mW
+
+Hold at FF fell to +2.0 ps, on a path between registers that the change did not touch.

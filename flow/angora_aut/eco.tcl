@@ -261,29 +261,44 @@ global_route -end_incremental
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
-# Give each hold endpoint that the repair left a delay cell of its own, where TOP_HOLD_MEND is 1
+# Give each hold endpoint that the repair left a delay cell in front of its own pin, where
+# TOP_HOLD_MEND is 1
 # The hold repair leaves a few endpoints in each round (RSZ-0064). In run A4-3 it left the fast corner
 # at -10.2 ps on scan inputs of tile 1's input register, and sign-off failed them by 5.9 ps. The
-# smallest delay cell that brings the pin to 3 ps of hold slack is kept, and only where the pin
-# keeps 20 ps of setup slack.
+# smallest delay cell that brings the pin to 3 ps of hold slack is kept, and only where the pin keeps
+# 20 ps of setup slack. Ports and pins without a net are left to the repair.
 if {$::env(TOP_HOLD_MEND) ni {0 1}} { utl::error FLW 930 "TOP_HOLD_MEND is 0 or 1, not $::env(TOP_HOLD_MEND)" }
-set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set mended 0
-set left {}
 if {$::env(TOP_HOLD_MEND)} {
+    unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+    set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    set mended 0
+    set left {}
+    # Take the endpoints before any edit, because an edit frees the timing paths and reading them then
+    # crashed the session
+    set endpoints {}
     foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
-        set name [get_full_name $pin]
-        if {[get_property $pin slack_max] < 20.0 || [llength [get_nets -quiet -of_objects $pin]] != 1} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+            lappend left [get_full_name $pin]
+        } else {
+            lappend endpoints $iterm
+        }
+    }
+    foreach iterm [lsort -unique $endpoints] {
+        set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set pin [get_pins $name]
+        if {[get_property $pin slack_min] >= 0.0} continue
+        if {[get_property $pin slack_max] < 20.0} {
             lappend left $name
             continue
         }
-        set iterm [sta::sta_to_db_pin $pin]
         lassign [$iterm getAvgXY] found x y
         insert_buffer -buffer_cell [lindex $delay_cells 0] -net [[$iterm getNet] getName] \
-            -load_pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+            -load_pins [list $name] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name hold_mend -net_name hold_mend_net
         set cell [[[$iterm getNet] getFirstOutput] getInst]
+        set pin [get_pins $name]
         foreach master $delay_cells {
             replace_cell [$cell getName] $master
             if {[get_property $pin slack_min] >= 3.0 || [get_property $pin slack_max] < 20.0} break
@@ -293,7 +308,8 @@ if {$::env(TOP_HOLD_MEND)} {
         progress [format "%s: %s in front, hold slack %.1f ps, setup slack %.1f ps" $name \
             [lindex [split [[$cell getMaster] getName] _] 0] [get_property $pin slack_min] [get_property $pin slack_max]]
     }
-    progress "$mended hold endpoints given a delay cell, [llength $left] left for lack of setup slack: [lrange $left 0 4]"
+    progress "$mended hold endpoints given a delay cell, [llength $left] left to the repair: [lrange $left 0 4]"
+    set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 }
 report_corner_slack "after the repairs"
 
