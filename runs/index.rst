@@ -370,6 +370,18 @@ is routed. The last column links the record of each run that decided something.
      - 3,770
      - 32,578
      - :doc:`tile4_runs`
+   * - T4-5
+     - tile, 4 networks, hold delay behind the fork, ``out_ready`` minimum -30 ps
+     - 9b73015 (clone)
+     - final, sign-off (PASS with the budgets of 07d349d), not recorded
+     - +7.7
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 router
+     - 3,769
+     - not read
+     - :doc:`tile4_runs`
    * - A4-1
      - top, 4 networks, 8 um channels
      - c79158d (working tree)
@@ -405,6 +417,18 @@ is routed. The last column links the record of each run that decided something.
      - 0 router
      - not read
      - 39,446
+     - :doc:`top4_runs`
+   * - A4-3x
+     - top, A4-3's route, ECO with tiles aligned by their mean
+     - 62d8fc2 (working tree)
+     - ECO routed, stopped before its database was written
+     - +10.3 (ECO)
+     - 0 (ECO)
+     - -10.2 (FF, ECO)
+     - 0
+     - 0 router
+     - not read
+     - not read
      - :doc:`top4_runs`
    * - R1
      - tile, release 1.0 rebuilt
