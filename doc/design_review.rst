@@ -142,10 +142,12 @@ scripts and run records, and the cases below were worked by arithmetic before it
        networks the pin script spread the four ready pins over 61.5 um.
      - minor
      - The four ready pins stand together in the middle of the north edge, and the tile's
-       ``out_ready`` budget is 540 ps (*Four-network derivative* in the specification). The
-       routed top needs about 560 to 575 ps there, so this boundary stands open.
-     - the ``out_ready`` paths at placement and after routing, runs T4-1 to T4-4, and the top's
-       ``out_ready`` paths in run A4-3
+       ``out_ready`` budget is 540 ps with a minimum 30 ps ahead of its mean (*Four-network
+       derivative* in the specification). The hold delay of the ready inputs lies behind the
+       fork to the clock-gate enables, and the top aligns the tiles by their mean register.
+     - the ``out_ready`` paths at placement and after routing, runs T4-1 to T4-5, the top's
+       ``out_ready`` paths in runs A4-3 (-35.0 ps) and A4-4 (met), and the boundary check on
+       A4-4 (521.7 of 540 ps)
    * - D5
      - The top's drop scales to about 1.94% against 2.0% with release 1.0's grid, and M7
        and M8 have almost no width left.

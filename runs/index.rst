@@ -430,6 +430,18 @@ is routed. The last column links the record of each run that decided something.
      - not read
      - not read
      - :doc:`top4_runs`
+   * - A4-4
+     - top, 4 networks, tiles aligned by their mean, views of T4-5
+     - b80a736, ECO at daf7ab1 (clone)
+     - final, sign-off (FAIL: hold at FF; not recorded)
+     - +4.0
+     - 0
+     - -4.6 (FF)
+     - 0
+     - 0 router
+     - 4,552
+     - 42,912
+     - :doc:`top4_runs`
    * - R1
      - tile, release 1.0 rebuilt
      - 15669ee

@@ -276,3 +276,114 @@ Its detailed route ended clean after 47 minutes with a peak of 37.7 GB, above A4
 run then stopped where it writes its database, with a Tcl error on the call that saves the stage
 (``wrong # args: should be "save_stage name"``), which the same script passed in A4-3. Its cause
 was not found, and A4-3x has no database and no sign-off.
+
+A4-4: tiles aligned by their mean, T4-5's views
+-----------------------------------------------
+
+A4-4 was built in a separate clone from commit b80a736 with the views of T4-5, through the tree,
+global and detailed route, and then through the ECO again at daf7ab1 after the first ECO stopped
+(below). Only the ECO's script changed between the two, so the stages before it are those of
+b80a736.
+
+The tree stage aimed the tile branches with T4-5's mean register arrival of 195.3 ps. The global
+route had no overflow, and its worst setup path ran from tile 7's ``in_ready`` to the pending flag
+logic at the middle, since the tiles now stand later::
+
+    flow: second global route usage and overflow H / V: 18.41% 0 / 0 / 0
+    flow: after repair at global route, slow corner: setup WNS -38.7 ps, TNS -91.3 ps; hold WNS -15.4 ps, TNS -371.0 ps
+
+The detailed route took 30 minutes, ended clean, and peaked at 34.7 GB (A4-3: 27.4 GB).
+
+The routed tiles again came 30 to 74 ps after the top's registers, so the ECO put four buffers at
+the root of the top's tree and one or two in front of each tile, as in A4-3, and the top's mean
+moved from 591.1 to 672.6 ps. Its setup repair then took the ``out_ready`` paths from -37.8 ps to
++10.6 ps by resizing 35 cells, and its hold repair left the fast corner at +2.8 ps after three
+delay cells on scan inputs of tile 0's input register::
+
+    flow: 4 buffers at the root: top flops at 672.6 ps late mean, aim 677.6 ps
+    flow: 3 hold endpoints given a delay cell, 0 left to the repair:
+    flow: after the repairs, slow corner: setup WNS 10.6 ps, TNS 0.0 ps; hold WNS 11.8 ps, TNS 0.0 ps
+    flow: after the repairs, fast corner: setup WNS 163.7 ps, TNS 0.0 ps; hold WNS 2.8 ps, TNS 0.0 ps
+
+The first ECO of A4-4 stopped at that hold step without a message in its log: the step read the
+timing paths that it had found before its first edit, which frees them, and the session crashed.
+The test on A4-3's ECO database then gave a segmentation fault at the same place. The step now
+takes the endpoints before any edit. The second ECO rerouted 31,860 nets with no violation left,
+and its route peaked at 41.7 GB, the highest of any top route of the derivative.
+
+The swap stage found the tiles within 5.8 ps of the top's mean and the port registers up to
+57.1 ps after it. The leaf step and the climbing step took 15 clock buffers to SLVT and brought the
+worst to 41.9 ps. The fast corner's hold in the functional mode then read -4.6 ps, which its swaps
+did not mend::
+
+    flow: clkbuf_leaf_7_tiles[4].input_stage/row_clk to BUFx8_ASAP7_75t_SL above 30 registers, worst offset 43.11 to 41.93 ps
+    flow: func mode, fast corner: hold WNS -4.6 ps, TNS -10.1 ps after 2 swaps
+    flow: setup at the slow corner: setup WNS 4.0 ps, TNS 0.0 ps
+
+The climbing step brings a group of registers sooner without reading hold, and paths that leave
+that group then see their capture flops later than before. This is a likely cause of the
+remaining miss, not a shown one.
+
+A4-4: sign-off, checks and IR maps
+----------------------------------
+
+``signoff run signoff/angora_aut4.toml`` on A4-4, with the macro report of T4-5's sign-off and the
+pending list of A4-3, not recorded, met setup and port skew and failed hold at FF on five scan
+paths of tile 0's input register::
+
+    fail pending/setup/func/SS: nothing fails under the pending row angora_aut4:slack:setup/func/SS: remove the row
+    fail hold/func/FF: -0.00457 ns (at least 0), tiles[0].input_stage/row_q[164]$_DFF_P_/QN to
+        tiles[0].input_stage/row_q[387]$_DFF_P_/SI; 5 of 11094 endpoints miss, by 0.01011 ns in all
+    fail pending/port_skew/*: nothing fails under the pending row angora_aut4:clocks:port_skew/*: remove the row
+    figures: ... power_mw=201.78 period_ns=0.943 setup_slack_ns=0.004007 hold_slack_ns=-0.00457 ...
+    SIGNOFF FAIL angora_aut4 (not signed off): 27 passed; failed: slack, clocks; open: record
+
+DRC, LVS, IR drop, routing, power, the benches, coverage, mutants, the levels and the outline goal
+pass. The rows of ``signoff/pending`` for setup, port skew and hold at TT were removed, and the
+hold row now gives A4-4's figure.
+
+The project's checks (``make -k checks VARIANT=4``) all pass on A4-4 with T4-5. The tile budgets
+now hold against the top's shares::
+
+    boundary: out_ready  top takes  521.7 ps of the   540 ps budget, margin   +3.3 ps at tiles[2].rotation_tile/out_ready[3]: pass
+    boundary: in_ready   top takes  603.9 ps of the   660 ps budget, margin  +41.1 ps at tiles[7].rotation_tile/in_ready: pass
+    boundary: rst_n      top takes  134.9 ps of the   155 ps budget, margin   +5.1 ps at tiles[1].rotation_tile/rst_n: pass
+    boundary: PASS
+
+Flat timing, the scan shift of all 72 chains, the four-state reset on RTL and netlists, the clock
+pin slew (top 53.2 / 41.5 / 39.4 ps at SS / TT / FF) and the measurements pass as well. The IR maps
+of the eight placements (``make ir-maps VARIANT=4``) pass::
+
+    ir maps: worst 1.368% on VDD at placement 0, tile grid 0.312% and 0.313% (VDD, VSS); limits 3.0% in all and 1.5% in the tile
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A4-3
+     - A4-4
+   * - setup, func SS (sign-off)
+     - -35.0 ps (``out_ready``)
+     - +4.0 ps
+   * - hold, FF (sign-off)
+     - -5.9 ps, 9 endpoints
+     - -4.6 ps, 5 endpoints
+   * - port skew
+     - 52.5 ps
+     - within 47.15 ps (41.9 ps in the flow)
+   * - top's register mean at SS
+     - 657.4 ps (ECO)
+     - 679.7 ps
+   * - boundary check
+     - fails ``in_ready`` (641.5 of 600 ps)
+     - passes
+   * - detailed route, ECO route (peak memory)
+     - 27.4 GB, 30.9 GB
+     - 34.7 GB, 41.7 GB
+   * - power at the workload
+     - 200.4 mW
+     - 201.8 mW
+
+Not done on A4-4: the recorded sign-off and the release bars, which wait for a clean run. A4-4's
+hold miss is the next fix: the climbing step of the swap stage must keep the hold of the paths that
+leave the group it brings sooner, or the ECO's delay cells must come after it.

@@ -31,12 +31,14 @@ settings whose release 1.0 values keep the scripts' behaviour (see the specifica
 *Four-network derivative*). Release 1.0's tile rebuilt at 15669ee equals A13 through global route
 (run R1). A full rebuild of release 1.0 at a later commit has not been run.
 
-The four-network derivative is **not signed off** and release 1.1 is not made. Its tile
-(`angora_tile4`) gives `SIGNOFF PASS` (27 checks, recorded) on development run T4-4, built in a
-working tree at commit e315651, not from a clean checkout. Its top (`angora_aut4`) is built
-on development run A4-3, routed to GDS, and fails sign-off at the `out_ready` boundary (below). The
-clean run of `make signoff4`, its project checks, IR maps and hand-off views, and the release bars
-are open (see *Release 1.1*).
+The four-network derivative is **not signed off** and release 1.1 is not made. Its latest
+development runs were built in a separate clone, not from one clean checkout: tile T4-5 (commit
+9b73015, with the budgets of 07d349d) gives `SIGNOFF PASS angora_tile4` (28 checks, not recorded),
+and top A4-4 (commits b80a736 and daf7ab1, views of T4-5) gives `SIGNOFF FAIL angora_aut4` on one
+item, hold at FF on 5 scan paths of tile 0's input register (-4.6 ps), with setup met (+4.0 ps) and
+port skew within its limit. Every project check, the eight IR maps and the tile budgets against the
+top pass on A4-4. The clean run of `make signoff4`, its record and the release bars are open (see
+*Release 1.1*).
 
 Three margins of A13 are small, and a change to the flow or the design should watch them:
 
@@ -52,31 +54,31 @@ Each figure names the run and the commit that made it. The runs are recorded in
 
 | Target | Limit | Release 1.0 (A13, 32c1c90) | Four-network derivative |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with the release bars | SIGNOFF PASS, 27 checks (T4-4, e315651, working tree) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF FAIL: 27 checks pass, slack, clocks (port skew) and record fail (A4-3, built at 323d970 in a working tree, not recorded) |
-| Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | +7.7 ps (func, SS) (T4-4) |
-| Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | +3.9 ps (FF) (T4-4) |
-| Setup, top, all modes and corners | >= 0 | +23.0 ps (func, SS); output setup +116.6 ps | -35.0 ps (func, SS), at the 32 `out_ready` pins of the tiles (A4-3) |
-| Hold, top, all modes and corners | >= 0 | +5.1 ps (func, FF); shift +5.7 ps | -5.9 ps (FF, func and shift), 9 scan paths of tile 1's input register (A4-3) |
-| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 52.2 ps | tile passes (T4-4); top not yet read |
-| Clock-pin slew at SS, TT and FF (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 57.6 / 52.2 / 50.9 ps | tile flow reports 54.9 / 45.8 / 43.2 ps (T4-4); check not run |
-| Port skew | at most 47.15 ps | tile 16.7 ps; top 42.75 ps | tile passes (T4-4); top 52.5 ps, 119 port registers over (A4-3) |
-| Flat timing across both levels | >= 0 | setup +152.8 ps (SS, func), hold +13.7 ps (FF) | not run |
-| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | in_ready 577.5 of 600 ps, in_data 170.9 of 200 ps, tiles -13.2 to +9.9 ps from the top's mean | not run |
-| Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | passes (T4-4) |
-| Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | VDD 1.83%, VSS 1.90% (A4-3, first sign-off run); trial on the placed top 1.89% and 1.96% at the tile pins |
-| IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | not run |
-| DRC and LVS | clean | clean at both levels (DRC on sign-off's sample of windows) | clean at both levels (T4-4, A4-3; DRC on sign-off's sample of windows) |
-| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | 0, 31.328, 62.656, 93.984, 25.312, 56.640, 87.968, 19.296 um (pitch 131.328 um) (A4-3) |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with the release bars | SIGNOFF PASS, 28 checks (T4-5, clone at 9b73015 with the budgets of 07d349d, not recorded) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF FAIL: 27 checks pass; slack fails on hold at FF, record open (A4-4, clone at b80a736 and daf7ab1, not recorded) |
+| Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | +7.7 ps (func, SS, reset to `in_ready`) (T4-5) |
+| Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | +2.0 ps (FF) (T4-5) |
+| Setup, top, all modes and corners | >= 0 | +23.0 ps (func, SS); output setup +116.6 ps | +4.0 ps (func, SS) (A4-4); A4-3 missed by 35.0 ps at the `out_ready` pins |
+| Hold, top, all modes and corners | >= 0 | +5.1 ps (func, FF); shift +5.7 ps | -4.6 ps (FF, func and shift), 5 scan paths of tile 0's input register (A4-4) |
+| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 52.2 ps | passes at both levels (T4-5, A4-4) |
+| Clock-pin slew at SS, TT and FF (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 57.6 / 52.2 / 50.9 ps | tile 51.8 / 44.5 / 42.3 ps; top 53.2 / 41.5 / 39.4 ps (A4-4) |
+| Port skew | at most 47.15 ps | tile 16.7 ps; top 42.75 ps | passes at both levels (T4-5; A4-4, 41.9 ps in the flow) |
+| Flat timing across both levels | >= 0 | setup +152.8 ps (SS, func), hold +13.7 ps (FF) | passes (A4-4) |
+| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | in_ready 577.5 of 600 ps, in_data 170.9 of 200 ps, tiles -13.2 to +9.9 ps from the top's mean | out_ready 521.7 of 540 ps, in_data 178.3 of 200 ps, rst_n 134.9 of 155 ps, in_ready 603.9 of 660 ps, tiles -4.7 to +6.9 ps (A4-4) |
+| Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | passes (T4-5) |
+| Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | passes (A4-4); A4-3 read VDD 1.83%, VSS 1.90% |
+| IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | worst 1.37% (VDD, placement 0), tile part at most 0.31% (A4-4) |
+| DRC and LVS | clean | clean at both levels (DRC on sign-off's sample of windows) | clean at both levels (T4-5, A4-4; DRC on sign-off's sample of windows) |
+| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | 0, 31.328, 62.656, 93.984, 25.312, 56.640, 87.968, 19.296 um (pitch 131.328 um) (A4-3, A4-4) |
 | Tile cells, synthesised | nearest 22,000 over 3 to 5 networks | 20,994 at 3 networks (21,244 after the address reset) | 26,696 (T4-1) |
 | Tile utilization and aspect | 52% at the scan swap, 2.4 | 52.4%, 2.33 (113.292 x 48.6 um) | 52.0%, 2.39 (125.28 x 53.73 um) (T4-1) |
-| Outline | release 1.0: tile 5,450 to 5,560 um2, top at most 68,000 um2; derivative: tile 6,600 to 6,900 um2, top at most 77,000 um2 | 5,506 um2; 67,315 um2 | 6,731 um2 (T4-4); 73,754 um2 (A4-3) |
-| Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; all 64 chains of the cluster shift | tile 8 of at most 462; top 8 of at most 462 (A4-3); shift check not run |
-| SLVT share | at most 25% of cells | tile 0.0%, top 0.2% | tile 0.0% (T4-4) |
+| Outline | release 1.0: tile 5,450 to 5,560 um2, top at most 68,000 um2; derivative: tile 6,600 to 6,900 um2, top at most 77,000 um2 | 5,506 um2; 67,315 um2 | 6,731 um2 (T4-5); 73,754 um2 (A4-4) |
+| Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; all 64 chains of the cluster shift | tile 8 of at most 462; top 8 of at most 462; all 72 chains of the cluster shift (A4-4) |
+| SLVT share | at most 25% of cells | tile 0.0%, top 0.2% | tile 0.0%, top 0.3% (A4-4) |
 | Latency, input pins to output pins | at most 4 cycles | 4 (top), 3 (tile) | 4 (top), 3 (tile), benches at commit c79158d |
-| Rows per network per cycle | at least 0.999 | 0.99988 | 0.99988 (T4-4 bench); four rows per cycle per tile |
-| Coverage, lines and branches | 90% | 100% at both levels | tile passes (T4-4) |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | tile passes (T4-4) |
+| Rows per network per cycle | at least 0.999 | 0.99988 | 0.99988 (benches of T4-5 and A4-4); four rows per cycle per tile |
+| Coverage, lines and branches | 90% | 100% at both levels | passes at both levels (T4-5, A4-4) |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | passes at both levels (T4-5, A4-4) |
 
 The table below gives the bump-to-cell IR drop of the eight tile placements at 1.25 times the
 workload's power (run A13, `make ir-maps`). The maps and the full table are in `runs/ir_maps/`.
@@ -127,25 +129,29 @@ It is not made yet. These items stand open:
 
 | Item | State |
 |---|---|
-| `angora_tile4` | `SIGNOFF PASS` (27 checks, recorded) on development run T4-4; not yet from a clean checkout |
-| `angora_aut4` | development run A4-3 routed to GDS; a first sign-off run fails setup at the 32 `out_ready` pins of the tiles (-35.0 ps), hold on 9 scan paths (-5.9 ps at FF) and port skew (52.5 ps against 47.15 ps); its other 27 checks pass, DRC and LVS among them (200.4 mW at the workload) |
-| Route memory | the derivative top's detailed route peaked at 27.4 GB and its ECO at 30.9 GB (A13: 42.6 and 34.0 GB) |
-| Project checks, IR maps and hand-off views of the derivative | not run |
+| `angora_tile4` | `SIGNOFF PASS` (28 checks) on development run T4-5, not recorded; T4-4 is the recorded run |
+| `angora_aut4` | development run A4-4 routed to GDS; sign-off fails hold at FF on 5 scan paths of tile 0's input register (-4.6 ps); setup (+4.0 ps), port skew, IR drop, DRC, LVS and the other checks pass (201.8 mW at the workload) |
+| Project checks of the derivative | pass on A4-4: scan shift of all 72 chains, four-state reset, flat timing, tile budgets against the top, clock-pin slew, measurements |
+| IR maps of the derivative's eight placements | pass on A4-4, worst 1.37% against 3%, tile part at most 0.31% |
+| Hand-off views of the derivative | being built on A4-4 when this was written; see `runs/top4_runs.rst` |
+| Route memory | the derivative top's detailed route peaked at 34.7 GB and its ECO at 41.7 GB in A4-4 (A13: 42.6 and 34.0 GB), so two top routes still cannot run side by side |
 | Clean `make signoff4 SIGNOFF_FLAGS=--record` and `--release` at both derivative levels | not run |
 | Clean rebuild of release 1.0 at the same commit, compared with A13 | not run |
 
-The derivative's misses stand in `signoff/pending` with their figures: the top's setup at the
-`out_ready` pins, its hold on scan paths of tile 1 and its port skew, and the project's checks, IR
-maps and hand-off views, which have not run on it. No row there concerns release 1.0.
+The derivative's misses stand in `signoff/pending` with their figures. No row there concerns
+release 1.0.
 
-The derivative's tile closes with thin margins: setup +7.7 ps and hold +3.9 ps at FF on T4-4, and
-a clock pin slew of 54.9 ps at SS in the flow's own report, against 60 ps.
+The `out_ready` boundary closed in A4-4. The top had aligned each tile by its latest register,
+42 ps after the mean register from which the tile's budgets count, and A4-3 missed setup at the
+`out_ready` pins by 35.0 ps. The derivative now aligns tiles by their mean, keeps hold buffers off
+the `out_ready` paths at the top, and takes their hold delay inside the tile behind the fork to
+its clock gates. The tile budgets of `in_ready` (660 ps) and the reset (155 ps) were derived again
+from A4-3's shares. The specification's *Four-network derivative* gives the derivation.
 
-The boundary on `out_ready` does not close. The tile meets an `out_ready` budget of 540 ps, but the
-routed top needs about 560 to 575 ps there: the hold delay that its `out_ready` ports need at FF
-does not fit in the setup that 540 ps leaves, and before its ECO A4-3 missed setup at the tile
-pins by up to 48.3 ps. The specification's *Four-network derivative* gives the figures and the
-next step (about 35 ps on the tile's paths from `out_ready` to its clock gate enables).
+The remaining hold miss follows the swap stage's new step that brings a late group of port
+registers sooner by SLVT clock buffers, which does not read hold on the paths that leave the group.
+The derivative's margins are thin: setup +4.0 ps at the top, hold +2.0 ps at FF in the tile, and
+`out_ready` and the reset 3.3 and 5.1 ps inside their budgets.
 
 ## Tools
 
