@@ -132,8 +132,8 @@ It is not made yet. These items stand open:
 | `angora_tile4` | `SIGNOFF PASS` (28 checks) on development run T4-5, not recorded; T4-4 is the recorded run |
 | `angora_aut4` | development run A4-4 routed to GDS; sign-off fails hold at FF on 5 scan paths of tile 0's input register (-4.6 ps); setup (+4.0 ps), port skew, IR drop, DRC, LVS and the other checks pass (201.8 mW at the workload) |
 | Project checks of the derivative | pass on A4-4: scan shift of all 72 chains, four-state reset, flat timing, tile budgets against the top, clock-pin slew, measurements |
-| IR maps of the derivative's eight placements | pass on A4-4, worst 1.37% against 3%, tile part at most 0.31% |
-| Hand-off views of the derivative | being built on A4-4 when this was written; see `runs/top4_runs.rst` |
+| IR maps of the derivative's eight placements | pass on A4-4, worst 1.37% against 3%, tile part at most 0.31% (maps and table in `runs/ir_maps4/`, written by `make record-ir-maps VARIANT=4 RUN=A4-4`) |
+| Hand-off views of the derivative | built on A4-4 by `make handoff VARIANT=4` (28 files in `build/handoff4`), constraints read back within 0.0044 ps |
 | Route memory | the derivative top's detailed route peaked at 34.7 GB and its ECO at 41.7 GB in A4-4 (A13: 42.6 and 34.0 GB), so two top routes still cannot run side by side |
 | Clean `make signoff4 SIGNOFF_FLAGS=--record` and `--release` at both derivative levels | not run |
 | Clean rebuild of release 1.0 at the same commit, compared with A13 | not run |
