@@ -385,11 +385,14 @@ of the eight placements (``make ir-maps VARIANT=4``) pass::
      - 201.8 mW
 
 ``make handoff VARIANT=4`` built the 28 hand-off files of both levels from A4-4 and T4-5 and read
-their constraints back within 0.0044 ps. A first attempt named a tile folder without the views
-that the top was built with and stopped at the abstract comparison, as it must::
+their constraints back within 0.0044 ps::
+
+    handoff:   angora_aut func FF: worst setup 161.6379 against 161.6379 ps, hold -4.5698 against -4.5698 ps, 37208 port slacks, largest difference 0.0002 ps
+
+A first attempt named a tile folder that did not hold the views the top was built with, and the
+hand-off stopped at its abstract comparison::
 
     handoff: FAIL the tile abstract differs from build/angora_tile4_t45/views/angora_tile.lef, which the cluster was built with
-    handoff:   angora_aut func FF: worst setup 161.6379 against 161.6379 ps, hold -4.5698 against -4.5698 ps, 37208 port slacks, largest difference 0.0002 ps
 
 The maps and table of the IR run are in ``runs/ir_maps4/`` (``make record-ir-maps VARIANT=4
 RUN=A4-4``).
