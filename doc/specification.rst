@@ -1010,7 +1010,9 @@ from 577.5 ps in release 1.0 to 641.5 ps, so the tile gets 660 ps. The reset rea
 ``in_ready`` through three gates in the tile (90.3 ps at SS in T4-5), so the reset and
 ``in_ready`` budgets together must leave that path its time. The reset's share is 132.4 ps,
 and its budget comes down to 155 ps. Both budgets cover the shares of A4-3 with the 15 ps
-allowance. The next top's shares are measured by ``make check-boundary``.
+allowance. On run A4-4, built with these budgets, ``make check-boundary`` reads 521.7 ps for
+``out_ready``, 603.9 ps for ``in_ready`` and 134.9 ps for the reset, and the tiles within 6.9 ps
+of the top's mean, so every budget holds with the allowance, ``out_ready`` by 3.3 ps.
 
 Configuration broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~
