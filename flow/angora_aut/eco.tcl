@@ -19,6 +19,10 @@ foreach inst [$block getInsts] {
     dict set locations [$inst getName] [$inst getLocation]
 }
 
+# Record the nets of the routed layout, which are the nets with extracted wires
+set routed_nets {}
+foreach net [$block getNets] { dict set routed_nets [$net getName] 1 }
+
 # Align the tile flops with the top flops before any repair
 # Hold and setup repair then see the boundary as it will stay. In run A6 the repairs ran against tiles
 # 45 to 75 ps early, and a hold buffer that they put on a tile's in_ready path cost 93 ps of output
@@ -267,28 +271,52 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # at -10.2 ps on scan inputs of tile 1's input register, and sign-off failed them by 5.9 ps. The
 # smallest delay cell that brings the pin to 3 ps of hold slack is kept, and only where the pin keeps
 # 20 ps of setup slack. Ports and pins without a net are left to the repair.
+# A net made by this ECO has no extracted wire in this session, so a register clocked through one reads
+# its clock too soon. In run A4-4 a scan input behind an ECO clock buffer read 9.1 ps of hold slack here
+# and 1.5 ps routed, and seven such pins failed sign-off at FF by up to 4.6 ps. Every data pin of a
+# register on such a clock net is therefore taken to 12 ps, the margin of the hold repair.
 if {$::env(TOP_HOLD_MEND) ni {0 1}} { utl::error FLW 930 "TOP_HOLD_MEND is 0 or 1, not $::env(TOP_HOLD_MEND)" }
 if {$::env(TOP_HOLD_MEND)} {
     unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
     set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+    set guard 12.0
     set mended 0
     set left {}
+
     # Take the endpoints before any edit, because an edit frees the timing paths and reading them then
     # crashed the session
-    set endpoints {}
+    set targets {}
     foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
             lappend left [get_full_name $pin]
         } else {
-            lappend endpoints $iterm
+            dict set targets $iterm 3.0
         }
     }
-    foreach iterm [lsort -unique $endpoints] {
+
+    # Add the data pins of registers clocked through a net of this ECO
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[dict exists $routed_nets [$net getName]] || [$net getSigType] ne "CLOCK"} continue
+        foreach clock_iterm [$net getITerms] {
+            set inst [$clock_iterm getInst]
+            if {![$clock_iterm isInputSignal] || [$inst isBlock] || ![[$inst getMaster] isSequential]} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+                set slack [get_property [sta_pin $iterm] slack_min]
+                if {$slack eq "" || $slack >= $guard} continue
+                dict set targets $iterm $guard
+                incr unrouted
+            }
+        }
+    }
+
+    dict for {iterm target} $targets {
         set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
         set pin [get_pins $name]
-        if {[get_property $pin slack_min] >= 0.0} continue
+        if {[get_property $pin slack_min] >= $target} continue
         if {[get_property $pin slack_max] < 20.0} {
             lappend left $name
             continue
@@ -301,14 +329,14 @@ if {$::env(TOP_HOLD_MEND)} {
         set pin [get_pins $name]
         foreach master $delay_cells {
             replace_cell [$cell getName] $master
-            if {[get_property $pin slack_min] >= 3.0 || [get_property $pin slack_max] < 20.0} break
+            if {[get_property $pin slack_min] >= $target || [get_property $pin slack_max] < 20.0} break
         }
         if {[get_property $pin slack_max] < 20.0} { replace_cell [$cell getName] [lindex $delay_cells 0] }
         incr mended
-        progress [format "%s: %s in front, hold slack %.1f ps, setup slack %.1f ps" $name \
-            [lindex [split [[$cell getMaster] getName] _] 0] [get_property $pin slack_min] [get_property $pin slack_max]]
+        progress [format "%s: %s in front, hold slack %.1f ps against %.0f ps, setup slack %.1f ps" $name \
+            [lindex [split [[$cell getMaster] getName] _] 0] [get_property $pin slack_min] $target [get_property $pin slack_max]]
     }
-    progress "$mended hold endpoints given a delay cell, [llength $left] left to the repair: [lrange $left 0 4]"
+    progress "$mended hold endpoints given a delay cell ($unrouted pins clocked through nets of this ECO under $guard ps), [llength $left] left to the repair: [lrange $left 0 4]"
     set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 }
 report_corner_slack "after the repairs"
