@@ -1120,6 +1120,7 @@ a buffer of their own, so that the hold delay of the valid flops lies on their b
 ``TOP_TILE_REFERENCE`` aligns each tile by the mean clock arrival of its registers, which the
 view of each corner writes beside it, instead of by its latest register. ``TOP_READY_HOLD``
 keeps hold buffers off the paths from the ``out_ready`` ports to the tiles. ``TOP_HOLD_MEND``
-gives each hold endpoint that the ECO's repair leaves a delay cell of its own, and
-``TOP_SKEW_CLIMB`` lets the swap stage take clock buffers above the latest port registers to
-SLVT. Release 1.0 keeps its settings, so that its layout stays as released.
+gives each hold endpoint that the ECO's repair leaves a delay cell of its own, and takes the data
+pins of registers clocked through a net that the ECO made to 12 ps, because such a net has no
+extracted wire in the ECO's session. ``TOP_SKEW_CLIMB``
+lets the swap stage take clock buffers above the latest port registers to SLVT. Release 1.0 keeps its settings, so that its layout stays as released.

@@ -320,9 +320,8 @@ did not mend::
     flow: func mode, fast corner: hold WNS -4.6 ps, TNS -10.1 ps after 2 swaps
     flow: setup at the slow corner: setup WNS 4.0 ps, TNS 0.0 ps
 
-The climbing step brings a group of registers sooner without reading hold, and paths that leave
-that group then see their capture flops later than before. This is a likely cause of the
-remaining miss, not a shown one.
+The climbing step was suspected at first, but the miss is older than the swap stage (see the
+cause below).
 
 A4-4: sign-off, checks and IR maps
 ----------------------------------
@@ -397,6 +396,37 @@ hand-off stopped at its abstract comparison::
 The maps and table of the IR run are in ``runs/ir_maps4/`` (``make record-ir-maps VARIANT=4
 RUN=A4-4``).
 
-Not done on A4-4: the recorded sign-off and the release bars, which wait for a clean run. A4-4's
-hold miss is the next fix: the climbing step of the swap stage must keep the hold of the paths that
-leave the group it brings sooner, or the ECO's delay cells must come after it.
+Not done on A4-4: the recorded sign-off and the release bars, which wait for a clean run.
+
+A4-4: cause of the hold miss
+----------------------------
+
+The swap stage's hold script, run alone at the fast corner on A4-4's ECO database and on its tile
+offset database, reads the same -4.6 ps as after the climbing step, so the swaps did not make the
+miss::
+
+    flow: reading build/angora_aut4/5_3_eco.odb at the fast corner, mode func
+    flow: func mode, fast corner: hold WNS -4.6 ps, TNS -11.8 ps before the swaps
+
+All seven failing endpoints, and nine of the next ten, are scan inputs of row flops whose clock
+pin sits on a net that the ECO made, behind the buffers with which it delays early register
+groups. The scan input is fed straight from the previous flop of the chain, on a leaf 66 ps
+earlier at FF::
+
+    tiles[0].input_stage/row_q[164]$_DFF_P_/CLK   360.8 ps  (clkbuf_leaf_8, launch)
+    eco_clock_skew32800/Y (BUFx8_ASAP7_75t_L)     418.2 ps
+    tiles[0].input_stage/row_q[387]$_DFF_P_/CLK   427.0 ps  (capture, 30.6 ps slew, 8.8 ps of wire)
+                                                   -4.6   slack (VIOLATED)
+
+The ECO reads the routed extraction before it edits anything, so every net it makes has no wire
+in its own session, and the clock behind a new buffer reads too soon. Of the three scan inputs it
+mended, ``row_q[246]`` read 9.1 ps there and 1.5 ps routed. The others failed by too little to be
+seen. The mend now also takes every data pin of a register clocked through a net of the ECO to
+12 ps, the hold repair's margin. On A4-4's detailed route database, the ECO's session up to its
+repairs (not routed) takes 17 such pins, all seven failing ones among them::
+
+    flow: tiles\[0\].input_stage/row_q\[387\]$_DFF_P_/SI: HB1xp67 in front, hold slack 15.2 ps against 12 ps, setup slack 808.7 ps
+    flow: 17 hold endpoints given a delay cell (17 pins clocked through nets of this ECO under 12.0 ps), 0 left to the repair:
+    flow: after the repairs, fast corner: setup WNS 163.7 ps, TNS 0.0 ps; hold WNS 4.0 ps, TNS 0.0 ps
+
+The routed result of this change is the next clean run's.
