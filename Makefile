@@ -41,6 +41,7 @@ TILE_READY_PINS := $(if $(VARIANT),middle,grouped)
 TILE_WIRES_FIRST := $(if $(VARIANT),1,0)
 TILE_ECO_SETUP := $(if $(VARIANT),1,0)
 TILE_READY_HOLD := $(if $(VARIANT),fork,pin)
+TILE_HOLD_REMOVAL := $(if $(VARIANT),reconnect,merge)
 TOP_CHANNEL := $(if $(VARIANT),6,8)
 TOP_FLAG_LEAD := $(if $(VARIANT),0,25)
 TOP_TILE_BRANCH := $(if $(VARIANT),buffered,plain)
@@ -51,7 +52,7 @@ TOP_READY_HOLD := $(if $(VARIANT),free,repaired)
 TOP_HOLD_MEND := $(if $(VARIANT),1,0)
 TOP_SKEW_CLIMB := $(if $(VARIANT),1,0)
 TILE_SETTINGS := TILE_READY_PINS=$(TILE_READY_PINS) TILE_WIRES_FIRST=$(TILE_WIRES_FIRST) TILE_ECO_SETUP=$(TILE_ECO_SETUP) \
-	TILE_READY_HOLD=$(TILE_READY_HOLD)
+	TILE_READY_HOLD=$(TILE_READY_HOLD) TILE_HOLD_REMOVAL=$(TILE_HOLD_REMOVAL)
 TOP_SETTINGS := TOP_CHANNEL=$(TOP_CHANNEL) TOP_FLAG_LEAD=$(TOP_FLAG_LEAD) TOP_TILE_BRANCH=$(TOP_TILE_BRANCH) \
 	TOP_FENCE_ENTRY=$(TOP_FENCE_ENTRY) TOP_RAIL_CUT_PITCH=$(TOP_RAIL_CUT_PITCH) TOP_TILE_REFERENCE=$(TOP_TILE_REFERENCE) \
 	TOP_READY_HOLD=$(TOP_READY_HOLD) TOP_HOLD_MEND=$(TOP_HOLD_MEND) \
@@ -147,7 +148,7 @@ $(TILE)/13_fill.spef: $(TILE)/13_fill.odb flow/angora_tile/extract.tcl
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ $(TILE_ENV) $(OPENROAD_RUN) -log $(TILE)/logs/13_fill_extract.log flow/angora_tile/extract.tcl | grep '^flow:'
 
 $(eval $(call tile_stage,14_eco,eco,$(TILE)/13_fill.odb,$(TILE)/13_fill.spef flow/common/reports.tcl $(TILE_SDC) $(TILE)/stamps/setting_TILE_WIRES_FIRST \
-	$(TILE)/stamps/setting_TILE_ECO_SETUP))
+	$(TILE)/stamps/setting_TILE_ECO_SETUP $(TILE)/stamps/setting_TILE_HOLD_REMOVAL))
 $(TILE)/stamps/14_eco: $(TILE)/13_fill.spef
 
 # Final database, DEF and netlist

@@ -87,9 +87,35 @@ remove_fillers
 global_route -start_incremental
 
 # Remove the hold buffers
-# Call remove_buffers only with a list, because without names it removes all buffers.
-if {[llength $removals]} {
+# Call remove_buffers only with a list, because without names it removes all buffers. Where
+# TILE_HOLD_REMOVAL is reconnect, each buffer is deleted and its loads are moved to its input net
+# instead. The global route then routes the joined net again, whereas remove_buffers joins the routes
+# of the two nets, and on the derivative's first clean run that join stopped the stage with GRT-0703
+# on three of eight buffers.
+if {$::env(TILE_HOLD_REMOVAL) ni {merge reconnect}} {
+    utl::error FLW 933 "TILE_HOLD_REMOVAL is merge or reconnect, not $::env(TILE_HOLD_REMOVAL)"
+}
+if {[llength $removals] && $::env(TILE_HOLD_REMOVAL) eq "merge"} {
     remove_buffers {*}$removals
+}
+if {$::env(TILE_HOLD_REMOVAL) eq "reconnect"} {
+    foreach name $removals {
+        set inst [$block findInst $name]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+        }
+        if {[llength [$output getBTerms]] > 0} { utl::error FLW 933 "$name drives a port and is not removed" }
+        odb::dbInst_destroy $inst
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbNet_destroy $output
+        progress "removed $name, [llength $loads] loads moved to [$input getName]"
+    }
 }
 
 # Move the far half of each slow net's loads behind a new buffer at their centre
