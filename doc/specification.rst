@@ -1098,6 +1098,7 @@ Setting                    Release 1.0  Derivative    Read by
 ``TILE_WIRES_FIRST``       0            1             tile ECO and final reports
 ``TILE_ECO_SETUP``         0            1             tile ECO
 ``TILE_READY_HOLD``        pin          fork          tile hold repair and global route
+``TILE_HOLD_REMOVAL``      merge        reconnect     tile ECO
 ``TOP_CHANNEL``            8            6             top floorplan
 ``TOP_FENCE_ENTRY``        nearest      spread        top global placement
 ``TOP_RAIL_CUT_PITCH``     default      0.144         top grid
@@ -1117,6 +1118,10 @@ much more slack than sign-off (run T4-2). ``TILE_ECO_SETUP`` lets the tile's ECO
 swap cells for setup before it routes again. ``TILE_READY_HOLD`` keeps hold buffers off
 every net from a ready input to a clock-gate enable and gives the other loads of those nets
 a buffer of their own, so that the hold delay of the valid flops lies on their branches.
+``TILE_HOLD_REMOVAL`` sets how the tile's ECO removes a hold buffer from a near-failing setup
+path. With ``merge`` the removal joins the global routes of the two nets, which stopped the
+derivative's ECO with GRT-0703, and with ``reconnect`` the buffer is deleted, its loads move to its
+input net, and the joined net is routed again.
 ``TOP_TILE_REFERENCE`` aligns each tile by the mean clock arrival of its registers, which the
 view of each corner writes beside it, instead of by its latest register. ``TOP_READY_HOLD``
 keeps hold buffers off the paths from the ``out_ready`` ports to the tiles. ``TOP_HOLD_MEND``
