@@ -67,22 +67,6 @@ if {$clock_tree} {
     puts "A tile clock net reaches $widest pins without a tree, clock ideal"
 }
 
-# Write the mean clock arrival of the registers, leaving out the clock gates
-# The tile's port budgets count from this mean, and the top can align each tile by it.
-set arrivals {}
-if {$clock_tree} {
-    foreach pin [all_registers -clock_pins] {
-        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival ne ""} { lappend arrivals $arrival }
-    }
-}
-set mean [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
-set handle [open $views/angora_tile_$corner.mean w]
-puts $handle [format %.3f $mean]
-close $handle
-puts [format "Mean register clock arrival %.1f ps over %d registers" $mean [llength $arrivals]]
-
 # Write the view
 set view $views/angora_tile_$corner.lib
 write_timing_model -library_name angora_tile_$corner -cell_name angora_tile $view
@@ -104,3 +88,21 @@ if {!$clock_tree} {
     puts "Clock tree path set to zero"
 }
 puts "Wrote $view"
+
+# Write the mean clock arrival of the registers, leaving out the clock gates
+# The tile's port budgets count from this mean, and the top can align each tile by it. The mean is read
+# after the view is written, because a view written after these arrival queries gave every output arc
+# 9 to 13 ps more at SS than one written first (release 1.0's tile of run A13).
+set arrivals {}
+if {$clock_tree} {
+    foreach pin [all_registers -clock_pins] {
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+}
+set mean [expr {[llength $arrivals] ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
+set handle [open $views/angora_tile_$corner.mean w]
+puts $handle [format %.3f $mean]
+close $handle
+puts [format "Mean register clock arrival %.1f ps over %d registers" $mean [llength $arrivals]]
