@@ -209,3 +209,28 @@ attributes, and the DEF written from the placed (``8_detail_place``) and the glo
     flow: setup WNS -0.8 ps, TNS -0.8 ps, hold WNS 12.2 ps, paths in reports/11_global_route_timing.rpt
 
 Detailed routing, the ECO and sign-off were not run, and neither was release 1.0's top.
+
+R2: release 1.0's views of A13's tile
+-------------------------------------
+
+Release 1.0 was built again in a fresh clone at 95d3b41, first through the tile and the top's global
+route (``make tile-final tile-views`` and ``make top-route-global``). The tile's ECO DEF, final DEF and
+netlist equal A13's byte for byte, the top's synthesised netlist differs from A13's only in the
+checkout path of its source attributes, and the DEF written from the top's global route database
+equals A13's. The tile's Liberty views did not. Every output arc read more than in A13's views, by
+8.7 to 12.8 ps on the clock-to-output arcs and about 11 ps on the four combinational arcs at SS,
+while the constraint arcs and the transitions were unchanged::
+
+    <           values("73.11443,77.36831,85.06057,99.87241,129.23697,187.85762,304.96301");
+    >           values("84.75073,89.00461,96.69688,111.50872,140.87328,199.49393,316.59930");
+
+The difference came from the derivative's change that writes the registers' mean clock arrival
+beside each view. Its arrival queries ran before ``write_timing_model``, and a view written in the
+same session after them reads those arcs higher. The same script with the queries moved after the
+view wrote A13's SS view byte for byte. The view script now writes the mean after the view. At
+9c3d0db the three corner views and the abstract equal A13's byte for byte, and the means are
+unchanged (190.218, 116.824 and 143.022 ps at SS, FF and TT). The top's tree stage, the first stage
+that reads the views, gave the same database as before, so its global route was not run again.
+
+The derivative's development runs T4-5 and A4-4 and the first start of the clean run were made
+with views written after the queries. Its clean run reads views written first.
