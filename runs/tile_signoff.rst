@@ -232,5 +232,5 @@ view wrote A13's SS view byte for byte. The view script now writes the mean afte
 unchanged (190.218, 116.824 and 143.022 ps at SS, FF and TT). The top's tree stage, the first stage
 that reads the views, gave the same database as before, so its global route was not run again.
 
-The derivative's development runs T4-5 and A4-4 and the first start of the clean run were made
-with views written after the queries. Its clean run reads views written first.
+The derivative's development run A4-4 was built with views written after the queries. Its clean
+run reads views written first.
