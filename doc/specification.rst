@@ -1109,6 +1109,7 @@ Setting                    Release 1.0  Derivative    Read by
 ``TOP_READY_HOLD``         repaired     free          top global route and ECO
 ``TOP_HOLD_MEND``          0            1             top ECO
 ``TOP_SKEW_CLIMB``         0            1             top swap stage
+``TOP_SETUP_SWAP``         0            1             top swap stage
 =========================  ===========  ============  =======================================
 
 ``TILE_WIRES_FIRST`` reads the extraction before the constraints. The port budgets count
@@ -1128,4 +1129,6 @@ keeps hold buffers off the paths from the ``out_ready`` ports to the tiles. ``TO
 gives each hold endpoint that the ECO's repair leaves a delay cell of its own, and takes the data
 pins of registers clocked through a net that the ECO made to 12 ps, because such a net has no
 extracted wire in the ECO's session. ``TOP_SKEW_CLIMB``
-lets the swap stage take clock buffers above the latest port registers to SLVT. Release 1.0 keeps its settings, so that its layout stays as released.
+lets the swap stage take clock buffers above the latest port registers to SLVT.
+``TOP_SETUP_SWAP`` lets the same stage take data path cells of a routed setup path that still fails
+to SLVT, where their outputs keep 30 ps of hold slack at SS. Release 1.0 keeps its settings, so that its layout stays as released.

@@ -232,6 +232,54 @@ dict for {name net} $leaves {
 }
 progress "$sharpened leaf buffers to SLVT for clock slew"
 
+# Take data path cells of the failing setup paths to SLVT, where TOP_SETUP_SWAP is 1
+# The ECO repairs setup against its own estimate of the wires it changes. In the derivative's first
+# clean run the routed top read -1.8 ps on the configuration broadcast into the steering's ready flag,
+# a path with three hold buffers. A swap keeps the routed layout. A cell is taken only where its output
+# keeps 30 ps of hold slack at this corner, and the swap is kept if the endpoint gains and the worst
+# setup slack does not fall. The hold stage that follows reads the fast corner.
+if {$::env(TOP_SETUP_SWAP) ni {0 1}} { utl::error FLW 934 "TOP_SETUP_SWAP is 0 or 1, not $::env(TOP_SETUP_SWAP)" }
+set setup_target 3.0
+set hold_floor 30.0
+set sped 0
+if {$::env(TOP_SETUP_SWAP)} {
+    # Keep only the endpoints, because a swap frees the paths found before it
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 100 -endpoint_path_count 1] {
+        lappend endpoints [get_full_name [get_property $path endpoint]]
+    }
+    foreach endpoint $endpoints {
+        set cells {}
+        foreach point [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0] points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell] != 1} continue
+            lappend cells [list [get_full_name $cell] [get_full_name $pin]]
+        }
+        foreach entry $cells {
+            lassign $entry cell output
+            set before [get_property [get_pins $endpoint] slack_max]
+            if {$before >= $setup_target} break
+            set master [get_property [get_cells $cell] ref_name]
+            if {![regexp {^(.*)_ASAP7_75t_L$} $master -> base]} continue
+            set hold [get_property [get_pins $output] slack_min]
+            if {$hold eq "" || $hold < $hold_floor} continue
+            set worst [sta::worst_slack -max]
+            replace_cell $cell ${base}_ASAP7_75t_SL
+            set after [get_property [get_pins $endpoint] slack_max]
+            if {$after > $before + 0.1 && [sta::worst_slack -max] >= $worst - 0.01} {
+                incr sped
+                progress [format "%s: %s to %s_ASAP7_75t_SL, setup slack %.1f to %.1f ps, hold slack %.1f ps at SS" \
+                    $endpoint $cell $base $before $after $hold]
+            } else {
+                replace_cell $cell $master
+            }
+        }
+    }
+    progress "$sped data path cells to SLVT on failing setup paths"
+}
+
 unset_case_analysis [get_ports test_mode]
 progress [format "worst register %.2f ps from the mean after %d swaps; setup WNS %.1f ps" [worst_offset] $swaps \
     [expr {[sta::worst_slack_cmd max] * 1e12}]]

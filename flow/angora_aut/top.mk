@@ -156,10 +156,10 @@ TOP_HOLD_SCRIPTS := $(TOP_FLOW)/tile_offset.tcl $(TOP_FLOW)/port_skew.tcl $(TOP_
 TOP_SETUP_ENV = $(TOP_ENV) FLOW_SDC=constraints/angora_aut_func.sdc
 
 $(TOP)/stamps/5_4_fast_hold: $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TILE_VIEWS)/angora_tile_SS.mean \
-		$(TOP)/stamps/setting_TOP_TILE_REFERENCE $(TOP)/stamps/setting_TOP_SKEW_CLIMB FORCE
+		$(TOP)/stamps/setting_TOP_TILE_REFERENCE $(TOP)/stamps/setting_TOP_SKEW_CLIMB $(TOP)/stamps/setting_TOP_SETUP_SWAP FORCE
 	@$(STAMP) $@ $(TOP)/5_3_eco.odb $(TOP)/5_3_eco.spef $(TOP_HOLD_SCRIPTS) $(TOP_FLOW)/session.tcl $(TOP_SDC) \
 		$(TILE_VIEWS)/angora_tile_SS.lib $(TILE_VIEWS)/angora_tile_FF.lib $(TILE_VIEWS)/angora_tile_SS.mean \
-		$(TOP)/stamps/setting_TOP_TILE_REFERENCE $(TOP)/stamps/setting_TOP_SKEW_CLIMB
+		$(TOP)/stamps/setting_TOP_TILE_REFERENCE $(TOP)/stamps/setting_TOP_SKEW_CLIMB $(TOP)/stamps/setting_TOP_SETUP_SWAP
 
 $(TOP)/5_4_fast_hold.odb: $(TOP)/stamps/5_4_fast_hold
 	@echo "top: 5_4_fast_hold"
