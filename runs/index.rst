@@ -454,3 +454,51 @@ is routed. The last column links the record of each run that decided something.
      - 3,114
      - 26,702
      - :doc:`tile_signoff`
+   * - T4-6
+     - tile, 4 networks, clean derivative run
+     - c53bc4e, views at 9c3d0db (clean clone)
+     - final, sign-off (PASS, recorded; release bars PASS)
+     - +14.6
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 router
+     - 3,746
+     - 32,215
+     - :doc:`tile4_runs`
+   * - A4-5
+     - top, 4 networks, clean derivative run, ECO mend for its own clock nets
+     - c53bc4e, views at 9c3d0db (clean clone)
+     - final, sign-off (FAIL: setup -1.8 ps on one path; recorded)
+     - -1.8
+     - -1.8
+     - +0.17 (FF)
+     - 0
+     - 0 router
+     - 4,613
+     - 43,781
+     - :doc:`top4_runs`
+   * - A4-5b
+     - top, A4-5's routed database through the swap stage's setup step
+     - e0e6d4e (copy of A4-5's build)
+     - final, sign-off (every check passes over two runs; not recorded)
+     - +6.8
+     - 0
+     - +0.17 (FF)
+     - 0
+     - not routed again
+     - 4,613
+     - 43,781
+     - :doc:`top4_runs`
+   * - R2
+     - tile and top, release 1.0 rebuilt
+     - 95d3b41, views at 9c3d0db
+     - top global route, DEF equal to A13; tile final, DEF and netlist equal to A13
+     - not read
+     - not read
+     - not read
+     - 0
+     - not routed
+     - 3,114
+     - 26,702
+     - :doc:`tile_signoff`

@@ -17,6 +17,24 @@ angora_aut,setup_slack_ns,0.023001
 angora_aut,synth_cells,8364
 angora_aut,timed_endpoints,44368
 angora_aut,wire_length_um,245659
+angora_aut4,bench_cycles,8216
+angora_aut4,bench_latency_cycles,4
+angora_aut4,bench_networks,4
+angora_aut4,bench_rows_per_cycle,3.99951
+angora_aut4,cell_area_um2,4613.46
+angora_aut4,core_area_um2,71337.5
+angora_aut4,die_area_um2,73753.8
+angora_aut4,excepted_endpoints,4
+angora_aut4,exceptions,8
+angora_aut4,hold_slack_ns,0.000168
+angora_aut4,max_delays_ns,5.47
+angora_aut4,period_ns,0.943
+angora_aut4,power_mw,200.537
+angora_aut4,rows_per_network_cycle,0.999877
+angora_aut4,setup_slack_ns,-0.001793
+angora_aut4,synth_cells,8692
+angora_aut4,timed_endpoints,51856
+angora_aut4,wire_length_um,301631
 angora_tile,bench_cycles,8210
 angora_tile,bench_latency_cycles,3
 angora_tile,bench_networks,3
@@ -38,16 +56,16 @@ angora_tile4,bench_cycles,8210
 angora_tile4,bench_latency_cycles,3
 angora_tile4,bench_networks,4
 angora_tile4,bench_rows_per_cycle,3.99951
-angora_tile4,cell_area_um2,3770.14
+angora_tile4,cell_area_um2,3746.35
 angora_tile4,core_area_um2,6349.3
 angora_tile4,die_area_um2,6731.29
 angora_tile4,excepted_endpoints,0
 angora_tile4,exceptions,2
-angora_tile4,hold_slack_ns,0.003873
+angora_tile4,hold_slack_ns,0.002191
 angora_tile4,period_ns,0.943
-angora_tile4,power_mw,20.9719
+angora_tile4,power_mw,20.7799
 angora_tile4,rows_per_network_cycle,0.999877
-angora_tile4,setup_slack_ns,0.007658
+angora_tile4,setup_slack_ns,0.014551
 angora_tile4,synth_cells,26696
 angora_tile4,timed_endpoints,18500
-angora_tile4,wire_length_um,223418
+angora_tile4,wire_length_um,218032

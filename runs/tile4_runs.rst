@@ -207,3 +207,61 @@ path is that reset path::
      - 20.96 mW
 
 Hold at FF fell to +2.0 ps, on a path between registers that the change did not touch.
+
+T4-6: the tile of the clean derivative run
+------------------------------------------
+
+T4-6 is the tile of ``make signoff4 SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build
+folder. The first start, at 7068107, stopped in the tile's ECO while it removed the eight hold
+buffers on the valid flops' setup paths::
+
+    flow: net net4044 with 54 pins reaches 308.8 ps of slew
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+``remove_buffers`` joins the global routes of the buffer's two nets, and the join failed on three of
+the eight buffers when each was tried alone. T4-5 had been signed off against the final budgets
+(``in_ready`` 660 ps, reset 155 ps) but built with earlier ones, so this layout had not been built
+before. The derivative's ECO now deletes each
+buffer and moves its loads to the buffer's input net, and the incremental global route then routes
+that net again (``TILE_HOLD_REMOVAL``). On the stopped run's database the new form removed all eight
+and routed with no violation.
+
+The run was started again from an empty build folder at c53bc4e. Before its tile views were written,
+the checkout was brought to 9c3d0db, whose only change to a build input is the order of the view
+script (R2 in the tile's run record of release 1.0). The tile's stages read no file that changed.
+
+.. code-block:: text
+
+    flow: mid cut: at most 44.8% of free horizontal tracks, congestion map mean 75.5% and highest 97.1%
+    flow: 11_global_route at SS: setup WNS 12.5 ps, hold WNS 26.4 ps
+    flow: 14_eco_before at SS: setup WNS 2.8 ps, hold WNS 27.3 ps
+    flow: removed hold8238, 1 loads moved to _04264_
+    flow: 14_eco_resized at SS: setup WNS 14.8 ps, hold WNS 27.3 ps
+    flow: final at FF: setup WNS 50.7 ps, hold WNS 2.2 ps
+
+The detailed route took 15 minutes and peaked at 7.6 GB with the ECO. The recorded sign-off passed::
+
+    figures: ... power_mw=20.78 period_ns=0.943 setup_slack_ns=0.014551 hold_slack_ns=0.002191 ...
+    SIGNOFF PASS angora_tile4: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - T4-5
+     - T4-6
+   * - setup, func SS (sign-off)
+     - +7.7 ps
+     - +14.6 ps
+   * - hold, FF (sign-off)
+     - +2.0 ps
+     - +2.2 ps
+   * - cell area
+     - 3,770.1 um2
+     - 3,746.4 um2
+   * - power at the workload
+     - 20.96 mW
+     - 20.78 mW
+   * - recorded
+     - no
+     - yes, ``runs/signoff.csv``

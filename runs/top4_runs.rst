@@ -430,3 +430,120 @@ repairs (not routed) takes 17 such pins, all seven failing ones among them::
     flow: after the repairs, fast corner: setup WNS 163.7 ps, TNS 0.0 ps; hold WNS 4.0 ps, TNS 0.0 ps
 
 The routed result of this change is the next clean run's.
+
+A4-5: the top of the clean derivative run
+-----------------------------------------
+
+A4-5 is the top of the clean run whose tile is T4-6 (started at c53bc4e, with the view script of
+9c3d0db). Its stages before the ECO repeat A4-4's pattern. The global route had no overflow, and
+the routed tiles again stood later than the tree stage's estimate, so the ECO put three buffers at
+the root and one or two in front of six tiles::
+
+    flow: second global route usage and overflow H / V: 18.41% 0 / 0 / 0
+    flow: after repair at global route, slow corner: setup WNS -33.2 ps, TNS -60.1 ps; hold WNS -4.8 ps, TNS -40.8 ps
+    flow: 3 buffers at the root: top flops at 651.2 ps late mean, aim 656.2 ps
+    flow: 9 hold endpoints given a delay cell (6 pins clocked through nets of this ECO under 12.0 ps), 0 left to the repair:
+    flow: after the repairs, slow corner: setup WNS 10.2 ps, TNS 0.0 ps; hold WNS 23.9 ps, TNS 0.0 ps
+    flow: after the repairs, fast corner: setup WNS 162.4 ps, TNS 0.0 ps; hold WNS 0.2 ps, TNS 0.0 ps
+
+The detailed route took 46 minutes and peaked at 32.3 GB. The ECO rerouted 32,804 nets in 58 minutes
+with a peak of 37.8 GB and no violation left.
+
+The hold mend held after routing. The swap stage read the fast corner at +0.2 ps in the functional
+mode and +8.1 ps in shift, and sign-off passed hold at every corner. Setup did not hold: the ECO
+read +10.2 ps before its route, and the routed top read -3.3 ps on one path, which the trunk steps
+of the swap stage brought to -1.8 ps. Sign-off failed it by the same amount::
+
+    fail setup/func/SS: -0.001793 ns (at least 0), cfg_tiles[5] to steering/ready_q$_DFF_P_/D; 1 of 11095 endpoints miss, by 0.001793 ns in all
+
+The path is a configuration broadcast into the steering's ready flag (finding D2). It carries three
+hold buffers, two of them from the ECO's hold repair, and its flag is clocked 82 ps ahead of the port
+registers' mean::
+
+    cfg_tiles[5] (in)                       1126.0 ps
+    hold34809/Y (HB4xp67_ASAP7_75t_L)         83.4 ps
+    input142/Y (BUFx2_ASAP7_75t_L)            31.5 ps
+    steering/_145_/Y (OR5x1_ASAP7_75t_L)      52.5 ps
+    steering/hold34810/Y (HB4xp67_ASAP7_75t_L) 84.8 ps
+    steering/_150_/Y (AOI21x1_ASAP7_75t_L)    18.1 ps
+    hold27509/Y (HB4xp67_ASAP7_75t_L)         62.1 ps
+    steering/ready_q$_DFF_P_/D              1458.4 ps  (required 1456.6 ps)
+
+The other 28 checks of A4-5's sign-off pass, among them hold at FF (+0.17 ps), port skew, DRC, LVS
+and IR drop. The run recorded its figures in ``runs/signoff.csv`` although it failed::
+
+    figures: ... power_mw=200.54 period_ns=0.943 setup_slack_ns=-0.001793 hold_slack_ns=0.000168 ...
+    SIGNOFF FAIL angora_aut4 (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every project check passes on the same build. The tile budgets hold against the top's shares, with
+``out_ready`` again the closest::
+
+    boundary: out_ready  top takes  521.3 ps of the   540 ps budget, margin   +3.7 ps at tiles[7].rotation_tile/out_ready[2]: pass
+    boundary: in_ready   top takes  589.2 ps of the   660 ps budget, margin  +55.8 ps at tiles[7].rotation_tile/in_ready: pass
+    boundary: rst_n      top takes  122.8 ps of the   155 ps budget, margin  +17.2 ps at tiles[7].rotation_tile/rst_n: pass
+    scan: PASS angora_aut: 72 chains, longest 462 flops, every stage inverts
+    flat: PASS final, 6_final.odb and 6_final.odb: setup at SS and hold at SS and FF across the tile boundary in both modes
+    ir maps: worst 1.353% on VDD at placement 0, tile grid 0.293% and 0.304% (VDD, VSS); limits 3.0% in all and 1.5% in the tile
+
+The clock pin slew reads 51.1, 41.6 and 41.3 ps at the top (SS, TT, FF) and 54.2, 45.3 and 42.0 ps
+in the tile, and the SLVT share is 0.2% at the top. The maps and table of the IR run are in
+``runs/ir_maps4/`` (``make record-ir-maps VARIANT=4 RUN=A4-5``).
+
+A4-5b: the swap stage's setup step on A4-5's routed database
+------------------------------------------------------------
+
+The swap stage (``port_skew.tcl``) now ends with a setup step (``TOP_SETUP_SWAP``). It takes the
+data path cells of a routed setup path under 3 ps to SLVT, where each output keeps 30 ps of hold
+slack at SS, and keeps a swap only if the endpoint gains and the worst slack does not fall. Run on
+A4-5's tile offset database, it took one of the path's hold buffers to SLVT::
+
+    flow: steering/ready_q$_DFF_P_/D: hold34809 to HB4xp67_ASAP7_75t_SL, setup slack -2.1 to 11.8 ps, hold slack 161.0 ps at SS
+    flow: 1 data path cells to SLVT on failing setup paths
+    flow: setup at the slow corner: setup WNS 6.8 ps, TNS 0.0 ps
+
+The hold stage that follows read the same fast-corner figures as in A4-5 (+0.2 ps in the functional
+mode, +8.1 ps in shift). The rest of the stage, the final database, its extraction and the stream
+were run by hand in a copy of A4-5's build folder with a clone at e0e6d4e, because ``make`` in a
+new clone rebuilds from synthesis (the source paths in the netlist change). Sign-off on that copy,
+not recorded, passed every timing check::
+
+    figures: ... period_ns=0.943 setup_slack_ns=0.0068 hold_slack_ns=0.000168 ...
+    SIGNOFF FAIL angora_aut4 (not signed off): 26 passed; failed: power, ir, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The four failures were the copy's own: its build folder lacked the tile's sign-off report, which
+power, IR and levels read, and its ``runs/signoff.csv`` had no row for the top. With the tile's
+report and A4-5's recorded figures in place, ``signoff run --only power,ir,levels,record`` passed
+the four::
+
+    SIGNOFF PARTIAL angora_aut4 (not signed off): 4 passed; not run: ...
+
+A4-5b is not a clean run and is not recorded. A clean run at e0e6d4e or later repeats A4-5 up to its
+swap stage, since no earlier stage's inputs changed, and is the next step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A4-4
+     - A4-5
+     - A4-5b
+   * - setup, func SS (sign-off)
+     - +4.0 ps
+     - -1.8 ps, 1 endpoint
+     - +6.8 ps
+   * - hold, FF (sign-off)
+     - -4.6 ps, 5 endpoints
+     - +0.17 ps
+     - +0.17 ps
+   * - worst port register from the mean
+     - 41.9 ps
+     - 39.3 ps
+     - 39.3 ps
+   * - detailed route, ECO route (peak memory)
+     - 34.7 GB, 41.7 GB
+     - 32.3 GB, 37.8 GB
+     - not routed again
+   * - power at the workload
+     - 201.8 mW
+     - 200.5 mW
+     - 200.5 mW

@@ -1,18 +1,18 @@
-# Written by flow/angora_aut/ir_summary.tcl for run A4-4 at 1.25 times the peak workload's power and 0.70 V; do not edit
+# Written by flow/angora_aut/ir_summary.tcl for run A4-5 at 1.25 times the peak workload's power and 0.70 V; do not edit
 placement,instance,bump_offset_um,rail,worst_pct,worst_mv,tile_part_pct,top_part_pct,worst_cell,x_um,y_um,tile_worst_pct,top_worst_pct,result
-0,tiles[0].rotation_tile,0.000,VDD,1.368,9.58,0.234,1.134,clock_leaf_5,6.156,59.130,0.312,1.156,pass
-0,tiles[0].rotation_tile,0.000,VSS,1.104,7.73,0.313,0.791,clock_driver_71,75.276,59.400,0.313,0.846,pass
-1,tiles[1].rotation_tile,31.328,VDD,1.042,7.29,0.312,0.730,clock_driver_71,206.604,59.130,0.312,0.808,pass
-1,tiles[1].rotation_tile,31.328,VSS,1.025,7.17,0.296,0.729,clock_driver_17,185.652,58.320,0.313,0.766,pass
-2,tiles[2].rotation_tile,62.656,VDD,1.055,7.39,0.312,0.743,clock_driver_71,337.932,59.130,0.312,0.783,pass
-2,tiles[2].rotation_tile,62.656,VSS,0.971,6.80,0.269,0.702,hold9139,281.475,58.320,0.313,0.719,pass
-3,tiles[3].rotation_tile,93.984,VDD,0.996,6.97,0.266,0.730,hold5413,412.803,58.590,0.312,0.771,pass
-3,tiles[3].rotation_tile,93.984,VSS,1.077,7.54,0.313,0.764,clock_driver_71,469.260,59.400,0.313,0.794,pass
-4,tiles[4].rotation_tile,25.312,VDD,0.972,6.80,0.299,0.672,networks[2].link.row_q[402]$_DFF_P_,601.533,59.130,0.312,0.788,pass
-4,tiles[4].rotation_tile,25.312,VSS,1.032,7.22,0.296,0.736,clock_driver_17,579.636,58.320,0.313,0.755,pass
-5,tiles[5].rotation_tile,56.640,VDD,1.091,7.63,0.312,0.778,clock_driver_71,731.916,59.130,0.312,0.790,pass
-5,tiles[5].rotation_tile,56.640,VSS,0.979,6.85,0.269,0.709,hold9139,675.459,58.320,0.313,0.728,pass
-6,tiles[6].rotation_tile,87.968,VDD,0.978,6.84,0.266,0.712,hold5413,806.787,58.590,0.312,0.779,pass
-6,tiles[6].rotation_tile,87.968,VSS,1.032,7.22,0.313,0.719,clock_driver_71,863.244,59.400,0.313,0.774,pass
-7,tiles[7].rotation_tile,19.296,VDD,1.255,8.78,0.203,1.051,clock_leaf_70,1044.414,60.210,0.312,1.065,pass
-7,tiles[7].rotation_tile,19.296,VSS,1.047,7.33,0.296,0.751,clock_driver_17,973.620,58.320,0.313,0.827,pass
+0,tiles[0].rotation_tile,0.000,VDD,1.353,9.47,0.213,1.139,clock_leaf_5,6.210,58.050,0.293,1.168,pass
+0,tiles[0].rotation_tile,0.000,VSS,1.068,7.48,0.304,0.765,clock_driver_71,75.816,56.160,0.304,0.826,pass
+1,tiles[1].rotation_tile,31.328,VDD,0.996,6.97,0.277,0.719,clock_driver_71,207.144,56.430,0.293,0.800,pass
+1,tiles[1].rotation_tile,31.328,VSS,0.972,6.81,0.257,0.715,clock_driver_17,186.408,56.160,0.304,0.771,pass
+2,tiles[2].rotation_tile,62.656,VDD,1.001,7.01,0.277,0.723,clock_driver_71,338.472,56.430,0.293,0.769,pass
+2,tiles[2].rotation_tile,62.656,VSS,0.977,6.84,0.294,0.683,clock_leaf_55,279.126,54.000,0.304,0.720,pass
+3,tiles[3].rotation_tile,93.984,VDD,1.031,7.22,0.293,0.738,clock_leaf_20,416.340,54.810,0.293,0.781,pass
+3,tiles[3].rotation_tile,93.984,VSS,1.045,7.31,0.304,0.741,clock_driver_71,469.800,56.160,0.304,0.780,pass
+4,tiles[4].rotation_tile,25.312,VDD,0.966,6.76,0.200,0.766,clock_leaf_60,626.346,59.670,0.293,0.784,pass
+4,tiles[4].rotation_tile,25.312,VSS,0.980,6.86,0.290,0.691,clock_driver_35,590.166,56.160,0.304,0.753,pass
+5,tiles[5].rotation_tile,56.640,VDD,1.034,7.24,0.277,0.757,clock_driver_71,732.456,56.430,0.293,0.763,pass
+5,tiles[5].rotation_tile,56.640,VSS,0.980,6.86,0.294,0.687,clock_leaf_55,673.110,54.000,0.304,0.739,pass
+6,tiles[6].rotation_tile,87.968,VDD,1.020,7.14,0.293,0.727,clock_leaf_20,810.324,54.810,0.293,0.788,pass
+6,tiles[6].rotation_tile,87.968,VSS,1.004,7.03,0.304,0.700,clock_driver_71,863.784,56.160,0.304,0.766,pass
+7,tiles[7].rotation_tile,19.296,VDD,1.286,9.00,0.242,1.044,clock_leaf_69,1038.906,59.130,0.293,1.077,pass
+7,tiles[7].rotation_tile,19.296,VSS,1.021,7.15,0.290,0.731,clock_driver_35,984.150,56.160,0.304,0.827,pass

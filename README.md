@@ -29,16 +29,19 @@ project passed on the same build, and so did the IR maps of the eight placements
 and sign-off's release bars (`--release`, 28 and 30 checks). The derivative's flow changes are
 settings whose release 1.0 values keep the scripts' behaviour (see the specification's
 *Four-network derivative*). Release 1.0's tile rebuilt at 15669ee equals A13 through global route
-(run R1). A full rebuild of release 1.0 at a later commit has not been run.
+(run R1), and at 9c3d0db the tile, its views and the top through global route equal A13's (run R2,
+after the view script was fixed). A full rebuild of release 1.0 at a later commit has not been run.
 
-The four-network derivative is **not signed off** and release 1.1 is not made. Its latest
-development runs were built in a separate clone, not from one clean checkout: tile T4-5 (commit
-9b73015, with the budgets of 07d349d) gives `SIGNOFF PASS angora_tile4` (28 checks, not recorded),
-and top A4-4 (commits b80a736 and daf7ab1, views of T4-5) gives `SIGNOFF FAIL angora_aut4` on one
-item, hold at FF on 5 scan paths of tile 0's input register (-4.6 ps), with setup met (+4.0 ps) and
-port skew within its limit. Every project check, the eight IR maps and the tile budgets against the
-top pass on A4-4. The clean run of `make signoff4`, its record and the release bars are open (see
-*Release 1.1*).
+The four-network derivative is **not signed off** and release 1.1 is not made. Its clean run
+(T4-6 and A4-5) is one `make signoff4 SIGNOFF_FLAGS=--record` in a fresh clone with an empty build
+folder, started at c53bc4e and brought to 9c3d0db before the tile views were written (the only
+change to a build input between them is the order of the view script). It gives `SIGNOFF PASS
+angora_tile4` (27 checks, recorded; 28 with the release bars) and `SIGNOFF FAIL angora_aut4` on
+one item, setup at SS on one configuration broadcast path into the steering's ready flag
+(-1.8 ps). Hold at FF passes at both levels, and every project check passes on the same build. The
+swap stage's setup step of e0e6d4e, run on A4-5's routed database (A4-5b, not a clean run), takes
+that path to +11.8 ps, and sign-off's timing passes there (setup +6.8 ps, hold +0.2 ps). A clean
+run at e0e6d4e or later, and the release bars of the top, are open (see *Release 1.1*).
 
 Three margins of A13 are small, and a change to the flow or the design should watch them:
 
@@ -54,31 +57,31 @@ Each figure names the run and the commit that made it. The runs are recorded in
 
 | Target | Limit | Release 1.0 (A13, 32c1c90) | Four-network derivative |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with the release bars | SIGNOFF PASS, 28 checks (T4-5, clone at 9b73015 with the budgets of 07d349d, not recorded) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF FAIL: 27 checks pass; slack fails on hold at FF, record open (A4-4, clone at b80a736 and daf7ab1, not recorded) |
-| Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | +7.7 ps (func, SS, reset to `in_ready`) (T4-5) |
-| Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | +2.0 ps (FF) (T4-5) |
-| Setup, top, all modes and corners | >= 0 | +23.0 ps (func, SS); output setup +116.6 ps | +4.0 ps (func, SS) (A4-4); A4-3 missed by 35.0 ps at the `out_ready` pins |
-| Hold, top, all modes and corners | >= 0 | +5.1 ps (func, FF); shift +5.7 ps | -4.6 ps (FF, func and shift), 5 scan paths of tile 0's input register (A4-4) |
-| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 52.2 ps | passes at both levels (T4-5, A4-4) |
-| Clock-pin slew at SS, TT and FF (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 57.6 / 52.2 / 50.9 ps | tile 51.8 / 44.5 / 42.3 ps; top 53.2 / 41.5 / 39.4 ps (A4-4) |
-| Port skew | at most 47.15 ps | tile 16.7 ps; top 42.75 ps | passes at both levels (T4-5; A4-4, 41.9 ps in the flow) |
-| Flat timing across both levels | >= 0 | setup +152.8 ps (SS, func), hold +13.7 ps (FF) | passes (A4-4) |
-| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | in_ready 577.5 of 600 ps, in_data 170.9 of 200 ps, tiles -13.2 to +9.9 ps from the top's mean | out_ready 521.7 of 540 ps, in_data 178.3 of 200 ps, rst_n 134.9 of 155 ps, in_ready 603.9 of 660 ps, tiles -4.7 to +6.9 ps (A4-4) |
-| Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | passes (T4-5) |
-| Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | passes (A4-4); A4-3 read VDD 1.83%, VSS 1.90% |
-| IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | worst 1.37% (VDD, placement 0), tile part at most 0.31% (A4-4) |
-| DRC and LVS | clean | clean at both levels (DRC on sign-off's sample of windows) | clean at both levels (T4-5, A4-4; DRC on sign-off's sample of windows) |
-| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | 0, 31.328, 62.656, 93.984, 25.312, 56.640, 87.968, 19.296 um (pitch 131.328 um) (A4-3, A4-4) |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with the release bars | SIGNOFF PASS, 27 checks, recorded; 28 with the release bars (T4-6, clean run) |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF FAIL: 28 checks pass, slack fails on one setup path (A4-5, clean run); on A4-5b every check passes, in two runs (not a clean run, not recorded) |
+| Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | +14.6 ps (func, SS) (T4-6) |
+| Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | +2.2 ps (FF) (T4-6) |
+| Setup, top, all modes and corners | >= 0 | +23.0 ps (func, SS); output setup +116.6 ps | -1.8 ps (func, SS, `cfg_tiles[5]` to the steering's ready flag) (A4-5); +6.8 ps on A4-5b |
+| Hold, top, all modes and corners | >= 0 | +5.1 ps (func, FF); shift +5.7 ps | +0.2 ps (FF) (A4-5, A4-5b) |
+| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 52.2 ps | passes at both levels (T4-6, A4-5) |
+| Clock-pin slew at SS, TT and FF (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 57.6 / 52.2 / 50.9 ps | tile 54.2 / 45.3 / 42.0 ps; top 51.1 / 41.6 / 41.3 ps (A4-5) |
+| Port skew | at most 47.15 ps | tile 16.7 ps; top 42.75 ps | passes at both levels (T4-6; A4-5, 39.3 ps in the flow) |
+| Flat timing across both levels | >= 0 | setup +152.8 ps (SS, func), hold +13.7 ps (FF) | passes (A4-5) |
+| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | in_ready 577.5 of 600 ps, in_data 170.9 of 200 ps, tiles -13.2 to +9.9 ps from the top's mean | out_ready 521.3 of 540 ps, in_data 178.7 of 200 ps, rst_n 122.8 of 155 ps, in_ready 589.2 of 660 ps, tiles -6.9 to +11.1 ps (A4-5) |
+| Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | passes (T4-6) |
+| Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | passes (A4-5); A4-3 read VDD 1.83%, VSS 1.90% |
+| IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | worst 1.35% (VDD, placement 0), tile part at most 0.30% (A4-5) |
+| DRC and LVS | clean | clean at both levels (DRC on sign-off's sample of windows) | clean at both levels (T4-6, A4-5; DRC on sign-off's sample of windows) |
+| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | 0, 31.328, 62.656, 93.984, 25.312, 56.640, 87.968, 19.296 um (pitch 131.328 um) (A4-3 to A4-5) |
 | Tile cells, synthesised | nearest 22,000 over 3 to 5 networks | 20,994 at 3 networks (21,244 after the address reset) | 26,696 (T4-1) |
 | Tile utilization and aspect | 52% at the scan swap, 2.4 | 52.4%, 2.33 (113.292 x 48.6 um) | 52.0%, 2.39 (125.28 x 53.73 um) (T4-1) |
-| Outline | release 1.0: tile 5,450 to 5,560 um2, top at most 68,000 um2; derivative: tile 6,600 to 6,900 um2, top at most 77,000 um2 | 5,506 um2; 67,315 um2 | 6,731 um2 (T4-5); 73,754 um2 (A4-4) |
-| Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; all 64 chains of the cluster shift | tile 8 of at most 462; top 8 of at most 462; all 72 chains of the cluster shift (A4-4) |
-| SLVT share | at most 25% of cells | tile 0.0%, top 0.2% | tile 0.0%, top 0.3% (A4-4) |
+| Outline | release 1.0: tile 5,450 to 5,560 um2, top at most 68,000 um2; derivative: tile 6,600 to 6,900 um2, top at most 77,000 um2 | 5,506 um2; 67,315 um2 | 6,731 um2 (T4-6); 73,754 um2 (A4-5) |
+| Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; all 64 chains of the cluster shift | tile 8 of at most 462; top 8 of at most 462; all 72 chains of the cluster shift (A4-5) |
+| SLVT share | at most 25% of cells | tile 0.0%, top 0.2% | tile 0.0%, top 0.2% (A4-5) |
 | Latency, input pins to output pins | at most 4 cycles | 4 (top), 3 (tile) | 4 (top), 3 (tile), benches at commit c79158d |
-| Rows per network per cycle | at least 0.999 | 0.99988 | 0.99988 (benches of T4-5 and A4-4); four rows per cycle per tile |
-| Coverage, lines and branches | 90% | 100% at both levels | passes at both levels (T4-5, A4-4) |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | passes at both levels (T4-5, A4-4) |
+| Rows per network per cycle | at least 0.999 | 0.99988 | 0.99988 (benches of T4-6 and A4-5); four rows per cycle per tile |
+| Coverage, lines and branches | 90% | 100% at both levels | passes at both levels (T4-6, A4-5) |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | passes at both levels (T4-6, A4-5) |
 
 The table below gives the bump-to-cell IR drop of the eight tile placements at 1.25 times the
 workload's power (run A13, `make ir-maps`). The maps and the full table are in `runs/ir_maps/`.
@@ -125,33 +128,34 @@ than one stage, so a failing stage is named by its message and log, not by the c
 ## Release 1.1
 
 Release 1.1 is to hold release 1.0's cluster unchanged and the four-network cluster signed off.
-It is not made yet. These items stand open:
+It is not made yet. These items stand:
 
 | Item | State |
 |---|---|
-| `angora_tile4` | `SIGNOFF PASS` (28 checks) on development run T4-5, not recorded; T4-4 is the recorded run |
-| `angora_aut4` | development run A4-4 routed to GDS; sign-off fails hold at FF on 5 scan paths of tile 0's input register (-4.6 ps); setup (+4.0 ps), port skew, IR drop, DRC, LVS and the other checks pass (201.8 mW at the workload) |
-| Project checks of the derivative | pass on A4-4: scan shift of all 72 chains, four-state reset, flat timing, tile budgets against the top, clock-pin slew, measurements |
-| IR maps of the derivative's eight placements | pass on A4-4, worst 1.37% against 3%, tile part at most 0.31% (maps and table in `runs/ir_maps4/`, written by `make record-ir-maps VARIANT=4 RUN=A4-4`) |
-| Hand-off views of the derivative | built on A4-4 by `make handoff VARIANT=4` (28 files in `build/handoff4`), constraints read back within 0.0044 ps |
-| Route memory | the derivative top's detailed route peaked at 34.7 GB and its ECO at 41.7 GB in A4-4 (A13: 42.6 and 34.0 GB), so two top routes still cannot run side by side |
-| Clean `make signoff4 SIGNOFF_FLAGS=--record` and `--release` at both derivative levels | not run |
-| Clean rebuild of release 1.0 at the same commit, compared with A13 | not run |
+| `angora_tile4` | `SIGNOFF PASS` (27 checks), recorded by the clean run T4-6, and the release bars passed (28 checks) |
+| `angora_aut4` | clean run A4-5: `SIGNOFF FAIL` on setup at SS, -1.8 ps on one path (`cfg_tiles[5]` to the steering's ready flag), with the other 28 checks passing and its figures recorded. On A4-5's routed database the swap stage of e0e6d4e passes that path (+11.8 ps), and sign-off passes every check there in two runs (A4-5b, not a clean run) |
+| Project checks of the derivative | pass on A4-5: scan shift of all 72 chains, four-state reset, flat timing, tile budgets against the top, clock-pin slew, measurements |
+| IR maps of the derivative's eight placements | pass on A4-5, worst 1.35% against 3%, tile part at most 0.30% (maps and table in `runs/ir_maps4/`, written by `make record-ir-maps VARIANT=4 RUN=A4-5`) |
+| Hand-off views of the derivative | built on T4-6 and A4-5 by `make handoff VARIANT=4` (28 files in `build/handoff4`), constraints read back within 0.0039 ps |
+| Route memory | the derivative top's detailed route peaked at 32.3 GB and its ECO at 37.8 GB in A4-5 (A13: 42.6 and 34.0 GB), so two top routes still cannot run side by side |
+| Clean `make signoff4 SIGNOFF_FLAGS=--record` at e0e6d4e or later, and `--release` at `angora_aut4` | not run |
+| Clean rebuild of release 1.0 at the same commit, compared with A13 | not run in full; at 9c3d0db the tile, its views and the top through global route equal A13's (run R2) |
 
-The derivative's misses stand in `signoff/pending` with their figures. No row there concerns
-release 1.0.
+`signoff/pending` lists the one open row of the derivative, setup at SS on `angora_aut4`, with its
+figure and cause. No row there concerns release 1.0.
 
-The `out_ready` boundary closed in A4-4. The top had aligned each tile by its latest register,
-42 ps after the mean register from which the tile's budgets count, and A4-3 missed setup at the
-`out_ready` pins by 35.0 ps. The derivative now aligns tiles by their mean, keeps hold buffers off
-the `out_ready` paths at the top, and takes their hold delay inside the tile behind the fork to
-its clock gates. The tile budgets of `in_ready` (660 ps) and the reset (155 ps) were derived again
-from A4-3's shares. The specification's *Four-network derivative* gives the derivation.
+The clean run closed the hold miss of A4-4. The ECO reads the routed extraction before it edits,
+so a net it makes has no wire in its own session, and registers behind the clock buffers it adds
+read their clock too soon. Its delay cells now take the data pins of such registers to 12 ps, and
+A4-5 passes hold at FF (+0.2 ps). The ECO still reads setup about 13 ps better than the routed
+result on the configuration broadcast, where its hold repair adds delay (finding D2), and the swap
+stage now takes such a path's cells to SLVT after routing. Two flow faults found on the way are
+fixed: the tile's ECO now removes hold buffers without joining their global routes (GRT-0703 in
+the first start of the clean run), and the tile views are written before the mean register arrival
+is read, which had raised every output arc of release 1.0's views by 9 to 13 ps.
 
-The remaining hold miss follows the swap stage's new step that brings a late group of port
-registers sooner by SLVT clock buffers, which does not read hold on the paths that leave the group.
-The derivative's margins are thin: setup +4.0 ps at the top, hold +2.0 ps at FF in the tile, and
-`out_ready` and the reset 3.3 and 5.1 ps inside their budgets.
+The derivative's margins are thin: hold +0.2 ps at FF at the top and +2.2 ps in the tile, and
+`out_ready` 3.7 ps inside its budget.
 
 ## Tools
 
