@@ -1012,7 +1012,8 @@ from 577.5 ps in release 1.0 to 641.5 ps, so the tile gets 660 ps. The reset rea
 and its budget comes down to 155 ps. Both budgets cover the shares of A4-3 with the 15 ps
 allowance. On run A4-4, built with these budgets, ``make check-boundary`` reads 521.7 ps for
 ``out_ready``, 603.9 ps for ``in_ready`` and 134.9 ps for the reset, and the tiles within 6.9 ps
-of the top's mean, so every budget holds with the allowance, ``out_ready`` by 3.3 ps.
+of the top's mean, so every budget holds with the allowance, ``out_ready`` by 3.3 ps. The clean
+run A4-5 reads 521.3, 589.2 and 122.8 ps, with the tiles within 11.1 ps of the mean.
 
 Configuration broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1031,6 +1032,12 @@ therefore treat a pending flag as early from 0 ps of lead instead of 25 ps, whic
 423 ps. At placement, with ideal clocks, the path to tile 0 missed by 2.3 ps (run A4-2), so it
 needs about 425 ps when the flag has no lead. After the tree the flags came 2 to 30 ps after the
 mean, and the paths to tiles 0, 1, 6 and 7 had 21.9 to 37.3 ps of slack (run A4-2).
+
+The steering's ready flag, which takes the same ports, is not a pending flag, and in the clean
+run A4-5 its clock led the mean by 82 ps. The ECO's hold repair put two delay cells on its path
+from ``cfg_tiles[5]``, and the routed top read the path 1.8 ps short. The swap stage therefore ends
+by taking cells of a routed setup path that still fails to SLVT, where their outputs keep 30 ps of
+hold slack at SS (``TOP_SETUP_SWAP``).
 
 Tile clock branch
 ~~~~~~~~~~~~~~~~~

@@ -265,3 +265,7 @@ The detailed route took 15 minutes and peaked at 7.6 GB with the ECO. The record
    * - recorded
      - no
      - yes, ``runs/signoff.csv``
+
+.. figure:: pictures/angora_tile4_layout_A4-5.png
+
+   The routed tile of T4-6 (125.3 x 53.7 um), recorded with the clean run's top as A4-5.

@@ -489,6 +489,11 @@ The clock pin slew reads 51.1, 41.6 and 41.3 ps at the top (SS, TT, FF) and 54.2
 in the tile, and the SLVT share is 0.2% at the top. The maps and table of the IR run are in
 ``runs/ir_maps4/`` (``make record-ir-maps VARIANT=4 RUN=A4-5``).
 
+.. figure:: pictures/angora_aut4_layout_A4-5.png
+
+   The routed top of A4-5 (1,050.6 x 70.2 um) with the tiles' layouts in it, drawn by
+   ``make pictures VARIANT=4`` and recorded by ``make record-pictures VARIANT=4 RUN=A4-5``.
+
 A4-5b: the swap stage's setup step on A4-5's routed database
 ------------------------------------------------------------
 
