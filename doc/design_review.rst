@@ -127,9 +127,9 @@ scripts and run records, and the cases below were worked by arithmetic before it
        specification). The pending flags may not lead the mean in any stage that delays
        early registers, and the shorter die of 6 um channels saves about 11 um a side.
      - the broadcast path read at placement, after the tree and at sign-off of the
-       derivative top (*Four-network top runs*). In the clean run A4-5 the broadcast into
-       the steering's ready flag, whose clock leads the mean by 82 ps, failed sign-off by
-       1.8 ps behind three hold buffers. The swap stage's setup step passes it on A4-5's
+       derivative top (*Four-network top runs*). In the clean run A4-5 the path from
+       ``cfg_tiles`` to the register behind ``cfg_ready``, whose clock leads the mean by
+       82 ps, failed sign-off by 1.8 ps behind three hold buffers. The swap stage's setup step passes it on A4-5's
        database (A4-5b), and a clean run with that step is open
    * - D3
      - The shared header defined ``NETWORKS`` unconditionally, so a define of 4 from the

@@ -1033,8 +1033,8 @@ therefore treat a pending flag as early from 0 ps of lead instead of 25 ps, whic
 needs about 425 ps when the flag has no lead. After the tree the flags came 2 to 30 ps after the
 mean, and the paths to tiles 0, 1, 6 and 7 had 21.9 to 37.3 ps of slack (run A4-2).
 
-The steering's ready flag, which takes the same ports, is not a pending flag, and in the clean
-run A4-5 its clock led the mean by 82 ps. The ECO's hold repair put two delay cells on its path
+The register behind ``cfg_ready`` sits beside its pin and takes the OR of ``cfg_tiles``. It is
+not a pending flag, and in the clean run A4-5 its clock led the mean by 82 ps. The ECO's hold repair put two delay cells on its path
 from ``cfg_tiles[5]``, and the routed top read the path 1.8 ps short. The swap stage therefore ends
 by taking cells of a routed setup path that still fails to SLVT, where their outputs keep 30 ps of
 hold slack at SS (``TOP_SETUP_SWAP``).

@@ -456,9 +456,9 @@ of the swap stage brought to -1.8 ps. Sign-off failed it by the same amount::
 
     fail setup/func/SS: -0.001793 ns (at least 0), cfg_tiles[5] to steering/ready_q$_DFF_P_/D; 1 of 11095 endpoints miss, by 0.001793 ns in all
 
-The path is a configuration broadcast into the steering's ready flag (finding D2). It carries three
-hold buffers, two of them from the ECO's hold repair, and its flag is clocked 82 ps ahead of the port
-registers' mean::
+The path runs from a configuration port to the register behind ``cfg_ready``, which takes the OR of
+``cfg_tiles`` beside the broadcast of finding D2. It carries three hold buffers, two of them from the
+ECO's hold repair, and its register is clocked 82 ps ahead of the port registers' mean::
 
     cfg_tiles[5] (in)                       1126.0 ps
     hold34809/Y (HB4xp67_ASAP7_75t_L)         83.4 ps

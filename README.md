@@ -37,7 +37,7 @@ The four-network derivative is **not signed off** and release 1.1 is not made. I
 folder, started at c53bc4e and brought to 9c3d0db before the tile views were written (the only
 change to a build input between them is the order of the view script). It gives `SIGNOFF PASS
 angora_tile4` (27 checks, recorded; 28 with the release bars) and `SIGNOFF FAIL angora_aut4` on
-one item, setup at SS on one configuration broadcast path into the steering's ready flag
+one item, setup at SS on one configuration path into the register behind `cfg_ready`
 (-1.8 ps). Hold at FF passes at both levels, and every project check passes on the same build. The
 swap stage's setup step of e0e6d4e, run on A4-5's routed database (A4-5b, not a clean run), takes
 that path to +11.8 ps, and sign-off's timing passes there (setup +6.8 ps, hold +0.2 ps). A clean
@@ -61,7 +61,7 @@ Each figure names the run and the commit that made it. The runs are recorded in
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF FAIL: 28 checks pass, slack fails on one setup path (A4-5, clean run); on A4-5b every check passes, in two runs (not a clean run, not recorded) |
 | Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | +14.6 ps (func, SS) (T4-6) |
 | Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | +2.2 ps (FF) (T4-6) |
-| Setup, top, all modes and corners | >= 0 | +23.0 ps (func, SS); output setup +116.6 ps | -1.8 ps (func, SS, `cfg_tiles[5]` to the steering's ready flag) (A4-5); +6.8 ps on A4-5b |
+| Setup, top, all modes and corners | >= 0 | +23.0 ps (func, SS); output setup +116.6 ps | -1.8 ps (func, SS, `cfg_tiles[5]` to the register behind `cfg_ready`) (A4-5); +6.8 ps on A4-5b |
 | Hold, top, all modes and corners | >= 0 | +5.1 ps (func, FF); shift +5.7 ps | +0.2 ps (FF) (A4-5, A4-5b) |
 | Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 52.2 ps | passes at both levels (T4-6, A4-5) |
 | Clock-pin slew at SS, TT and FF (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 57.6 / 52.2 / 50.9 ps | tile 54.2 / 45.3 / 42.0 ps; top 51.1 / 41.6 / 41.3 ps (A4-5) |
@@ -133,7 +133,7 @@ It is not made yet. These items stand:
 | Item | State |
 |---|---|
 | `angora_tile4` | `SIGNOFF PASS` (27 checks), recorded by the clean run T4-6, and the release bars passed (28 checks) |
-| `angora_aut4` | clean run A4-5: `SIGNOFF FAIL` on setup at SS, -1.8 ps on one path (`cfg_tiles[5]` to the steering's ready flag), with the other 28 checks passing and its figures recorded. On A4-5's routed database the swap stage of e0e6d4e passes that path (+11.8 ps), and sign-off passes every check there in two runs (A4-5b, not a clean run) |
+| `angora_aut4` | clean run A4-5: `SIGNOFF FAIL` on setup at SS, -1.8 ps on one path (`cfg_tiles[5]` to the register behind `cfg_ready`), with the other 28 checks passing and its figures recorded. On A4-5's routed database the swap stage of e0e6d4e passes that path (+11.8 ps), and sign-off passes every check there in two runs (A4-5b, not a clean run) |
 | Project checks of the derivative | pass on A4-5: scan shift of all 72 chains, four-state reset, flat timing, tile budgets against the top, clock-pin slew, measurements |
 | IR maps of the derivative's eight placements | pass on A4-5, worst 1.35% against 3%, tile part at most 0.30% (maps and table in `runs/ir_maps4/`, written by `make record-ir-maps VARIANT=4 RUN=A4-5`) |
 | Hand-off views of the derivative | built on T4-6 and A4-5 by `make handoff VARIANT=4` (28 files in `build/handoff4`), constraints read back within 0.0039 ps |
@@ -148,7 +148,7 @@ The clean run closed the hold miss of A4-4. The ECO reads the routed extraction 
 so a net it makes has no wire in its own session, and registers behind the clock buffers it adds
 read their clock too soon. Its delay cells now take the data pins of such registers to 12 ps, and
 A4-5 passes hold at FF (+0.2 ps). The ECO still reads setup about 13 ps better than the routed
-result on the configuration broadcast, where its hold repair adds delay (finding D2), and the swap
+result on that path, where its hold repair adds delay (as finding D2 warns), and the swap
 stage now takes such a path's cells to SLVT after routing. Two flow faults found on the way are
 fixed: the tile's ECO now removes hold buffers without joining their global routes (GRT-0703 in
 the first start of the clean run), and the tile views are written before the mean register arrival
