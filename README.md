@@ -55,7 +55,7 @@ Three margins of A13 are small, and a change to the flow or the design should wa
 Each figure names the run and the commit that made it. The runs are recorded in
 [Runs](runs/index.rst).
 
-| Target | Limit | Release 1.0 (A13, 32c1c90) | Four-network derivative |
+| Target | Limit | Release 1.0 (A13, 32c1c90) | Four-network derivative (T4-6 and A4-5, c53bc4e with the view script of 9c3d0db, unless named) |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with the release bars | SIGNOFF PASS, 27 checks, recorded; 28 with the release bars (T4-6, clean run) |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF FAIL: 28 checks pass, slack fails on one setup path (A4-5, clean run); on A4-5b every check passes, in two runs (not a clean run, not recorded) |
