@@ -141,8 +141,9 @@ It is not made yet. These items stand:
 | Clean `make signoff4 SIGNOFF_FLAGS=--record` at e0e6d4e or later, and `--release` at `angora_aut4` | not run |
 | Clean rebuild of release 1.0 at the same commit, compared with A13 | not run in full; at 9c3d0db the tile, its views and the top through global route equal A13's (run R2) |
 
-`signoff/pending` lists the one open row of the derivative, setup at SS on `angora_aut4`, with its
-figure and cause. No row there concerns release 1.0.
+`signoff/pending` is empty for the clean run at this commit. A4-5's setup row was taken out so that
+the run's sign-off judges the path that the swap stage's setup step closed on A4-5's database (A4-5b).
+If the run misses, the row returns with the run's figure and cause.
 
 The clean run closed the hold miss of A4-4. The ECO reads the routed extraction before it edits,
 so a net it makes has no wire in its own session, and registers behind the clock buffers it adds
