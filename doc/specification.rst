@@ -594,10 +594,10 @@ north edge        1,393 output pins, one group per network from the west and the
 Pins alternate between M3 and M5 on both edges. The floorplan sets no region for the
 bands or the columns, and the placer arranges them from the pins and the netlist.
 
-.. figure:: ../runs/tile_units.png
+.. figure:: ../runs/pictures/angora_tile_units_A13.png
    :width: 100%
 
-   Cells of the routed tile by unit (run A7), drawn by ``make pictures``.
+   Cells of the routed tile by unit (run A13), drawn by ``make pictures``.
 
 The routed tile follows the bands but not the columns. The receiver (2,395 cells) lies
 along the south edge at y = 2.0 to 13.4 um, and the row registers (1,967 cells) lie just
@@ -660,13 +660,13 @@ and end-cap cells (run A2 in *Runs*), and most of its placed cells are port buff
 The top places nothing in a tile's keep-out and blocks M1 to M5 over it. The top routes
 signals on up to M7, and M8 and M9 carry power.
 
-.. figure:: ../runs/top_bands.png
+.. figure:: ../runs/pictures/angora_aut_bands_A13.png
    :width: 100%
 
-   Cells of the routed top by group (run A7), drawn by ``make pictures`` in two strips,
+   Cells of the routed top by group (run A13), drawn by ``make pictures`` in two strips,
    with y drawn at twice the scale of x.
 
-In the routed top, the input register of each tile (1,020 cells) lies in the south band
+In the routed top, the input register of each tile (1,020 to 1,022 cells) lies in the south band
 under its tile. It is packed at y = 2.3 to 4.5 um against the input port buffers at
 y = 1.2 to 1.8 um, and the upper 11 um of the 17.28 um band holds only fill and the clock
 tree. The steering (116 cells) and the reset and clock roots (6 cells) sit at the middle,

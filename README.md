@@ -13,9 +13,9 @@ The repository builds two products from the same RTL. Release 1.0 (`angora_tile`
 `angora_aut4`, `make signoff4`) rotates every row by four indices at once, so that a limb's four
 rotations take one pass instead of two.
 
-![Routed tile](runs/tile_layout.png)
+![Routed tile](runs/pictures/angora_tile_layout_A13.png)
 
-The routed tile of release 1.0 (run T6) measures 113.3 x 48.6 um. The input pins are on the south
+The routed tile of release 1.0 (run A13, drawn by `make pictures`) measures 113.3 x 48.6 um. The input pins are on the south
 edge and the three output groups on the north edge. The 12 x 12 um keep-out in the southwest
 corner is crossed only by M6 straps.
 
