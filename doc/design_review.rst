@@ -129,8 +129,9 @@ scripts and run records, and the cases below were worked by arithmetic before it
      - the broadcast path read at placement, after the tree and at sign-off of the
        derivative top (*Four-network top runs*). In the clean run A4-5 the path from
        ``cfg_tiles`` to the register behind ``cfg_ready``, whose clock leads the mean by
-       82 ps, failed sign-off by 1.8 ps behind three hold buffers. The swap stage's setup step passes it on A4-5's
-       database (A4-5b), and a clean run with that step is open
+       82 ps, failed sign-off by 1.8 ps behind three hold buffers. In the release run A4-6 the
+       swap stage's setup step took one of them to SLVT, and sign-off passed with 6.8 ps of
+       setup slack
    * - D3
      - The shared header defined ``NETWORKS`` unconditionally, so a define of 4 from the
        design description was overridden, and the model and the picture script read the
@@ -139,7 +140,8 @@ scripts and run records, and the cases below were worked by arithmetic before it
      - The header guards its default. Synthesis, the four-state benches, the model and the
        pictures take the count from the level's design description.
      - ``signoff run signoff/angora_tile4.toml --only bench`` and the same for
-       ``angora_aut4`` (``FIGURE networks 4``), release 1.0's tile synthesis against A13
+       ``angora_aut4`` (``FIGURE networks 4``), release 1.0's tile synthesis against A13,
+       and run R3, release 1.0 rebuilt at release 1.1's commit and compared with A13
    * - D4
      - The tile's worst routed path runs from ``out_ready`` into the advance, and at four
        networks the pin script spread the four ready pins over 61.5 um.
@@ -158,8 +160,8 @@ scripts and run records, and the cases below were worked by arithmetic before it
      - A trial analysis on the placed top decides the grid before routing. It read at most
        1.96% with a conservative 231.5 mW, so the grid stays as in release 1.0. The routed top
        reads 1.83% and 1.90%.
-     - ``make ir-trial VARIANT=4`` on run A4-3's placement and the sign-off drop of A4-3; the
-       eight IR maps have not run
+     - ``make ir-trial VARIANT=4`` on run A4-3's placement, the sign-off drop of A4-3, and
+       the eight IR maps of the release run A4-6 (worst 1.35% against 3%)
 
 Release 1.0, as built
 ---------------------
@@ -194,7 +196,8 @@ Release 1.0's build and documents were read for what the derivative would inheri
      - ``make pictures`` draws the unit-coloured and routed pictures of a product under
        build/, and ``make record-pictures RUN=name`` copies them to runs/pictures/ under
        the run's name.
-     - the pictures of each product's release run
+     - the pictures of A13 in the README and the specification, and those of T4-7 and A4-6
+       in the specification's *Four-network derivative*
    * - F3
      - The documents gave no cell count by kind and did not say what drives the hold
        buffers.
@@ -210,7 +213,8 @@ Release 1.0's build and documents were read for what the derivative would inheri
      - minor
      - The maps stay under build/, and ``make record-ir-maps RUN=name`` writes them to
        runs/ under the run's name.
-     - ``git status`` after a ``make signoff`` from a clean checkout
+     - ``git status`` after the derivative's release run (``make signoff4`` from a clean
+       checkout) showed only ``runs/signoff.csv``, which sign-off's ``--record`` writes
    * - F5
      - The top's tree stage estimated each tile branch 14 to 20 ps later than it routed.
        Branch nets on neighbouring M4 tracks coupled up to 6.6 fF, the 0.114 fF/um figure

@@ -376,7 +376,7 @@ pins, north / south        11,144 / 3,735                        14,848 / 3,759
 scan chains                64 (8 top, 7 in each tile)            72 (8 top, 8 in each tile)
 bump offsets of the tiles  0, 21.248, 42.496, 63.744, 84.992,    0, 31.328, 62.656, 93.984, 25.312,
                            6.240, 27.488, 48.736 um              56.640, 87.968, 19.296 um
-tile power, workload       16.42 mW (S6)                         20.78 mW (T4-6)
+tile power, workload       16.42 mW (S6)                         20.78 mW (T4-7)
 =========================  ====================================  ====================================
 
 The rows per cycle of each tile rise from three to four, so a limb's four rotations take one

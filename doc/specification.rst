@@ -949,6 +949,18 @@ an aspect ratio of 2.4. Its mid cut carries 1,344 trunks of the previous row and
 across four columns. At placement they take at most 44.4% of the free horizontal tracks there
 (run T4-2), with no global-route overflow.
 
+.. figure:: ../runs/pictures/angora_tile4_units_A4-6.png
+   :width: 100%
+
+   Cells of the derivative's routed tile by unit (release run T4-7, recorded with A4-6), drawn by
+   ``make pictures VARIANT=4``.
+
+The routed tile keeps release 1.0's bands. The receiver (2,418 cells) lies at y = 1.8 to
+12.3 um and the row registers (1,942 cells) at y = 6.3 to 25.5 um. The four funnels (about
+4,000 cells each) share the width at y = 13 to 41 um, with centroids at x = 53.3 to 71.2 um.
+The output links (930 cells each) stand in the north band under their pin groups, with
+centroids at x = 20.0, 54.8, 75.7 and 98.8 um.
+
 The tile pitch is the one nearest the tile width plus 6 um whose eight offsets to the 100 um
 bump period differ. Release 1.0 aims at 8 um. At the derivative's width that aim gives
 133.344 um, close to 400/3 um, and the offsets fall into three groups less than 0.1 um wide
@@ -969,6 +981,16 @@ Tile  West edge from the die edge   Offset, kP mod 100 um
 ====  ============================  =====================
 
 The die stays 70.2 um high. Two bump rows need 68 um, and the bands move in steps of 2.16 um.
+
+.. figure:: ../runs/pictures/angora_aut4_bands_A4-6.png
+   :width: 100%
+
+   Cells of the derivative's routed top by group (release run A4-6), drawn by
+   ``make pictures VARIANT=4`` in two strips, with y drawn at twice the scale of x.
+
+Each tile's input register (1,057 to 1,061 cells) lies at y = 1.5 to 4.2 um under its tile, and
+the steering (148 cells) sits at the middle. The 14,761 output port buffers lie at
+y = 65.7 to 68.7 um in the north band.
 
 Tile budgets
 ~~~~~~~~~~~~
@@ -1012,8 +1034,8 @@ from 577.5 ps in release 1.0 to 641.5 ps, so the tile gets 660 ps. The reset rea
 and its budget comes down to 155 ps. Both budgets cover the shares of A4-3 with the 15 ps
 allowance. On run A4-4, built with these budgets, ``make check-boundary`` reads 521.7 ps for
 ``out_ready``, 603.9 ps for ``in_ready`` and 134.9 ps for the reset, and the tiles within 6.9 ps
-of the top's mean, so every budget holds with the allowance, ``out_ready`` by 3.3 ps. The clean
-run A4-5 reads 521.3, 589.2 and 122.8 ps, with the tiles within 11.1 ps of the mean.
+of the top's mean, so every budget holds with the allowance, ``out_ready`` by 3.3 ps. The release
+run A4-6 reads 521.3, 589.2 and 122.8 ps, with the tiles within 11.1 ps of the mean.
 
 Configuration broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1034,10 +1056,11 @@ needs about 425 ps when the flag has no lead. After the tree the flags came 2 to
 mean, and the paths to tiles 0, 1, 6 and 7 had 21.9 to 37.3 ps of slack (run A4-2).
 
 The register behind ``cfg_ready`` sits beside its pin and takes the OR of ``cfg_tiles``. It is
-not a pending flag, and in the clean run A4-5 its clock led the mean by 82 ps. The ECO's hold repair put two delay cells on its path
-from ``cfg_tiles[5]``, and the routed top read the path 1.8 ps short. The swap stage therefore ends
-by taking cells of a routed setup path that still fails to SLVT, where their outputs keep 30 ps of
-hold slack at SS (``TOP_SETUP_SWAP``).
+not a pending flag, and in the clean run A4-5 its clock led the mean by 82 ps. The ECO's hold
+repair put two delay cells on its path from ``cfg_tiles[5]``, and the routed top read the path
+1.8 ps short. The swap stage therefore ends by taking cells of a routed setup path under 3 ps to
+SLVT, where their outputs keep 30 ps of hold slack at SS (``TOP_SETUP_SWAP``). In the release run
+A4-6 it took one of those delay cells to SLVT, and the path closed with 6.8 ps of setup slack.
 
 Tile clock branch
 ~~~~~~~~~~~~~~~~~

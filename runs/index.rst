@@ -502,3 +502,39 @@ is routed. The last column links the record of each run that decided something.
      - 3,114
      - 26,702
      - :doc:`tile_signoff`
+   * - T4-7
+     - tile, 4 networks, derivative's release run
+     - 83b0e60 (clean clone)
+     - final, sign-off (PASS, recorded; release bars PASS); DEFs and netlists equal T4-6's
+     - +14.6
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 router
+     - 3,746
+     - 32,215
+     - :doc:`tile4_runs`
+   * - A4-6
+     - top, 4 networks, derivative's release run
+     - 83b0e60 (clean clone)
+     - final, sign-off (PASS, recorded; release bars PASS)
+     - +6.8
+     - 0
+     - +0.17 (FF)
+     - 0
+     - 0 router
+     - 4,613
+     - 43,781
+     - :doc:`top4_runs`
+   * - R3
+     - tile and top, release 1.0 rebuilt
+     - 83b0e60 (R2's clone)
+     - tile sign-off (PASS, not recorded); top detailed route stopped by memory and started again
+     - +8.96 (tile)
+     - 0
+     - +5.8 (tile, FF)
+     - 0
+     - not read
+     - 3,114
+     - 26,702
+     - :doc:`tile_signoff`

@@ -31,7 +31,7 @@ angora_aut4,max_delays_ns,5.47
 angora_aut4,period_ns,0.943
 angora_aut4,power_mw,200.537
 angora_aut4,rows_per_network_cycle,0.999877
-angora_aut4,setup_slack_ns,-0.001793
+angora_aut4,setup_slack_ns,0.0068
 angora_aut4,synth_cells,8692
 angora_aut4,timed_endpoints,51856
 angora_aut4,wire_length_um,301631

@@ -269,3 +269,32 @@ The detailed route took 15 minutes and peaked at 7.6 GB with the ECO. The record
 .. figure:: pictures/angora_tile4_layout_A4-5.png
 
    The routed tile of T4-6 (125.3 x 53.7 um), recorded with the clean run's top as A4-5.
+
+T4-7: the tile of the release run
+---------------------------------
+
+T4-7 is the tile of the release run of the derivative, one ``make signoff4 SIGNOFF_FLAGS=--record``
+in a fresh clone with an empty build folder, started at f511afa. During the tile's synthesis the
+checkout was brought to 02c63bd, and before the sign-off runs to 83b0e60. The two commits change
+only ``signoff/pending``, documents and pictures, which no build stage reads, so every stage and
+both sign-off runs read the files of 83b0e60. The tile's inputs are those of T4-6, and its ECO DEF and netlist, its final DEF and
+netlist and its three timing views and means equal T4-6's byte for byte. Its stages read the same
+figures::
+
+    flow: mid cut: at most 44.8% of free horizontal tracks, congestion map mean 75.5% and highest 97.1%
+    flow: 14_eco_resized at SS: setup WNS 14.8 ps, hold WNS 27.3 ps
+    flow: 14_eco_resized at FF: setup WNS 50.9 ps, hold WNS 1.7 ps
+    flow: 0 routing violations, see reports/14_eco_drc.rpt
+
+The recorded sign-off and the release bar run (``signoff run signoff/angora_tile4.toml --release``,
+in a folder of its own) both passed, with the figures of T4-6::
+
+    figures: ... power_mw=20.78 period_ns=0.943 setup_slack_ns=0.014551 hold_slack_ns=0.002191 ...
+    SIGNOFF PASS angora_tile4: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS angora_tile4: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. figure:: pictures/angora_tile4_units_A4-6.png
+   :width: 100%
+
+   Cells of the routed tile of T4-7 by unit, drawn by ``make pictures VARIANT=4`` and recorded with
+   the release run's top as A4-6.

@@ -234,3 +234,26 @@ that reads the views, gave the same database as before, so its global route was 
 
 The derivative's development run A4-4 was built with views written after the queries. Its clean
 run reads views written first.
+
+R3: release 1.0 rebuilt at release 1.1's commit
+-----------------------------------------------
+
+R3 continues R2's clone, which was started at 95d3b41 with an empty build folder. Before the
+top's detailed route the checkout was brought to 83b0e60, release 1.1's commit. Each stage runs
+again when the content of its inputs changes, and between 9c3d0db and 83b0e60 only the swap
+stage's script changed for release 1.0 (its setup step is off at ``TOP_SETUP_SWAP`` = 0).
+
+The tile's ECO DEF, final DEF, netlist, views and abstract are R2's, equal to A13's byte for
+byte. Sign-off of that tile at 83b0e60 (``signoff run signoff/angora_tile.toml``, in a folder of
+its own, not recorded) passed with A13's figures::
+
+    figures: ... power_mw=16.422 period_ns=0.943 setup_slack_ns=0.008956 hold_slack_ns=0.005838 ...
+    SIGNOFF PASS angora_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's synthesis ran again and the stages up to global route kept their content. The first
+start of its detailed route ran beside the derivative's sign-off and project checks, as the job
+that the kernel stops first when memory runs out, and it was stopped there at 25.7 GB::
+
+    Out of memory: Killed process 6002 (openroad.bin) total-vm:26468036kB, anon-rss:25678564kB, ... oom_score_adj:1000
+
+It was started again, alone, once the derivative's run had ended.

@@ -552,3 +552,77 @@ swap stage, since no earlier stage's inputs changed, and is the next step.
      - 201.8 mW
      - 200.5 mW
      - 200.5 mW
+
+A4-6: the top of the release run
+--------------------------------
+
+A4-6 is the top of the derivative's release run, whose tile is T4-7: one
+``make signoff4 SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder, with every
+stage reading the files of 83b0e60. Its stages up to the ECO repeat A4-5's figures, as none of their
+inputs changed::
+
+    flow: after repair at global route, slow corner: setup WNS -33.2 ps, TNS -60.1 ps; hold WNS -4.8 ps, TNS -40.8 ps
+    flow: after the repairs, slow corner: setup WNS 10.2 ps, TNS 0.0 ps; hold WNS 23.9 ps, TNS 0.0 ps
+    flow: after the repairs, fast corner: setup WNS 162.4 ps, TNS 0.0 ps; hold WNS 0.2 ps, TNS 0.0 ps
+
+The detailed route took 52 minutes, with release 1.0's tile sign-off beside it, and peaked at
+32.3 GB. The ECO's route took 61 minutes and peaked at 37.8 GB. The swap stage's setup step then
+made the one swap of A4-5b, and the stage ended at A4-5b's figures::
+
+    flow: 1 data path cells to SLVT on failing setup paths
+    flow: setup at the slow corner: setup WNS 6.8 ps, TNS 0.0 ps
+
+The final netlist differs from A4-5's only in that buffer (``hold34809``, now
+``HB4xp67_ASAP7_75t_SL``) and two fill cells beside it. The recorded sign-off passed, and so did the
+release bar run (``signoff run signoff/angora_aut4.toml --release``, in a folder of its own)::
+
+    figures: ... power_mw=200.54 period_ns=0.943 setup_slack_ns=0.0068 hold_slack_ns=0.000168 ...
+    SIGNOFF PASS angora_aut4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS angora_aut4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every project check, the IR maps and the hand-off views passed on the same build, with A4-5's
+figures. The closest margins are unchanged::
+
+    boundary: out_ready  top takes  521.3 ps of the   540 ps budget, margin   +3.7 ps at tiles[7].rotation_tile/out_ready[2]: pass
+    boundary: in_data    top takes  178.7 ps of the   200 ps budget, margin   +6.3 ps at tiles[4].rotation_tile/in_data[282]: pass
+    scan: PASS angora_aut: 72 chains, longest 462 flops, every stage inverts
+    flat: PASS final, 6_final.odb and 6_final.odb: setup at SS and hold at SS and FF across the tile boundary in both modes
+    ir maps: worst 1.353% on VDD at placement 0, tile grid 0.293% and 0.304% (VDD, VSS); limits 3.0% in all and 1.5% in the tile
+    handoff:   angora_aut func FF: worst setup 163.5290 against 163.5291 ps, hold 0.1679 against 0.1679 ps, 37208 port slacks, largest difference 0.0001 ps
+    handoff: 28 files in build/handoff4
+
+After the run the clone's ``git status`` showed only ``runs/signoff.csv``, which sign-off's
+``--record`` writes. The IR maps and pictures were then copied into runs/ by
+``make record-ir-maps VARIANT=4 RUN=A4-6`` and ``make record-pictures VARIANT=4 RUN=A4-6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A4-5
+     - A4-6
+   * - setup, func SS (sign-off)
+     - -1.8 ps, 1 endpoint
+     - +6.8 ps
+   * - hold, FF (sign-off)
+     - +0.17 ps
+     - +0.17 ps
+   * - sign-off
+     - FAIL (slack), recorded
+     - PASS, recorded; release bars PASS
+   * - detailed route, ECO route (peak memory)
+     - 32.3 GB, 37.8 GB
+     - 32.3 GB, 37.8 GB
+   * - SLVT cells
+     - 98
+     - 99 (0.2%)
+
+.. figure:: pictures/angora_aut4_bands_A4-6.png
+   :width: 100%
+
+   Cells of the routed top of A4-6 by group, drawn by ``make pictures VARIANT=4`` and recorded by
+   ``make record-pictures VARIANT=4 RUN=A4-6``.
+
+.. figure:: pictures/angora_aut4_layout_A4-6.png
+
+   The routed top of A4-6 (1,050.6 x 70.2 um) with the tiles' layouts in it.

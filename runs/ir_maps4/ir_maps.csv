@@ -1,4 +1,4 @@
-# Written by flow/angora_aut/ir_summary.tcl for run A4-5 at 1.25 times the peak workload's power and 0.70 V; do not edit
+# Written by flow/angora_aut/ir_summary.tcl for run A4-6 at 1.25 times the peak workload's power and 0.70 V; do not edit
 placement,instance,bump_offset_um,rail,worst_pct,worst_mv,tile_part_pct,top_part_pct,worst_cell,x_um,y_um,tile_worst_pct,top_worst_pct,result
 0,tiles[0].rotation_tile,0.000,VDD,1.353,9.47,0.213,1.139,clock_leaf_5,6.210,58.050,0.293,1.168,pass
 0,tiles[0].rotation_tile,0.000,VSS,1.068,7.48,0.304,0.765,clock_driver_71,75.816,56.160,0.304,0.826,pass

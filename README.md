@@ -28,20 +28,15 @@ to GDS with their ECO stages and gave `SIGNOFF PASS angora_tile` (27 checks) and
 project passed on the same build, and so did the IR maps of the eight placements, the hand-off views
 and sign-off's release bars (`--release`, 28 and 30 checks). The derivative's flow changes are
 settings whose release 1.0 values keep the scripts' behaviour (see the specification's
-*Four-network derivative*). Release 1.0's tile rebuilt at 15669ee equals A13 through global route
-(run R1), and at 9c3d0db the tile, its views and the top through global route equal A13's (run R2,
-after the view script was fixed). A full rebuild of release 1.0 at a later commit has not been run.
+*Four-network derivative*). Release 1.0's rebuild at release 1.1's commit is
+run R3 (see *Release 1.1*).
 
-The four-network derivative is **not signed off** and release 1.1 is not made. Its clean run
-(T4-6 and A4-5) is one `make signoff4 SIGNOFF_FLAGS=--record` in a fresh clone with an empty build
-folder, started at c53bc4e and brought to 9c3d0db before the tile views were written (the only
-change to a build input between them is the order of the view script). It gives `SIGNOFF PASS
-angora_tile4` (27 checks, recorded; 28 with the release bars) and `SIGNOFF FAIL angora_aut4` on
-one item, setup at SS on one configuration path into the register behind `cfg_ready`
-(-1.8 ps). Hold at FF passes at both levels, and every project check passes on the same build. The
-swap stage's setup step of e0e6d4e, run on A4-5's routed database (A4-5b, not a clean run), takes
-that path to +11.8 ps, and sign-off's timing passes there (setup +6.8 ps, hold +0.2 ps). A clean
-run at e0e6d4e or later, and the release bars of the top, are open (see *Release 1.1*).
+The four-network derivative is **signed off** as release 1.1. Its release run (T4-7 and A4-6) is
+one `make signoff4 SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder, with every
+stage reading the files of commit 83b0e60. It gave `SIGNOFF PASS angora_tile4` (27 checks) and
+`SIGNOFF PASS angora_aut4` (29 checks), both recorded in `runs/signoff.csv`, and every project
+check, the eight IR maps and the hand-off views passed on the same build. Sign-off's release bars
+(`--release`, each in a folder of its own) passed at both levels (28 and 30 checks).
 
 Three margins of A13 are small, and a change to the flow or the design should watch them:
 
@@ -55,33 +50,33 @@ Three margins of A13 are small, and a change to the flow or the design should wa
 Each figure names the run and the commit that made it. The runs are recorded in
 [Runs](runs/index.rst).
 
-| Target | Limit | Release 1.0 (A13, 32c1c90) | Four-network derivative (T4-6 and A4-5, c53bc4e with the view script of 9c3d0db, unless named) |
+| Target | Limit | Release 1.0 (A13, 32c1c90) | Release 1.1, four-network derivative (T4-7 and A4-6, 83b0e60, unless named) |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with the release bars | SIGNOFF PASS, 27 checks, recorded; 28 with the release bars (T4-6, clean run) |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF FAIL: 28 checks pass, slack fails on one setup path (A4-5, clean run); on A4-5b every check passes, in two runs (not a clean run, not recorded) |
-| Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | +14.6 ps (func, SS) (T4-6) |
-| Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | +2.2 ps (FF) (T4-6) |
-| Setup, top, all modes and corners | >= 0 | +23.0 ps (func, SS); output setup +116.6 ps | -1.8 ps (func, SS, `cfg_tiles[5]` to the register behind `cfg_ready`) (A4-5); +6.8 ps on A4-5b |
-| Hold, top, all modes and corners | >= 0 | +5.1 ps (func, FF); shift +5.7 ps | +0.2 ps (FF) (A4-5, A4-5b) |
-| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 52.2 ps | passes at both levels (T4-6, A4-5) |
-| Clock-pin slew at SS, TT and FF (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 57.6 / 52.2 / 50.9 ps | tile 54.2 / 45.3 / 42.0 ps; top 51.1 / 41.6 / 41.3 ps (A4-5) |
-| Port skew | at most 47.15 ps | tile 16.7 ps; top 42.75 ps | passes at both levels (T4-6; A4-5, 39.3 ps in the flow) |
-| Flat timing across both levels | >= 0 | setup +152.8 ps (SS, func), hold +13.7 ps (FF) | passes (A4-5) |
-| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | in_ready 577.5 of 600 ps, in_data 170.9 of 200 ps, tiles -13.2 to +9.9 ps from the top's mean | out_ready 521.3 of 540 ps, in_data 178.7 of 200 ps, rst_n 122.8 of 155 ps, in_ready 589.2 of 660 ps, tiles -6.9 to +11.1 ps (A4-5) |
-| Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | passes (T4-6) |
-| Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | passes (A4-5); A4-3 read VDD 1.83%, VSS 1.90% |
-| IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | worst 1.35% (VDD, placement 0), tile part at most 0.30% (A4-5) |
-| DRC and LVS | clean | clean at both levels (DRC on sign-off's sample of windows) | clean at both levels (T4-6, A4-5; DRC on sign-off's sample of windows) |
-| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | 0, 31.328, 62.656, 93.984, 25.312, 56.640, 87.968, 19.296 um (pitch 131.328 um) (A4-3 to A4-5) |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with the release bars | SIGNOFF PASS, 27 checks, recorded; 28 with the release bars |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF PASS, 29 checks, recorded; 30 with the release bars |
+| Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | +14.6 ps (func, SS) |
+| Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | +2.2 ps (FF) |
+| Setup, top, all modes and corners | >= 0 | +23.0 ps (func, SS); output setup +116.6 ps | +6.8 ps (func, SS); A4-5, before the swap stage's setup step, read -1.8 ps |
+| Hold, top, all modes and corners | >= 0 | +5.1 ps (func, FF); shift +5.7 ps | +0.2 ps (FF) |
+| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 52.2 ps | passes at both levels |
+| Clock-pin slew at SS, TT and FF (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 57.6 / 52.2 / 50.9 ps | tile 54.2 / 45.3 / 42.0 ps; top 51.1 / 41.6 / 41.3 ps |
+| Port skew | at most 47.15 ps | tile 16.7 ps; top 42.75 ps | passes at both levels (top 39.3 ps in the flow) |
+| Flat timing across both levels | >= 0 | setup +152.8 ps (SS, func), hold +13.7 ps (FF) | passes |
+| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | in_ready 577.5 of 600 ps, in_data 170.9 of 200 ps, tiles -13.2 to +9.9 ps from the top's mean | out_ready 521.3 of 540 ps, in_data 178.7 of 200 ps, rst_n 122.8 of 155 ps, in_ready 589.2 of 660 ps, tiles -6.9 to +11.1 ps |
+| Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | passes |
+| Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | passes; A4-3 read VDD 1.83%, VSS 1.90% |
+| IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | worst 1.35% (VDD, placement 0), tile part at most 0.30% |
+| DRC and LVS | clean | clean at both levels (DRC on sign-off's sample of windows) | clean at both levels (DRC on sign-off's sample of windows) |
+| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | 0, 31.328, 62.656, 93.984, 25.312, 56.640, 87.968, 19.296 um (pitch 131.328 um) (A4-3 to A4-6) |
 | Tile cells, synthesised | nearest 22,000 over 3 to 5 networks | 20,994 at 3 networks (21,244 after the address reset) | 26,696 (T4-1) |
 | Tile utilization and aspect | 52% at the scan swap, 2.4 | 52.4%, 2.33 (113.292 x 48.6 um) | 52.0%, 2.39 (125.28 x 53.73 um) (T4-1) |
-| Outline | release 1.0: tile 5,450 to 5,560 um2, top at most 68,000 um2; derivative: tile 6,600 to 6,900 um2, top at most 77,000 um2 | 5,506 um2; 67,315 um2 | 6,731 um2 (T4-6); 73,754 um2 (A4-5) |
-| Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; all 64 chains of the cluster shift | tile 8 of at most 462; top 8 of at most 462; all 72 chains of the cluster shift (A4-5) |
-| SLVT share | at most 25% of cells | tile 0.0%, top 0.2% | tile 0.0%, top 0.2% (A4-5) |
+| Outline | release 1.0: tile 5,450 to 5,560 um2, top at most 68,000 um2; derivative: tile 6,600 to 6,900 um2, top at most 77,000 um2 | 5,506 um2; 67,315 um2 | 6,731 um2; 73,754 um2 |
+| Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; all 64 chains of the cluster shift | tile 8 of at most 462; top 8 of at most 462; all 72 chains of the cluster shift |
+| SLVT share | at most 25% of cells | tile 0.0%, top 0.2% | tile 0.0%, top 0.2% |
 | Latency, input pins to output pins | at most 4 cycles | 4 (top), 3 (tile) | 4 (top), 3 (tile), benches at commit c79158d |
-| Rows per network per cycle | at least 0.999 | 0.99988 | 0.99988 (benches of T4-6 and A4-5); four rows per cycle per tile |
-| Coverage, lines and branches | 90% | 100% at both levels | passes at both levels (T4-6, A4-5) |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | passes at both levels (T4-6, A4-5) |
+| Rows per network per cycle | at least 0.999 | 0.99988 | 0.99988; four rows per cycle per tile |
+| Coverage, lines and branches | 90% | 100% at both levels | passes at both levels |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | passes at both levels |
 
 The table below gives the bump-to-cell IR drop of the eight tile placements at 1.25 times the
 workload's power (run A13, `make ir-maps`). The maps and the full table are in `runs/ir_maps/`.
@@ -108,7 +103,10 @@ power, 1.9% and 2.1% when scaled to 1.25 times).
 Release 1.0 is the design and flow at commit 32c1c90. Its figures come from run A13, one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout at that commit, with the IR maps and
 the hand-off views in it, and from `signoff run signoff/NAME.toml --release` at both levels on the
-same build. Later commits change only documents and run records.
+same build. Later commits add the four-network derivative. Its flow changes are settings whose
+release 1.0 values keep the scripts' behaviour, and the guard on `NETWORKS` leaves release 1.0's
+netlists unchanged. Run R3 rebuilds release 1.0 from a fresh clone at release 1.1's commit and
+compares it with A13 (see *Release 1.1*).
 
 | Item | State in release 1.0 |
 |---|---|
@@ -127,36 +125,31 @@ than one stage, so a failing stage is named by its message and log, not by the c
 
 ## Release 1.1
 
-Release 1.1 is to hold release 1.0's cluster unchanged and the four-network cluster signed off.
-It is not made yet. These items stand:
+Release 1.1 is the design and flow at commit 83b0e60. It holds release 1.0's cluster, unchanged,
+and the four-network cluster, signed off by the release run T4-7 and A4-6 (one
+`make signoff4 SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder) and by
+`signoff run signoff/NAME.toml --release` at both levels on the same build. Later commits change
+only documents and run records.
 
-| Item | State |
+| Item | State in release 1.1 |
 |---|---|
-| `angora_tile4` | `SIGNOFF PASS` (27 checks), recorded by the clean run T4-6, and the release bars passed (28 checks) |
-| `angora_aut4` | clean run A4-5: `SIGNOFF FAIL` on setup at SS, -1.8 ps on one path (`cfg_tiles[5]` to the register behind `cfg_ready`), with the other 28 checks passing and its figures recorded. On A4-5's routed database the swap stage of e0e6d4e passes that path (+11.8 ps), and sign-off passes every check there in two runs (A4-5b, not a clean run) |
-| Project checks of the derivative | pass on A4-5: scan shift of all 72 chains, four-state reset, flat timing, tile budgets against the top, clock-pin slew, measurements |
-| IR maps of the derivative's eight placements | pass on A4-5, worst 1.35% against 3%, tile part at most 0.30% (maps and table in `runs/ir_maps4/`, written by `make record-ir-maps VARIANT=4 RUN=A4-5`) |
-| Hand-off views of the derivative | built on T4-6 and A4-5 by `make handoff VARIANT=4` (28 files in `build/handoff4`), constraints read back within 0.0039 ps |
-| Route memory | the derivative top's detailed route peaked at 32.3 GB and its ECO at 37.8 GB in A4-5 (A13: 42.6 and 34.0 GB), so two top routes still cannot run side by side |
-| Clean `make signoff4 SIGNOFF_FLAGS=--record` at e0e6d4e or later, and `--release` at `angora_aut4` | not run |
-| Clean rebuild of release 1.0 at the same commit, compared with A13 | not run in full; at 9c3d0db the tile, its views and the top through global route equal A13's (run R2) |
+| `angora_tile4` | signed off with `SIGNOFF PASS` (27 checks, recorded) and the release bars passed (28 checks) |
+| `angora_aut4` | signed off with `SIGNOFF PASS` (29 checks, recorded) and the release bars passed (30 checks) |
+| Project checks of the derivative | pass: scan shift of all 72 chains, four-state reset, flat timing, tile budgets against the top, clock-pin slew, measurements |
+| IR maps of the derivative's eight placements | pass, worst 1.35% against 3%, tile part at most 0.30% (maps and table in `runs/ir_maps4/`, written by `make record-ir-maps VARIANT=4 RUN=A4-6`) |
+| Hand-off views of the derivative | built by `make handoff VARIANT=4` (28 files in `build/handoff4`), constraints read back within 0.0039 ps |
+| Release 1.0 in this commit | rebuilt in run R3, a fresh clone with an empty build folder started at 95d3b41 and brought to 83b0e60 (stages rerun where their inputs' content changed). The tile's DEFs, netlist and views equal A13's byte for byte, and its sign-off gives `SIGNOFF PASS angora_tile` (28 checks) with A13's figures. The top equals A13 through global route. Its detailed route was stopped by the machine's memory limit while the derivative's checks ran and was started again; its result is not in this commit |
+| Route memory | the derivative top's detailed route peaked at 32.3 GB and its ECO at 37.8 GB (A13: 42.6 and 34.0 GB), so two top routes still cannot run side by side |
+| Open items | `signoff/pending` is empty; the margins and finding below stand |
 
-`signoff/pending` is empty for the clean run at this commit. A4-5's setup row was taken out so that
-the run's sign-off judges the path that the swap stage's setup step closed on A4-5's database (A4-5b).
-If the run misses, the row returns with the run's figure and cause.
-
-The clean run closed the hold miss of A4-4. The ECO reads the routed extraction before it edits,
-so a net it makes has no wire in its own session, and registers behind the clock buffers it adds
-read their clock too soon. Its delay cells now take the data pins of such registers to 12 ps, and
-A4-5 passes hold at FF (+0.2 ps). The ECO still reads setup about 13 ps better than the routed
-result on that path, where its hold repair adds delay (as finding D2 warns), and the swap
-stage now takes such a path's cells to SLVT after routing. Two flow faults found on the way are
-fixed: the tile's ECO now removes hold buffers without joining their global routes (GRT-0703 in
-the first start of the clean run), and the tile views are written before the mean register arrival
-is read, which had raised every output arc of release 1.0's views by 9 to 13 ps.
-
-The derivative's margins are thin: hold +0.2 ps at FF at the top and +2.2 ps in the tile, and
-`out_ready` 3.7 ps inside its budget.
+The derivative's margins are thin: hold +0.2 ps at FF at the top and +2.2 ps in the tile, setup
++6.8 ps at the top, and `out_ready` 3.7 ps inside its budget. Setup at the top closes only in the
+swap stage. The ECO reads setup about 13 ps better than the routed result on the path from
+`cfg_tiles` to the register behind `cfg_ready`, where its hold repair adds delay (as finding D2
+warns), and the swap stage's setup step takes one of that path's hold buffers to SLVT after
+routing (A4-5 failed sign-off by 1.8 ps on that path before the step existed). The top's tree stage
+still estimates the tile branches earlier than they route (finding F5 of the design review), and
+the ECO and the swap stage correct the tile offsets after routing.
 
 ## Tools
 
