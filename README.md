@@ -148,8 +148,8 @@ swap stage. The ECO reads setup about 13 ps better than the routed result on the
 `cfg_tiles` to the register behind `cfg_ready`, where its hold repair adds delay (as finding D2
 warns), and the swap stage's setup step takes one of that path's hold buffers to SLVT after
 routing (A4-5 failed sign-off by 1.8 ps on that path before the step existed). The top's tree stage
-still estimates the tile branches earlier than they route (finding F5 of the design review), and
-the ECO and the swap stage correct the tile offsets after routing.
+still estimates the tile branches' delay below their routed delay (finding F5 of the design
+review), and the ECO and the swap stage correct the tile offsets after routing.
 
 ## Tools
 
