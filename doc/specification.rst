@@ -992,6 +992,46 @@ Each tile's input register (1,057 to 1,061 cells) lies at y = 1.5 to 4.2 um unde
 the steering (148 cells) sits at the middle. The 14,761 output port buffers lie at
 y = 65.7 to 68.7 um in the north band.
 
+Final cells by kind
+~~~~~~~~~~~~~~~~~~~
+
+``make cell-kinds`` counts each level's final cells by kind and traces each hold buffer from the
+cell that feeds its chain to the pin that it serves. The table gives the release runs.
+
+=============================  ==========  ==========  ==========  ==========
+Kind                           Tile, A13   Top, A13    Tile, T4-7  Top, A4-6
+=============================  ==========  ==========  ==========  ==========
+logic                          16,377      4,748       20,833      6,224
+scan flops                     3,213       3,675       3,690       3,691
+clock gates                    14          9           17          9
+port buffers                   1,853       14,822      2,317       18,542
+hold buffers                   4,600       9,232       4,481       14,317
+other repair buffers           490         407         700         519
+clock tree                     157         350         177         479
+tiles                          0           8           0           8
+taps                           694         1,483       770         1,257
+fill                           68,898      471,562     88,568      341,417
+=============================  ==========  ==========  ==========  ==========
+
+=====================================  ==========  ==========  ==========  ==========
+Hold buffers, from and to              Tile, A13   Top, A13    Tile, T4-7  Top, A4-6
+=====================================  ==========  ==========  ==========  ==========
+input port to data pin                 2,208       7,362       1,703       8,142
+input port to scan input               37          17          37          18
+register to scan input                 2,232       1,807       2,570       1,453
+register to data pin                   112         37          146         2,403
+logic to data pin                      11          9           25          2,301
+=====================================  ==========  ==========  ==========  ==========
+
+Most hold buffers serve input ports. An input's minimum delay of 0 counts from the registers'
+mean clock arrival, while the flops behind the clock gates of the row band (tile) or the input
+register fences (top) are clocked up to 60 ps after it. Scan paths from one flop's output to the
+next flop's scan input are short and take the rest in release 1.0. At the derivative's top,
+4,704 hold buffers (46 in A13) lie between the input register's flops and the tiles' ``in_data``
+pins, on both sides of the inverter behind each flop. They meet the hold side of the tiles'
+``in_data`` budget at FF. Why the derivative needs them where release 1.0 did not has not been
+traced.
+
 Tile budgets
 ~~~~~~~~~~~~
 
