@@ -206,7 +206,8 @@ Release 1.0's build and documents were read for what the derivative would inheri
        buffer to what feeds it and what it serves.
      - A13: the tile's 4,600 hold buffers are 2,208 from input ports into data pins and
        2,232 on scan paths, the top's 9,232 are 7,362 from input ports into data pins
-       and 1,807 on scan paths
+       and 1,807 on scan paths. The release runs of both products are tabled in the
+       specification's *Final cells by kind*
    * - F4
      - ``make signoff`` rewrote the committed ``runs/ir_maps/ir_maps.csv`` and left a
        clean checkout modified.
