@@ -529,7 +529,7 @@ is routed. The last column links the record of each run that decided something.
    * - R3
      - tile and top, release 1.0 rebuilt
      - 83b0e60 (R2's clone)
-     - tile sign-off (PASS, not recorded); top detailed route stopped by memory and started again
+     - tile sign-off (PASS, not recorded); top detailed route, DEF equal to A13
      - +8.96 (tile)
      - 0
      - +5.8 (tile, FF)

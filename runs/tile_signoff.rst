@@ -257,3 +257,5 @@ that the kernel stops first when memory runs out, and it was stopped there at 25
     Out of memory: Killed process 6002 (openroad.bin) total-vm:26468036kB, anon-rss:25678564kB, ... oom_score_adj:1000
 
 It was started again, alone, once the derivative's run had ended.
+It took 60 minutes and peaked at 42.6 GB, as in A13, and the DEF written from its database
+equals the one written from A13's.
