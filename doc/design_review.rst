@@ -141,7 +141,8 @@ scripts and run records, and the cases below were worked by arithmetic before it
        pictures take the count from the level's design description.
      - ``signoff run signoff/angora_tile4.toml --only bench`` and the same for
        ``angora_aut4`` (``FIGURE networks 4``), release 1.0's tile synthesis against A13,
-       and run R3, release 1.0 rebuilt at release 1.1's commit and compared with A13
+       and run R3, release 1.0 rebuilt at release 1.1's commit, whose final DEFs and netlists
+       equal A13's and whose sign-off figures equal A13's record
    * - D4
      - The tile's worst routed path runs from ``out_ready`` into the advance, and at four
        networks the pin script spread the four ready pins over 61.5 um.

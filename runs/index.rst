@@ -527,14 +527,26 @@ is routed. The last column links the record of each run that decided something.
      - 43,781
      - :doc:`top4_runs`
    * - R3
-     - tile and top, release 1.0 rebuilt
+     - tile, release 1.0 rebuilt
      - 83b0e60 (R2's clone)
-     - tile sign-off (PASS, not recorded); top detailed route, DEF equal to A13
-     - +8.96 (tile)
+     - final, sign-off (PASS, figures equal to A13's record), DEFs and netlist equal to A13
+     - +8.96
      - 0
-     - +5.8 (tile, FF)
+     - +5.8 (FF)
      - 0
-     - not read
-     - 3,114
-     - 26,702
+     - 0 router
+     - 3,115
+     - 26,704
+     - :doc:`tile_signoff`
+   * - R3
+     - top, release 1.0 rebuilt
+     - 83b0e60 (R2's clone)
+     - final, sign-off (PASS, figures equal to A13's record), DEF and netlist equal to A13
+     - +23.0
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 router
+     - 3,818
+     - 33,243
      - :doc:`tile_signoff`

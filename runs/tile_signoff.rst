@@ -259,3 +259,31 @@ that the kernel stops first when memory runs out, and it was stopped there at 25
 It was started again, alone, once the derivative's run had ended.
 It took 60 minutes and peaked at 42.6 GB, as in A13, and the DEF written from its database
 equals the one written from A13's.
+
+The ECO stage (36 minutes, its route peaking at 34.0 GB), the swap stage, the final stage and the
+stream-out followed in the same clone. Their results were compared with A13's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result of R3
+     - Against A13
+   * - ``6_final.def``, ``6_final.v``
+     - equal byte for byte
+   * - ``6_final.spef``
+     - equal except its ``*DATE`` line
+   * - ``6_final.gds``
+     - same layout (KLayout's ``LayoutDiff`` over all 98 cells); the bytes differ only in
+       the structures' time stamps
+
+Sign-off of that top at 83b0e60 (``signoff run signoff/angora_aut.toml -j 8``, in a folder of its
+own, not recorded) passed, and its ``record`` check found every figure equal to A13's recorded
+one::
+
+    figures: ... power_mw=159.77 period_ns=0.943 setup_slack_ns=0.023001 hold_slack_ns=0.005057 ...
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS angora_aut: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 therefore builds at release 1.1's commit to A13's netlists, layouts and figures. The
+project's checks, the IR maps and the hand-off views were not run again in R3, because they read
+only these results.

@@ -138,7 +138,7 @@ only documents and run records.
 | Project checks of the derivative | pass: scan shift of all 72 chains, four-state reset, flat timing, tile budgets against the top, clock-pin slew, measurements |
 | IR maps of the derivative's eight placements | pass, worst 1.35% against 3%, tile part at most 0.30% (maps and table in `runs/ir_maps4/`, written by `make record-ir-maps VARIANT=4 RUN=A4-6`) |
 | Hand-off views of the derivative | built by `make handoff VARIANT=4` (28 files in `build/handoff4`), constraints read back within 0.0039 ps |
-| Release 1.0 in this commit | rebuilt in run R3, a fresh clone with an empty build folder started at 95d3b41 and brought to 83b0e60 (stages rerun where their inputs' content changed). The tile's DEFs, netlist and views equal A13's byte for byte, and its sign-off gives `SIGNOFF PASS angora_tile` (28 checks) with A13's figures. The top's detailed route, run again after a first start was stopped by the machine's memory limit, gives a database whose DEF equals A13's (peak 42.6 GB). Its ECO and later stages were running at this commit |
+| Release 1.0 in this commit | rebuilt in run R3, a fresh clone with an empty build folder started at 95d3b41 and brought to 83b0e60 (stages rerun where their inputs' content changed). The tile's DEFs, netlist and views equal A13's byte for byte, and its sign-off gives `SIGNOFF PASS angora_tile` (28 checks) with A13's figures. The top's detailed route ran again after a first start was stopped by the machine's memory limit (peak 42.6 GB). The top's final DEF and netlist equal A13's byte for byte, its GDS holds the same layout, and its sign-off gives `SIGNOFF PASS angora_aut` (30 checks) with every figure equal to A13's record. Neither sign-off was recorded. Release 1.0 therefore still gives its released results |
 | Route memory | the derivative top's detailed route peaked at 32.3 GB and its ECO at 37.8 GB (A13: 42.6 and 34.0 GB), so two top routes still cannot run side by side |
 | Open items | `signoff/pending` is empty; the margins and finding below stand |
 
