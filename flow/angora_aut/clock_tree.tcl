@@ -50,10 +50,10 @@ set branch_buffers 0
 # TOP_TILE_BRANCH is plain in release 1.0. The derivative sets buffered, which gives each tile pin a
 # buffer of its own, so that every long wire of the branch is a clock net between buffers. In run A13
 # the wires into the tile pins were timed as signal nets, because a tile's clock pin counts as a
-# register's clock pin.
+# register's clock pin. Spaced is buffered with a spacing rule on the long wires (see below).
 set branch_style $::env(TOP_TILE_BRANCH)
-if {$branch_style ni {plain buffered}} {
-    utl::error FLW 924 "TOP_TILE_BRANCH is plain or buffered, not $branch_style"
+if {$branch_style ni {plain buffered spaced}} {
+    utl::error FLW 924 "TOP_TILE_BRANCH is plain, buffered or spaced, not $branch_style"
 }
 
 proc branch_buffer {name input_net x} {
@@ -79,7 +79,7 @@ proc build_branch {name input_net input_x pins} {
     if {[llength $pins] <= 2} {
         set index 0
         foreach pin $pins {
-            if {$branch_style eq "buffered"} {
+            if {$branch_style ne "plain"} {
                 [lindex $pin 0] connect [branch_buffer ${name}_pin$index $net [lindex $pin 1]]
             } else {
                 [lindex $pin 0] connect $net
@@ -102,6 +102,26 @@ set root_net [[[$block findInst root_mux/select_cell] findITerm Y] getNet]
 set root_x [lindex [[$block findInst root_mux/select_cell] getLocation] 0]
 build_branch tile_clock $root_net $root_x [lsort -real -index 1 $pins]
 progress "$branch_buffers buffers in the tile clock branch"
+
+# Keep other nets a track away from the long wires of the branch
+# All branch wires run on M4 along the one row of branch buffers, and each child net overlaps its
+# parent. In run A4-6 the router put them on neighbouring tracks, where each long net coupled 7 to
+# 18 fF to its siblings, and the tiles were clocked 24 to 66 ps later than estimated. Three times the
+# minimum spacing leaves a free track on each side. Five times would not fit between the via stacks
+# of the grid's rails in a row, and in run A4-7 it sent the wires down to M2 under every stack. The
+# delay chain at the root and the stubs into the tile pins are short and stay on default rules,
+# because a rule on the chain's stacked buffers stopped the global route in run A4-3.
+if {$branch_style eq "spaced"} {
+    create_ndr -name tile_branch -spacing {M4:M7 *3}
+    set spaced_nets 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![string match tile_clock* $name] || [string match *_pin* $name]} continue
+        assign_ndr -ndr tile_branch -net $name
+        incr spaced_nets
+    }
+    progress "$spaced_nets branch nets get the spacing rule"
+}
 
 global_connect
 detailed_placement
@@ -178,7 +198,7 @@ report_cts -out_file $reports/4_1_clock_tree_cts.rpt
 # top mean 45 ps later and left the tiles that much early after routing.
 # The buffered branch is timed with 0.095 fF/um, which its wires measure without a coupled neighbour
 # (0.080 to 0.097 fF/um in run A13). The 0.114 fF/um of the plain branch is a coupled net's value.
-set branch_capacitance [expr {$branch_style eq "buffered" ? 0.095 : 0.114}]
+set branch_capacitance [expr {$branch_style eq "plain" ? 0.114 : 0.095}]
 proc tile_pin_arrivals {} {
     set_wire_rc -clock -resistance 0.0189 -capacitance $::branch_capacitance
     estimate_parasitics -placement
