@@ -224,8 +224,12 @@ Release 1.0's build and documents were read for what the derivative would inheri
        nets.
      - minor
      - The derivative gives each tile pin a buffer of its own and times the branch with
-       0.095 fF/um. The coupling stays. On the derivative's routed top the tiles came 22 to
-       67 ps after the top's flops against 14.4 ps estimated, so the finding stands open, and
-       the ECO and the swap stage correct the offset (-6.9 to +6.1 ps in A4-3).
-     - the derivative top's tile offsets after routing against those of the tree stage, run
-       A4-3
+       0.095 fF/um. In its release run A4-6 the branch's long wires still coupled 4 to 17 fF
+       to each other, and the tiles came 24 to 66 ps later than estimated. The spaced branch
+       adds a spacing rule of three times the minimum to those wires, and on the trial route
+       A4-8 the tiles came 0.5 to 8.2 ps earlier than estimated. The finding stays open,
+       because A4-8's ECO route was stopped by the machine's memory limit, so the spaced
+       branch has not reached sign-off, and release 1.1 keeps the buffered branch, whose ECO
+       and swap stage correct the offsets.
+     - the walk of the branch on A4-6's and A4-8's routed databases, estimate against
+       extraction (*Four-network top runs*, A4-6 to A4-8)

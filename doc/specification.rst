@@ -1115,19 +1115,24 @@ ohm/um and 0.173 fF/um), because a tile's clock pin counts as a register's clock
 
 The derivative gives each tile pin a BUFx12 of its own, so that every long wire of the
 branch is a clock net between buffers, and the tree stage times the branch with 18.9 ohm/um
-and 0.095 fF/um. On A13's layouts that figure predicts the extracted arrivals of the uncoupled
-half of the branch within 1.6 ps, against 13 to 20 ps with 0.114 fF/um. A spacing rule of five
-times the minimum on the branch nets would cut the coupling to about a third, but on the delay
-chain at the root, whose buffers start at one place, the global router could not route it again
-after legalization (GRT-0232 in run A4-3, 99 tracks asked of 6 in one cell), so the derivative
-has no such rule.
+and 0.095 fF/um. That alone did not fix the estimate. All long wires of the branch run on M4
+along the one row of branch buffers, and each child net overlaps its parent along half its
+length. In the derivative's release run A4-6 the router put them on neighbouring tracks, where
+each coupled 4 to 17 fF to its siblings, and the tiles came 24 to 66 ps later than estimated,
+spread over 43 ps.
 
-On the derivative's routed top the estimate missed again, the other way. The tree stage put the
-tiles' flops 14.4 ps after the top's, and the routed layout put them 22 to 67 ps after (run
-A4-3). The ECO and the last stage before fill then brought them within 6.9 ps of the top's
-mean. The estimate of the branch is therefore not yet fixed at its cause, and the 44 ps spread
-between tiles after routing points at the coupling between branch nets, which the derivative
-leaves in place.
+The spaced branch (``TOP_TILE_BRANCH`` = spaced) adds a spacing rule of three times the
+minimum on M4 to M7 to the nine long nets of the branch. Each of them then keeps a free track on
+both sides. The rule fits between the M4 pads of the grid's rail via stacks in the middle of a
+row, which five times the minimum does not (the router then dived to M2 under every VSS strap,
+in trial A4-7). The delay chain at the root and the stubs into the tile pins keep the default
+rules. On the trial route A4-8 of A4-6's placement the long wires read 18.7 to 19.0 ohm/um and
+0.084 to 0.096 fF/um, the tile clock pins came 0.5 to 8.2 ps earlier than the tree stage's
+estimate, and the tiles' flops stood 10.2 to 17.3 ps after the top's mean, against 16.0 ps
+aimed. The remainder comes from the delay chain's steps of about 20 ps, and the ECO and the
+swap stage would correct it. A4-8's ECO route was stopped by the machine's memory limit, so the
+spaced branch has not reached sign-off, and the derivative's make target still builds the
+buffered branch of release 1.1.
 
 Input register fences
 ~~~~~~~~~~~~~~~~~~~~~

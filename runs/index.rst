@@ -526,6 +526,30 @@ is routed. The last column links the record of each run that decided something.
      - 4,613
      - 43,781
      - :doc:`top4_runs`
+   * - A4-7
+     - top, 4 networks, trial of the branch spacing rule (five times the minimum)
+     - f4c3ec9 with the rule (not committed)
+     - detailed route; ECO stopped at its start (branch wires dive to M2)
+     - -25.8
+     - -147.2
+     - -4.7 (FF)
+     - 0
+     - 0 router
+     - not read
+     - not read
+     - :doc:`top4_runs`
+   * - A4-8
+     - top, 4 networks, trial of the spaced branch (three times the minimum)
+     - e876913 (TOP_TILE_BRANCH=spaced)
+     - detailed route; ECO route stopped by the memory limit at 49.0 GB
+     - -47.2
+     - -1,783.8
+     - -17.0 (FF)
+     - 0
+     - 0 router
+     - not read
+     - not read
+     - :doc:`top4_runs`
    * - R3
      - tile, release 1.0 rebuilt
      - 83b0e60 (R2's clone)

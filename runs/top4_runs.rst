@@ -626,3 +626,284 @@ After the run the clone's ``git status`` showed only ``runs/signoff.csv``, which
 .. figure:: pictures/angora_aut4_layout_A4-6.png
 
    The routed top of A4-6 (1,050.6 x 70.2 um) with the tiles' layouts in it.
+
+A4-6: the tile branch against the tree stage's estimate
+-------------------------------------------------------
+
+The tree stage of A4-6 aimed the tile flops 16.0 ps after the top's mean, but on the routed
+database they came 37.9 to 80.8 ps after it, and the ECO moved the whole top tree 58.6 ps later
+with three buffers at the root::
+
+    flow: after the chain the tile flops come 16.0 ps after the top's
+    flow: top flops at 592.6 ps late mean, tile insertion 192.3 ps, aim 597.6 ps
+    flow: 3 buffers at the root: top flops at 651.2 ps late mean, aim 656.2 ps
+
+The clock network of A4-6's 5_2 database was walked from the root mux at SS twice, once with the
+tree stage's estimate of the branch (18.9 ohm/um and 0.095 fF/um) and once on its extraction. The
+top flops' mean agrees within 1.4 ps (591.2 ps estimated at the tree stage, 592.6 ps extracted).
+The tile clock pins come 24.2 to 66.2 ps later than estimated (413.9 to 415.3 ps against 438.2 to
+481.1 ps). Per hop, the extracted minus the estimated delay is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile
+     - L1 net
+     - Repeater net
+     - L2 cell, net
+     - L3 cell, net
+     - Pin cell
+     - All wires
+     - All cells
+     - Total
+   * - 0
+     - +1.1
+     - +13.9
+     - +6.5, +11.4
+     - +6.6, +0.1
+     - +2.0
+     - +26.4
+     - +13.3
+     - +41.5
+   * - 2
+     - +1.1
+     - +13.9
+     - +6.5, +15.8
+     - +8.7, +12.3
+     - +7.9
+     - +43.0
+     - +21.4
+     - +66.2
+   * - 5
+     - +0.4
+     - +4.7
+     - +1.9, +17.2
+     - +8.6, +8.2
+     - +5.7
+     - +30.5
+     - +14.0
+     - +46.2
+   * - 7
+     - +0.4
+     - +4.7
+     - +1.9, +10.1
+     - +6.3, -0.3
+     - +1.6
+     - +14.9
+     - +7.5
+     - +24.2
+
+The head chain, its net and the first buffer differ by less than 2 ps. Two thirds of the
+difference lie in the long wires, and the rest in the buffers that those wires feed, whose input
+slews read 95 to 115 ps against 54 to 65 ps estimated. The long wires, from the extraction and the
+routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Routed on M4 (um)
+     - C (fF)
+     - C (fF/um)
+     - Coupled to other branch nets (fF)
+     - C without it (fF/um)
+   * - ``tile_clock``
+     - 262.6
+     - 23.29
+     - 0.088
+     - 4.08
+     - 0.073
+   * - ``tile_clock_0_repeater``
+     - 131.5
+     - 17.83
+     - 0.135
+     - 10.15
+     - 0.058
+   * - ``tile_clock_1_repeater``
+     - 130.5
+     - 13.53
+     - 0.103
+     - 5.12
+     - 0.064
+   * - ``tile_clock_0``
+     - 262.7
+     - 34.64
+     - 0.132
+     - 17.23
+     - 0.066
+   * - ``tile_clock_1``
+     - 262.2
+     - 34.98
+     - 0.133
+     - 15.76
+     - 0.073
+   * - ``tile_clock_0_0``
+     - 131.3
+     - 16.78
+     - 0.127
+     - 7.09
+     - 0.073
+   * - ``tile_clock_0_1``
+     - 131.1
+     - 22.85
+     - 0.173
+     - 16.52
+     - 0.048
+   * - ``tile_clock_1_0``
+     - 130.9
+     - 19.09
+     - 0.145
+     - 11.74
+     - 0.056
+   * - ``tile_clock_1_1``
+     - 131.3
+     - 16.31
+     - 0.124
+     - 6.48
+     - 0.074
+
+Every long wire of the branch runs on M4 at the height of the one row of branch buffers
+(y = 10.4 um), and each child net overlaps its parent along half of its length. The router put
+them on neighbouring tracks, where they coupled 4 to 17 fF each, and the extraction counts the
+coupling in full. Without it the wires read 0.048 to 0.074 fF/um, below the estimate's
+0.095 fF/um. The resistance (18.7 to 19.7 ohm/um) and the lengths agree with the estimate. So the
+buffer under each tile pin, which removed release 1.0's signal-net leaves, left the sibling
+coupling in place, and with four levels of overlapping wires on a longer die it grew to the whole
+of the miss. The spread between tiles (42 ps) follows which pairs happened to lie side by side.
+A spacing rule on the branch was tried in A4-3 on every ``tile_clock`` net, the root's delay chain
+included, and stopped the global route at that chain.
+
+A4-7: spacing rule of five times the minimum on the branch (trial)
+------------------------------------------------------------------
+
+A4-7 runs A4-6's placement again through the tree, global route and detailed route with
+``TOP_TILE_BRANCH`` = spaced. That branch is the buffered one with a spacing rule of five times
+the minimum on M4 to M7, assigned to the nine long nets of the branch only. The delay chain at the
+root and the stubs into the tile pins keep the default rules, so the global route of A4-3's stop
+did not recur::
+
+    flow: 9 branch nets get the spacing rule
+    flow: global route usage and overflow H / V: 18.30% 0 / 0 / 0
+    flow: 0 violations left by the router
+
+This version of the rule was not committed. The detailed route took 46 minutes and peaked at
+32.1 GB. On its extraction the coupling between
+branch nets fell from 4 to 17 fF per net to 0 to 2 fF, and the tiles' spread from 42.9 ps to
+12.6 ps. The tiles still came 43 to 55 ps later than the tree stage's estimate, now because of
+resistance. From driver to load each long wire reads 4.4 to 4.9 kohm, against 2.5 to 2.6 kohm in
+A4-6. The grid joins each rail of a row to the M7 straps with via stacks whose M4 pads are about
+0.04 um tall, and a row is 0.27 um, so a wire that must keep 0.12 um from both pads cannot pass
+between them. Under every VSS strap (5.4 um apart) the router took the wire down to M2 and back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A4-6
+     - A4-7
+   * - coupling to other branch nets, per long net
+     - 4.1 to 17.2 fF
+     - 0.0 to 2.0 fF
+   * - wire C of the long nets
+     - 0.088 to 0.173 fF/um
+     - 0.088 to 0.112 fF/um
+   * - resistance, driver to load of ``tile_clock``
+     - 2.5 to 2.6 kohm
+     - 4.4 kohm
+   * - tile flops after the top's mean (extracted)
+     - +37.9 to +80.8 ps
+     - +52.5 to +65.1 ps
+   * - extracted minus estimated, tile clock pins
+     - +24.2 to +66.2 ps
+     - +43.4 to +55.5 ps
+
+The trial was stopped at the start of its ECO, since its branch still missed the estimate. The
+spacing rule was then cut to three times the minimum (0.072 um on M4), which fits between the
+pads in the middle of a row.
+
+A4-8: spacing rule of three times the minimum (trial)
+-----------------------------------------------------
+
+A4-8 repeats A4-7 with three times the minimum spacing (0.072 um on M4). The global router kept
+all nine long nets on M4, and the detailed route took 48 minutes, ended with no violation and
+peaked at 35.0 GB::
+
+    flow: global route usage and overflow H / V: 18.20% 0 / 0 / 0
+    flow: 0 violations left by the router
+
+Each long wire now runs on M4 alone, without a branch net beside it, and reads what the tree stage
+assumes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Long nets of the branch
+     - Estimate
+     - A4-6
+     - A4-8
+   * - R (ohm/um, vias included)
+     - 18.9
+     - 18.7 to 19.7
+     - 18.7 to 19.0 (22.6 to 23.3 on the four leaf nets, which reach their pin buffers on M3)
+   * - C (fF/um)
+     - 0.095
+     - 0.088 to 0.173
+     - 0.084 to 0.096
+   * - coupling to other branch nets, per net
+     - none
+     - 4.1 to 17.2 fF
+     - 0.0 to 2.3 fF
+
+The same walk of the clock network as in A4-6, on A4-8's 5_2 database, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A4-6
+     - A4-8
+   * - tile clock pins, estimated (ps)
+     - 413.9 to 415.3
+     - 413.9 to 415.3
+   * - tile clock pins, extracted (ps)
+     - 438.2 to 481.1
+     - 406.7 to 413.8
+   * - extracted minus estimated (ps)
+     - +24.2 to +66.2
+     - -8.2 to -0.5
+   * - top flops' mean, extracted (ps)
+     - 592.6
+     - 588.8
+   * - tile flops after the top's mean, extracted (ps)
+     - +37.9 to +80.8
+     - +10.2 to +17.3
+
+The branch is now a little faster than estimated, by 2.3 to 5.8 ps in its buffers, whose input
+slews come in lower, and by up to 4.2 ps in its wires. The tree stage had aimed the tiles 16.0 ps
+after the top's mean. That residue comes from the delay chain at the root, whose buffers add about
+20 ps each, and is left to the ECO and the swap stage.
+
+The ECO on A4-8's routed database found the tiles 5.2 to 12.3 ps after its aim, added no buffer
+at the root or in front of a tile pin, and ended its repairs at better figures than A4-6's ECO
+(setup +19.7 ps against +10.2 ps at SS, hold +1.0 ps against +0.2 ps at FF)::
+
+    flow: top flops at 588.8 ps late mean, tile insertion 192.3 ps, aim 593.8 ps
+    flow: 0 buffers in front of the tile clock pins
+    flow: after the repairs, slow corner: setup WNS 19.7 ps, TNS 0.0 ps; hold WNS 29.7 ps, TNS 0.0 ps
+    flow: after the repairs, fast corner: setup WNS 174.2 ps, TNS 0.0 ps; hold WNS 1.0 ps, TNS 0.0 ps
+
+Its route of 32,636 nets then kept 59 violations after the guided iterations (37 in A4-6's ECO)
+and grew from 12.7 GB to 49.0 GB in the stubborn iterations, where the kernel stopped it::
+
+    Out of memory: Killed process 20470 (openroad.bin) total-vm:50121180kB, anon-rss:48991232kB, ... oom_score_adj:0
+
+So A4-8 has no ECO database, no swap stage and no sign-off. The spaced branch is kept as a
+setting (``make ... VARIANT=4 TOP_TILE_BRANCH=spaced``), and the derivative's make target still
+builds the buffered branch of release 1.1. The memory that the router's stubborn iterations take
+on the top (finding F1) now limits the ECO as well, and has to be brought down before the spaced
+branch can be carried to sign-off. The violations of the stopped route were not located.
+
+The setting's code is in the tree stage at e876913, which A4-8 ran. The same stage, run on A13's
+and A4-6's placements with their own settings and views, writes ``4_1_clock_tree.odb`` equal byte
+for byte to A13's and A4-6's. Every later stage reads that database and scripts that did not
+change, so both products still build to their released results.

@@ -129,7 +129,9 @@ Release 1.1 is the design and flow at commit 83b0e60. It holds release 1.0's clu
 and the four-network cluster, signed off by the release run T4-7 and A4-6 (one
 `make signoff4 SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder) and by
 `signoff run signoff/NAME.toml --release` at both levels on the same build. Later commits change
-only documents and run records.
+documents and run records, and add the top's spaced tile clock branch as a setting
+(`TOP_TILE_BRANCH=spaced`), which neither product's make target uses yet. Its tree stage was
+compared with that of A13 and A4-6 (see the trial runs A4-7 and A4-8).
 
 | Item | State in release 1.1 |
 |---|---|
@@ -149,7 +151,10 @@ swap stage. The ECO reads setup about 13 ps better than the routed result on the
 warns), and the swap stage's setup step takes one of that path's hold buffers to SLVT after
 routing (A4-5 failed sign-off by 1.8 ps on that path before the step existed). The top's tree stage
 still estimates the tile branches' delay below their routed delay (finding F5 of the design
-review), and the ECO and the swap stage correct the tile offsets after routing.
+review), and the ECO and the swap stage correct the tile offsets after routing. The cause is the
+coupling between the branch's long wires. A spacing rule on them brought the routed branch within
+8.2 ps of the estimate on the trial route A4-8, but that trial's ECO route was stopped by the
+machine's memory limit at 49 GB, so the fix has not reached sign-off.
 
 ## Tools
 
