@@ -74,7 +74,16 @@ if {$::env(TOP_RAIL_CUT_PITCH) eq "default"} {
 } else {
     add_pdn_connect -grid top -layers {M1 M2} -cut_pitch $::env(TOP_RAIL_CUT_PITCH)
 }
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+
+# Limit the band stacks from M2 to M7 to TOP_RAIL_STACK_CUTS cuts across the strap where it is set
+# A full stack leaves an M3 pad 0.5 um wide on the rail under each M7 strap. In trial A4-8 each of the
+# 59 violations that the ECO's route carried into its stubborn iterations was an M3 wire against such a
+# pad, and there the router grew by about 0.6 GB for each violation until the machine stopped it.
+if {$::env(TOP_RAIL_STACK_CUTS) eq "default"} {
+    add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+} else {
+    add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns $::env(TOP_RAIL_STACK_CUTS)
+}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

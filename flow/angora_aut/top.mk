@@ -103,7 +103,8 @@ endef
 
 $(eval $(call top_stage,2_1_floorplan,floorplan,$(TOP)/synth/1_synth.odb,$(TILE_VIEWS)/angora_tile_SS.lib $(TOP)/stamps/setting_TOP_CHANNEL))
 $(eval $(call top_stage,2_2_port_buffers,port_buffers,$(TOP)/2_1_floorplan.odb,))
-$(eval $(call top_stage,2_3_grid,grid,$(TOP)/2_2_port_buffers.odb,$(TOP)/stamps/setting_TOP_RAIL_CUT_PITCH))
+$(eval $(call top_stage,2_3_grid,grid,$(TOP)/2_2_port_buffers.odb,$(TOP)/stamps/setting_TOP_RAIL_CUT_PITCH \
+	$(TOP)/stamps/setting_TOP_RAIL_STACK_CUTS))
 
 # Check that the grid reaches each supply strap of the tiles
 $(TOP)/reports/check_tile_straps.log: $(TOP)/2_3_grid.odb $(TOP_FLOW)/check_tile_straps.tcl
