@@ -54,11 +54,10 @@ foreach entry $arrivals {
 dict for {key sinks} $early {
     lassign $key net count
     set pins [lmap iterm $sinks { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
-    lassign [[[lindex $sinks 0] getInst] getLocation] x y
+    set location [skew_buffer_location $sinks]
     set master [expr {[llength $pins] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
     for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $master -net $net -load_pins $pins \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        insert_buffer -buffer_cell $master -net $net -load_pins $pins -location $location \
             -buffer_name eco_clock_skew -net_name eco_clock_skew_net
         set net [[[lindex $sinks 0] getNet] getName]
         [[lindex $sinks 0] getNet] setSigType CLOCK

@@ -257,6 +257,28 @@ proc late_clock_arrivals {} {
     return [list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] $tile_pins]
 }
 
+# Location of a buffer that delays a group of early registers, in um
+# TOP_SKEW_BUFFER_PLACE = first puts it at the group's first sink, as release 1.0 does, and centre at
+# the sinks' centre, as the tree stage does. In trial A4-9 a BUFx8 at the west end of a group 25 um
+# wide gave its far clock pins 64 ps of slew at SS.
+proc skew_buffer_location {sinks} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set place $::env(TOP_SKEW_BUFFER_PLACE)
+    if {$place eq "first"} {
+        lassign [[[lindex $sinks 0] getInst] getLocation] x y
+        return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    if {$place ne "centre"} { utl::error FLW 988 "TOP_SKEW_BUFFER_PLACE is first or centre, not $place" }
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    return [list [expr {double($x) / [llength $sinks] / $dbu}] [expr {double($y) / [llength $sinks] / $dbu}]]
+}
+
 # Largest clock lead over the mean that a register may keep, in ps
 # The pending flags get TOP_FLAG_LEAD, because the configuration broadcast to the outer tiles loses
 # whatever their clock leads. Every other register may lead by 25 ps.

@@ -132,7 +132,7 @@ $(eval $(call top_stage,4_1_clock_tree,clock_tree,$(TOP)/3_2_detail_place.odb,$(
 	$(TILE_VIEWS)/angora_tile_SS.mean $(TOP)/stamps/setting_TOP_FLAG_LEAD $(TOP)/stamps/setting_TOP_TILE_BRANCH \
 	$(TOP)/stamps/setting_TOP_TILE_REFERENCE))
 $(eval $(call top_stage,5_1_global_route,global_route,$(TOP)/4_1_clock_tree.odb,$(TOP)/stamps/setting_TOP_FLAG_LEAD \
-	$(TOP)/stamps/setting_TOP_READY_HOLD))
+	$(TOP)/stamps/setting_TOP_READY_HOLD $(TOP)/stamps/setting_TOP_SKEW_BUFFER_PLACE))
 $(eval $(call top_stage,5_2_detail_route,detail_route,$(TOP)/5_1_global_route.odb,))
 
 # ECO on the routed top, timed on its extraction
@@ -142,7 +142,8 @@ $(TOP)/5_2_detail_route.spef: $(TOP)/5_2_detail_route.odb $(TOP_FLOW)/extract.tc
 		|| { tail -20 $(TOP)/logs/5_2_extract.log; exit 1; }
 
 $(eval $(call top_stage,5_3_eco,eco,$(TOP)/5_2_detail_route.odb,$(TOP)/5_2_detail_route.spef $(TOP)/stamps/setting_TOP_FLAG_LEAD \
-	$(TOP)/stamps/setting_TOP_TILE_REFERENCE $(TOP)/stamps/setting_TOP_READY_HOLD $(TOP)/stamps/setting_TOP_HOLD_MEND))
+	$(TOP)/stamps/setting_TOP_TILE_REFERENCE $(TOP)/stamps/setting_TOP_READY_HOLD $(TOP)/stamps/setting_TOP_HOLD_MEND \
+	$(TOP)/stamps/setting_TOP_SKEW_BUFFER_PLACE))
 $(TOP)/stamps/5_3_eco: $(TOP)/5_2_detail_route.spef
 
 # Tile clock offsets, port register skew and fast-corner hold, by threshold swaps on the routed layout
