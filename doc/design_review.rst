@@ -187,9 +187,15 @@ Release 1.0's build and documents were read for what the derivative would inheri
      - serious
      - The derivative spreads each fence's cells over the fence's height and joins the
        band rails with a cut every 0.144 um. The peak memory of every top route is
-       recorded.
+       recorded. Every violation that A4-8's ECO route carried into the stubborn
+       iterations lay on the M3 pad of a band rail's via stack, 0.496 um wide at seven
+       cuts. ``TOP_RAIL_STACK_CUTS`` = 2 narrows the pads to 0.106 um, and on trials A4-9
+       and A4-10 the detailed route and the ECO route each ended after one stubborn
+       iteration, at 11.2 to 11.4 and 13.5 to 13.6 GB. Neither product's make target uses the setting yet, so two top
+       routes side by side are not yet shown.
      - a rerun of A13's route to its stubborn phase with a DRC report after every
-       iteration (*Four-network top runs*), the derivative top's route
+       iteration (*Four-network top runs*), the derivative top's route, the DRC reports of
+       A4-8's ECO route after each iteration, trials A4-9 and A4-10
    * - F2
      - The specification's figure of the top's bands was from A7 and the README's tile
        picture from T6.
@@ -208,7 +214,11 @@ Release 1.0's build and documents were read for what the derivative would inheri
      - A13: the tile's 4,600 hold buffers are 2,208 from input ports into data pins and
        2,232 on scan paths, the top's 9,232 are 7,362 from input ports into data pins
        and 1,807 on scan paths. The release runs of both products are tabled in the
-       specification's *Final cells by kind*
+       specification's *Final cells by kind*. The derivative's 4,704 hold buffers into
+       the tiles' ``in_data`` pins come from the tree stage's hold repair, which times the
+       tile branch with the M5 values and so sees the tiles 31 ps later against the top's
+       registers than the balance placed them. They are not removed yet (*Four-network top
+       runs*)
    * - F4
      - ``make signoff`` rewrote the committed ``runs/ir_maps/ir_maps.csv`` and left a
        clean checkout modified.
@@ -227,9 +237,14 @@ Release 1.0's build and documents were read for what the derivative would inheri
        0.095 fF/um. In its release run A4-6 the branch's long wires still coupled 4 to 17 fF
        to each other, and the tiles came 24 to 66 ps later than estimated. The spaced branch
        adds a spacing rule of three times the minimum to those wires, and on the trial route
-       A4-8 the tiles came 0.5 to 8.2 ps earlier than estimated. The finding stays open,
-       because A4-8's ECO route was stopped by the machine's memory limit, so the spaced
-       branch has not reached sign-off, and release 1.1 keeps the buffered branch, whose ECO
-       and swap stage correct the offsets.
+       A4-8 the tiles came 0.5 to 8.2 ps earlier than estimated. With the band stacks of two
+       cuts (F1), trial A4-9 carried it to a layout that sign-off passes, the tile pins 3.9 ps
+       earlier to 0.6 ps later than estimated. A4-9 failed the project's clock-slew check at
+       SS (64.1 ps on an early-register buffer of the global-route stage), and trial A4-10,
+       with those buffers at their group's centre, passed every project check and every
+       design check of sign-off. The finding stays open until the derivative is built from a
+       clean checkout with these settings and recorded. Release 1.1 keeps the buffered
+       branch, whose ECO and swap stage correct the offsets.
      - the walk of the branch on A4-6's and A4-8's routed databases, estimate against
-       extraction (*Four-network top runs*, A4-6 to A4-8)
+       extraction, and the ECO and sign-off of A4-9 and A4-10 (*Four-network top runs*, A4-6
+       to A4-10)

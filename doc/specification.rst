@@ -1028,9 +1028,14 @@ mean clock arrival, while the flops behind the clock gates of the row band (tile
 register fences (top) are clocked up to 60 ps after it. Scan paths from one flop's output to the
 next flop's scan input are short and take the rest in release 1.0. At the derivative's top,
 4,704 hold buffers (46 in A13) lie between the input register's flops and the tiles' ``in_data``
-pins, on both sides of the inverter behind each flop. They meet the hold side of the tiles'
-``in_data`` budget at FF. Why the derivative needs them where release 1.0 did not has not been
-traced.
+pins, on both sides of the inverter behind each flop. Those sampled come from the tree stage's
+hold repair, which times every clock net with the M5 values, while the balance before it times the
+tile branch with the branch's own values. With the M5 values the derivative's tile clock pins
+stand 31 ps later against the top's registers than the balance placed them (15 ps in release
+1.0), and the derivative aligns each tile by its registers' mean instead of its latest register,
+42 ps later. After routing, the sampled ``in_data`` pins keep more hold slack than their buffers
+add, and one of these buffers lies on the ``in_data`` pin with the least setup margin (see the
+four-network top runs, *Hold buffers on the derivative's in_data paths*).
 
 Tile budgets
 ~~~~~~~~~~~~
@@ -1130,9 +1135,15 @@ rules. On the trial route A4-8 of A4-6's placement the long wires read 18.7 to 1
 0.084 to 0.096 fF/um, the tile clock pins came 0.5 to 8.2 ps earlier than the tree stage's
 estimate, and the tiles' flops stood 10.2 to 17.3 ps after the top's mean, against 16.0 ps
 aimed. The remainder comes from the delay chain's steps of about 20 ps, and the ECO and the
-swap stage would correct it. A4-8's ECO route was stopped by the machine's memory limit, so the
-spaced branch has not reached sign-off, and the derivative's make target still builds the
-buffered branch of release 1.1.
+swap stage would correct it. A4-8's ECO route was stopped by the machine's memory limit. With
+the band stacks of two cuts (see *Input register fences*), trial A4-9 carried the spaced branch
+through the ECO and the swap stage to a layout that sign-off passes, with the tile clock pins
+3.9 ps earlier to 0.6 ps later than the estimate. A4-9 failed the project's clock-slew check at
+SS on one early-register buffer of the global-route stage, which stood at one end of its group.
+With those buffers at their group's centre, trial A4-10 passed every project check and every
+design check of sign-off, and failed only sign-off's comparison with the recorded figures of
+release 1.1 (wire length 2.1% shorter). The derivative's make target still builds the buffered
+branch of release 1.1 until a clean run with these settings is recorded.
 
 Input register fences
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1146,6 +1157,16 @@ cell width, in the order of their heights, before legalization. The busiest row 
 fence then holds 82 um of cells in 125 um instead of 106 um (run A4-3). The band rails are
 joined to M1 with a V1 cut every 0.144 um instead of every 36 nm. The router's baseline
 held about 4.5 GB for the 1.86 million cuts of release 1.0.
+
+The stacks that join each band rail to the M7 straps still left violations for the stubborn
+iterations. A stack of seven cuts across the 0.544 um strap leaves an M3 pad 0.496 um wide on
+the rail, which closes about 14 of the 15 vertical M3 tracks under the strap, and every one of
+the 59 violations that A4-8's ECO route carried into its stubborn iterations was an M3 wire
+against such a pad. ``TOP_RAIL_STACK_CUTS`` = 2 limits the stacks from M2 to M7 to two cuts
+across the strap, which leaves a pad 0.106 um wide (V5 has one cut either way). On trial A4-9
+the detailed route and the ECO route then ended after one stubborn iteration each, at 11.4 and
+13.5 GB, and the sign-off analysis read the same static drop as A4-6. Neither product's make
+target uses the setting yet.
 
 Power grid
 ~~~~~~~~~~
@@ -1177,6 +1198,7 @@ Setting                    Release 1.0  Derivative    Read by
 ``TOP_CHANNEL``            8            6             top floorplan
 ``TOP_FENCE_ENTRY``        nearest      spread        top global placement
 ``TOP_RAIL_CUT_PITCH``     default      0.144         top grid
+``TOP_RAIL_STACK_CUTS``    default      default       top grid
 ``TOP_FLAG_LEAD``          25           0             top tree, global route and ECO
 ``TOP_TILE_BRANCH``        plain        buffered      top tree
 ``TOP_TILE_REFERENCE``     latest       mean          top tree, ECO, swap stage, boundary
@@ -1185,7 +1207,13 @@ Setting                    Release 1.0  Derivative    Read by
 ``TOP_HOLD_MEND``          0            1             top ECO
 ``TOP_SKEW_CLIMB``         0            1             top swap stage
 ``TOP_SETUP_SWAP``         0            1             top swap stage
+``TOP_SKEW_BUFFER_PLACE``  first        first         top global route and ECO
 =========================  ===========  ============  =======================================
+
+``TOP_RAIL_STACK_CUTS`` = 2, ``TOP_TILE_BRANCH`` = spaced and ``TOP_SKEW_BUFFER_PLACE`` = centre
+are trial settings, given on the make line, which neither product uses yet. The last puts each
+buffer with which the global route and the ECO delay a group of early registers at the group's
+centre, as the tree stage does, instead of at its first sink.
 
 ``TILE_WIRES_FIRST`` reads the extraction before the constraints. The port budgets count
 from the register at the mean clock arrival, which a session picks when it reads the

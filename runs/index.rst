@@ -550,6 +550,54 @@ is routed. The last column links the record of each run that decided something.
      - not read
      - not read
      - :doc:`top4_runs`
+   * - A4-8b
+     - top, 4 networks, A4-8's ECO again with jemalloc as the allocator (trial)
+     - e876913 (TOP_TILE_BRANCH=spaced)
+     - ECO route stopped by the kernel at 27.5 GB in its first stubborn iteration, beside A4-8c
+     - -47.2
+     - -1,783.8
+     - -17.0 (FF)
+     - 0
+     - 59 router, before the stubborn iterations
+     - not read
+     - not read
+     - :doc:`top4_runs`
+   * - A4-8c
+     - top, 4 networks, A4-8's ECO again with a DRC report after each iteration
+     - e876913 (TOP_TILE_BRANCH=spaced)
+     - ECO route to its first stubborn iteration, stopped there at 39.9 GB
+     - -47.2
+     - -1,783.8
+     - -17.0 (FF)
+     - 0
+     - 59 router (all on M3 against the band stacks' pads)
+     - not read
+     - not read
+     - :doc:`top4_runs`
+   * - A4-9
+     - top, 4 networks, trial of two-cut band stacks with the spaced branch
+     - 5a4b2cf (TOP_RAIL_STACK_CUTS=2, TOP_TILE_BRANCH=spaced)
+     - final, sign-off (PASS, not recorded); the project's clock-pin slew check fails at SS (64.1 ps)
+     - +5.9
+     - 0
+     - +0.04 (FF)
+     - 0
+     - 0 router
+     - 4,631
+     - 43,941
+     - :doc:`top4_runs`
+   * - A4-10
+     - top, 4 networks, trial of A4-9 with the early-register buffers at their group's centre
+     - be840f2 (TOP_RAIL_STACK_CUTS=2, TOP_TILE_BRANCH=spaced, TOP_SKEW_BUFFER_PLACE=centre)
+     - final, sign-off FAIL on the record check alone (not recorded); every project check and the IR maps pass
+     - +12.7
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0 router
+     - 4,618
+     - 43,745
+     - :doc:`top4_runs`
    * - R3
      - tile, release 1.0 rebuilt
      - 83b0e60 (R2's clone)

@@ -129,9 +129,10 @@ Release 1.1 is the design and flow at commit 83b0e60. It holds release 1.0's clu
 and the four-network cluster, signed off by the release run T4-7 and A4-6 (one
 `make signoff4 SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder) and by
 `signoff run signoff/NAME.toml --release` at both levels on the same build. Later commits change
-documents and run records, and add the top's spaced tile clock branch as a setting
-(`TOP_TILE_BRANCH=spaced`), which neither product's make target uses yet. Its tree stage was
-compared with that of A13 and A4-6 (see the trial runs A4-7 and A4-8).
+documents and run records, and add three trial settings of the top (the spaced tile clock branch,
+band stacks of two cuts and early-register buffers at their group's centre), which neither
+product's make target uses yet. With their defaults, the stages that read them write databases
+equal byte for byte to A13's and A4-6's (tree, grid and global route compared).
 
 | Item | State in release 1.1 |
 |---|---|
@@ -141,7 +142,7 @@ compared with that of A13 and A4-6 (see the trial runs A4-7 and A4-8).
 | IR maps of the derivative's eight placements | pass, worst 1.35% against 3%, tile part at most 0.30% (maps and table in `runs/ir_maps4/`, written by `make record-ir-maps VARIANT=4 RUN=A4-6`) |
 | Hand-off views of the derivative | built by `make handoff VARIANT=4` (28 files in `build/handoff4`), constraints read back within 0.0039 ps |
 | Release 1.0 in this commit | rebuilt in run R3, a fresh clone with an empty build folder started at 95d3b41 and brought to 83b0e60 (stages rerun where their inputs' content changed). The tile's DEFs, netlist and views equal A13's byte for byte, and its sign-off gives `SIGNOFF PASS angora_tile` (28 checks) with A13's figures. The top's detailed route ran again after a first start was stopped by the machine's memory limit (peak 42.6 GB). The top's final DEF and netlist equal A13's byte for byte, its GDS holds the same layout, and its sign-off gives `SIGNOFF PASS angora_aut` (30 checks) with every figure equal to A13's record. Neither sign-off was recorded. Release 1.0 therefore still gives its released results |
-| Route memory | the derivative top's detailed route peaked at 32.3 GB and its ECO at 37.8 GB (A13: 42.6 and 34.0 GB), so two top routes still cannot run side by side |
+| Route memory | the derivative top's detailed route peaked at 32.3 GB and its ECO at 37.8 GB (A13: 42.6 and 34.0 GB), so two top routes still cannot run side by side. With the band stacks of two cuts (a trial setting) the trials A4-9 and A4-10 routed in at most 11.4 and 13.6 GB |
 | Open items | `signoff/pending` is empty; the margins and finding below stand |
 
 The derivative's margins are thin: hold +0.2 ps at FF at the top and +2.2 ps in the tile, setup
@@ -153,8 +154,25 @@ routing (A4-5 failed sign-off by 1.8 ps on that path before the step existed). T
 still estimates the tile branches' delay below their routed delay (finding F5 of the design
 review), and the ECO and the swap stage correct the tile offsets after routing. The cause is the
 coupling between the branch's long wires. A spacing rule on them brought the routed branch within
-8.2 ps of the estimate on the trial route A4-8, but that trial's ECO route was stopped by the
-machine's memory limit at 49 GB, so the fix has not reached sign-off.
+8.2 ps of the estimate on the trial route A4-8, whose ECO route was then stopped by the machine's
+memory limit at 49 GB. Every violation that route carried into the router's stubborn iterations lay
+on the M3 pad of a band rail's via stack. With stacks of two cuts, trial A4-9 routed in 11.4 and
+13.5 GB and passed sign-off, but failed the project's clock-slew check at SS (64.1 ps) on a buffer
+that the global route put at one end of a wide group of early registers. Trial A4-10 puts those
+buffers at their group's centre and passed every project check, the IR maps and every design check
+of sign-off. Its sign-off run failed only the comparison with release 1.1's recorded figures (wire
+length 2.1% shorter), and it was not recorded. The three settings (`TOP_TILE_BRANCH=spaced`,
+`TOP_RAIL_STACK_CUTS=2`, `TOP_SKEW_BUFFER_PLACE=centre`) are therefore not yet in the derivative's
+make target. A clean, recorded run with them is the next step, and until then finding F5 stays open.
+
+The derivative top's 4,704 hold buffers on the `in_data` paths into the tiles come from the tree
+stage's hold repair, which times the tile branch with M5 wire values and so sees the tiles 31 ps
+later against the top's registers than the balance placed them. Those sampled after routing are not
+needed for hold, and one of them lies on the `in_data` pin with the least setup margin (+6.3 ps in
+A4-6). They have not been removed.
+
+The figures of this section come from the runs named in it. The trials A4-8 to A4-10 ran at commits
+e876913, 5a4b2cf and be840f2 (see [Runs](runs/index.rst)).
 
 ## Tools
 
