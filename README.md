@@ -132,7 +132,8 @@ and the four-network cluster, signed off by the release run T4-7 and A4-6 (one
 documents and run records, and add three trial settings of the top (the spaced tile clock branch,
 band stacks of two cuts and early-register buffers at their group's centre), which neither
 product's make target uses yet. With their defaults, the stages that read them write databases
-equal byte for byte to A13's and A4-6's (tree, grid and global route compared).
+equal byte for byte to A13's and A4-6's (tree, grid and global route compared; the ECO's change
+keeps the same computation at its default and was not run).
 
 | Item | State in release 1.1 |
 |---|---|
