@@ -34,9 +34,10 @@ LEVEL_DEFINES = $(shell python3 -c "import json; print(' '.join(f'{name}={value}
 # and final reports read the extraction before the constraints, and its ECO also repairs setup by
 # sizing. Its top aims
 # at 6 um channels between the tiles instead of 8 um, clocks the pending flags no earlier than the
-# registers' mean, buffers each tile pin of its clock branch, spreads the input register cells over the
-# height of their fences and joins its band rails with fewer cuts (the floorplan, global placement,
-# clock tree and grid scripts give the reasons).
+# registers' mean, buffers each tile pin of its clock branch and spaces the branch's wires, spreads the
+# input register cells over the height of their fences, joins its band rails with fewer and narrower
+# via stacks and puts each early-register delay buffer at its group's centre (the floorplan, global
+# placement, clock tree, grid and session scripts give the reasons).
 TILE_READY_PINS := $(if $(VARIANT),middle,grouped)
 TILE_WIRES_FIRST := $(if $(VARIANT),1,0)
 TILE_ECO_SETUP := $(if $(VARIANT),1,0)
@@ -44,15 +45,15 @@ TILE_READY_HOLD := $(if $(VARIANT),fork,pin)
 TILE_HOLD_REMOVAL := $(if $(VARIANT),reconnect,merge)
 TOP_CHANNEL := $(if $(VARIANT),6,8)
 TOP_FLAG_LEAD := $(if $(VARIANT),0,25)
-TOP_TILE_BRANCH := $(if $(VARIANT),buffered,plain)
+TOP_TILE_BRANCH := $(if $(VARIANT),spaced,plain)
 TOP_FENCE_ENTRY := $(if $(VARIANT),spread,nearest)
 TOP_RAIL_CUT_PITCH := $(if $(VARIANT),0.144,default)
-TOP_RAIL_STACK_CUTS := default
+TOP_RAIL_STACK_CUTS := $(if $(VARIANT),2,default)
 TOP_TILE_REFERENCE := $(if $(VARIANT),mean,latest)
 TOP_READY_HOLD := $(if $(VARIANT),free,repaired)
 TOP_HOLD_MEND := $(if $(VARIANT),1,0)
 TOP_SKEW_CLIMB := $(if $(VARIANT),1,0)
-TOP_SKEW_BUFFER_PLACE := first
+TOP_SKEW_BUFFER_PLACE := $(if $(VARIANT),centre,first)
 TOP_SETUP_SWAP := $(if $(VARIANT),1,0)
 TILE_SETTINGS := TILE_READY_PINS=$(TILE_READY_PINS) TILE_WIRES_FIRST=$(TILE_WIRES_FIRST) TILE_ECO_SETUP=$(TILE_ECO_SETUP) \
 	TILE_READY_HOLD=$(TILE_READY_HOLD) TILE_HOLD_REMOVAL=$(TILE_HOLD_REMOVAL)

@@ -1198,22 +1198,23 @@ Setting                    Release 1.0  Derivative    Read by
 ``TOP_CHANNEL``            8            6             top floorplan
 ``TOP_FENCE_ENTRY``        nearest      spread        top global placement
 ``TOP_RAIL_CUT_PITCH``     default      0.144         top grid
-``TOP_RAIL_STACK_CUTS``    default      default       top grid
+``TOP_RAIL_STACK_CUTS``    default      2             top grid
 ``TOP_FLAG_LEAD``          25           0             top tree, global route and ECO
-``TOP_TILE_BRANCH``        plain        buffered      top tree
+``TOP_TILE_BRANCH``        plain        spaced        top tree
 ``TOP_TILE_REFERENCE``     latest       mean          top tree, ECO, swap stage, boundary
                                                       check
 ``TOP_READY_HOLD``         repaired     free          top global route and ECO
 ``TOP_HOLD_MEND``          0            1             top ECO
 ``TOP_SKEW_CLIMB``         0            1             top swap stage
 ``TOP_SETUP_SWAP``         0            1             top swap stage
-``TOP_SKEW_BUFFER_PLACE``  first        first         top global route and ECO
+``TOP_SKEW_BUFFER_PLACE``  first        centre        top global route and ECO
 =========================  ===========  ============  =======================================
 
-``TOP_RAIL_STACK_CUTS`` = 2, ``TOP_TILE_BRANCH`` = spaced and ``TOP_SKEW_BUFFER_PLACE`` = centre
-are trial settings, given on the make line, which neither product uses yet. The last puts each
-buffer with which the global route and the ECO delay a group of early registers at the group's
-centre, as the tree stage does, instead of at its first sink.
+Release 1.1 built the derivative's top with ``TOP_TILE_BRANCH`` = buffered,
+``TOP_RAIL_STACK_CUTS`` = default and ``TOP_SKEW_BUFFER_PLACE`` = first. Release 1.2 takes the
+values above, tried on runs A4-9 and A4-10. ``TOP_SKEW_BUFFER_PLACE`` = centre puts each buffer
+with which the global route and the ECO delay a group of early registers at the group's centre, as
+the tree stage does, instead of at its first sink.
 
 ``TILE_WIRES_FIRST`` reads the extraction before the constraints. The port budgets count
 from the register at the mean clock arrival, which a session picks when it reads the
