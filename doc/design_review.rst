@@ -191,11 +191,13 @@ Release 1.0's build and documents were read for what the derivative would inheri
        iterations lay on the M3 pad of a band rail's via stack, 0.496 um wide at seven
        cuts. ``TOP_RAIL_STACK_CUTS`` = 2 narrows the pads to 0.106 um, and on trials A4-9
        and A4-10 the detailed route and the ECO route each ended after one stubborn
-       iteration, at 11.2 to 11.4 and 13.5 to 13.6 GB. Neither product's make target uses the setting yet, so two top
-       routes side by side are not yet shown.
+       iteration, at 11.2 to 11.4 and 13.5 to 13.6 GB. The derivative's make target uses the
+       setting from release 1.2, and its release run A4-11 routed in 11.4 GB and ran its ECO
+       route in 13.7 GB. Release 1.0's top keeps its stacks of seven cuts (42.6 GB in A13), so
+       its route and the derivative's must still not run side by side.
      - a rerun of A13's route to its stubborn phase with a DRC report after every
        iteration (*Four-network top runs*), the derivative top's route, the DRC reports of
-       A4-8's ECO route after each iteration, trials A4-9 and A4-10
+       A4-8's ECO route after each iteration, trials A4-9 and A4-10, the release run A4-11
    * - F2
      - The specification's figure of the top's bands was from A7 and the README's tile
        picture from T6.
@@ -203,7 +205,7 @@ Release 1.0's build and documents were read for what the derivative would inheri
      - ``make pictures`` draws the unit-coloured and routed pictures of a product under
        build/, and ``make record-pictures RUN=name`` copies them to runs/pictures/ under
        the run's name.
-     - the pictures of A13 in the README and the specification, and those of T4-7 and A4-6
+     - the pictures of A13 in the README and the specification, and those of T4-8 and A4-11
        in the specification's *Four-network derivative*
    * - F3
      - The documents gave no cell count by kind and did not say what drives the hold
@@ -217,7 +219,9 @@ Release 1.0's build and documents were read for what the derivative would inheri
        specification's *Final cells by kind*. The derivative's 4,704 hold buffers into
        the tiles' ``in_data`` pins come from the tree stage's hold repair, which times the
        tile branch with the M5 values and so sees the tiles 31 ps later against the top's
-       registers than the balance placed them. They are not removed yet (*Four-network top
+       registers than the balance placed them. Trial A4-12 timed the branch with its own
+       values in those repairs, which then added 28 such buffers, and the global route found
+       those paths up to 62 ps short of hold at FF, so the buffers stay (*Four-network top
        runs*)
    * - F4
      - ``make signoff`` rewrote the committed ``runs/ir_maps/ir_maps.csv`` and left a
@@ -242,9 +246,11 @@ Release 1.0's build and documents were read for what the derivative would inheri
        earlier to 0.6 ps later than estimated. A4-9 failed the project's clock-slew check at
        SS (64.1 ps on an early-register buffer of the global-route stage), and trial A4-10,
        with those buffers at their group's centre, passed every project check and every
-       design check of sign-off. The finding stays open until the derivative is built from a
-       clean checkout with these settings and recorded. Release 1.1 keeps the buffered
-       branch, whose ECO and swap stage correct the offsets.
+       design check of sign-off. The derivative's make target takes these settings from
+       release 1.2. In its release run A4-11 the routed tile flops stood at 600.9 to 606.6 ps
+       at SS against the tree stage's 606.0 to 606.2 ps. The ECO still put a BUFx6f in front
+       of five tile pins, because the top's own registers routed 18 ps later than the tree
+       stage had them.
      - the walk of the branch on A4-6's and A4-8's routed databases, estimate against
        extraction, and the ECO and sign-off of A4-9 and A4-10 (*Four-network top runs*, A4-6
-       to A4-10)
+       to A4-10), the release run A4-11

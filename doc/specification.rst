@@ -949,11 +949,11 @@ an aspect ratio of 2.4. Its mid cut carries 1,344 trunks of the previous row and
 across four columns. At placement they take at most 44.4% of the free horizontal tracks there
 (run T4-2), with no global-route overflow.
 
-.. figure:: ../runs/pictures/angora_tile4_units_A4-6.png
+.. figure:: ../runs/pictures/angora_tile4_units_A4-11.png
    :width: 100%
 
-   Cells of the derivative's routed tile by unit (release run T4-7, recorded with A4-6), drawn by
-   ``make pictures VARIANT=4``.
+   Cells of the derivative's routed tile by unit (release 1.2's run T4-8, recorded with A4-11),
+   drawn by ``make pictures VARIANT=4``.
 
 The routed tile keeps release 1.0's bands. The receiver (2,418 cells) lies at y = 1.8 to
 12.3 um and the row registers (1,942 cells) at y = 6.3 to 25.5 um. The four funnels (about
@@ -982,10 +982,10 @@ Tile  West edge from the die edge   Offset, kP mod 100 um
 
 The die stays 70.2 um high. Two bump rows need 68 um, and the bands move in steps of 2.16 um.
 
-.. figure:: ../runs/pictures/angora_aut4_bands_A4-6.png
+.. figure:: ../runs/pictures/angora_aut4_bands_A4-11.png
    :width: 100%
 
-   Cells of the derivative's routed top by group (release run A4-6), drawn by
+   Cells of the derivative's routed top by group (release 1.2's run A4-11), drawn by
    ``make pictures VARIANT=4`` in two strips, with y drawn at twice the scale of x.
 
 Each tile's input register (1,057 to 1,061 cells) lies at y = 1.5 to 4.2 um under its tile, and
@@ -996,46 +996,51 @@ Final cells by kind
 ~~~~~~~~~~~~~~~~~~~
 
 ``make cell-kinds`` counts each level's final cells by kind and traces each hold buffer from the
-cell that feeds its chain to the pin that it serves. The table gives the release runs.
+cell that feeds its chain to the pin that it serves. The table gives the release runs of release
+1.0 and release 1.2.
 
 =============================  ==========  ==========  ==========  ==========
-Kind                           Tile, A13   Top, A13    Tile, T4-7  Top, A4-6
+Kind                           Tile, A13   Top, A13    Tile, T4-8  Top, A4-11
 =============================  ==========  ==========  ==========  ==========
-logic                          16,377      4,748       20,833      6,224
+logic                          16,377      4,748       20,833      6,220
 scan flops                     3,213       3,675       3,690       3,691
 clock gates                    14          9           17          9
 port buffers                   1,853       14,822      2,317       18,542
-hold buffers                   4,600       9,232       4,481       14,317
-other repair buffers           490         407         700         519
-clock tree                     157         350         177         479
+hold buffers                   4,600       9,232       4,481       14,279
+other repair buffers           490         407         700         521
+clock tree                     157         350         177         483
 tiles                          0           8           0           8
 taps                           694         1,483       770         1,257
-fill                           68,898      471,562     88,568      341,417
+fill                           68,898      471,562     88,568      341,266
 =============================  ==========  ==========  ==========  ==========
 
 =====================================  ==========  ==========  ==========  ==========
-Hold buffers, from and to              Tile, A13   Top, A13    Tile, T4-7  Top, A4-6
+Hold buffers, from and to              Tile, A13   Top, A13    Tile, T4-8  Top, A4-11
 =====================================  ==========  ==========  ==========  ==========
-input port to data pin                 2,208       7,362       1,703       8,142
-input port to scan input               37          17          37          18
-register to scan input                 2,232       1,807       2,570       1,453
+input port to data pin                 2,208       7,362       1,703       8,067
+input port to scan input               37          17          37          16
+register to scan input                 2,232       1,807       2,570       1,491
 register to data pin                   112         37          146         2,403
-logic to data pin                      11          9           25          2,301
+logic to data pin                      11          9           25          2,302
 =====================================  ==========  ==========  ==========  ==========
 
 Most hold buffers serve input ports. An input's minimum delay of 0 counts from the registers'
 mean clock arrival, while the flops behind the clock gates of the row band (tile) or the input
 register fences (top) are clocked up to 60 ps after it. Scan paths from one flop's output to the
 next flop's scan input are short and take the rest in release 1.0. At the derivative's top,
-4,704 hold buffers (46 in A13) lie between the input register's flops and the tiles' ``in_data``
-pins, on both sides of the inverter behind each flop. Those sampled come from the tree stage's
+4,705 hold buffers (A4-6: 4,704, A13: 46) lie between the input register's flops and the
+tiles' ``in_data`` pins, on both sides of the inverter behind each flop. Those sampled come from the tree stage's
 hold repair, which times every clock net with the M5 values, while the balance before it times the
 tile branch with the branch's own values. With the M5 values the derivative's tile clock pins
 stand 31 ps later against the top's registers than the balance placed them (15 ps in release
 1.0), and the derivative aligns each tile by its registers' mean instead of its latest register,
 42 ps later. After routing, the sampled ``in_data`` pins keep more hold slack than their buffers
 add, and one of these buffers lies on the ``in_data`` pin with the least setup margin (see the
-four-network top runs, *Hold buffers on the derivative's in_data paths*).
+four-network top runs, *Hold buffers on the derivative's in_data paths*). Trial A4-12 gave the
+tree stage's repairs the branch's own values, and the repair then put 28 buffers on those paths.
+The global route, which times the branch from its routed guides, then found them up to 62 ps
+short of hold at FF, where the tile's view asks for 65 ps of hold behind its clock pin, and its
+repair left them failing. The buffers therefore stay.
 
 Tile budgets
 ~~~~~~~~~~~~
@@ -1080,7 +1085,9 @@ and its budget comes down to 155 ps. Both budgets cover the shares of A4-3 with 
 allowance. On run A4-4, built with these budgets, ``make check-boundary`` reads 521.7 ps for
 ``out_ready``, 603.9 ps for ``in_ready`` and 134.9 ps for the reset, and the tiles within 6.9 ps
 of the top's mean, so every budget holds with the allowance, ``out_ready`` by 3.3 ps. The release
-run A4-6 reads 521.3, 589.2 and 122.8 ps, with the tiles within 11.1 ps of the mean.
+run A4-6 reads 521.3, 589.2 and 122.8 ps, with the tiles within 11.1 ps of the mean. Release
+1.2's run A4-11 reads 508.4, 644.5 and 133.3 ps, with the tiles within 8.9 ps of the mean, so
+``in_ready`` holds with the allowance by 0.5 ps.
 
 Configuration broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1142,8 +1149,11 @@ through the ECO and the swap stage to a layout that sign-off passes, with the ti
 SS on one early-register buffer of the global-route stage, which stood at one end of its group.
 With those buffers at their group's centre, trial A4-10 passed every project check and every
 design check of sign-off, and failed only sign-off's comparison with the recorded figures of
-release 1.1 (wire length 2.1% shorter). The derivative's make target still builds the buffered
-branch of release 1.1 until a clean run with these settings is recorded.
+release 1.1 (wire length 2.1% shorter). Release 1.2 builds the derivative's top with the spaced
+branch. In its release run A4-11 the routed tile flops stood at 600.9 to 606.6 ps at SS against the
+tree stage's 606.0 to 606.2 ps. The top's own registers routed 18 ps later than the tree stage had
+them (609.2 against 591.2 ps, late mean), and the ECO put a BUFx6f in front of five tile pins to
+bring the tiles to its aim 5 ps after that mean.
 
 Input register fences
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1165,8 +1175,9 @@ the 59 violations that A4-8's ECO route carried into its stubborn iterations was
 against such a pad. ``TOP_RAIL_STACK_CUTS`` = 2 limits the stacks from M2 to M7 to two cuts
 across the strap, which leaves a pad 0.106 um wide (V5 has one cut either way). On trial A4-9
 the detailed route and the ECO route then ended after one stubborn iteration each, at 11.4 and
-13.5 GB, and the sign-off analysis read the same static drop as A4-6. Neither product's make
-target uses the setting yet.
+13.5 GB, and the sign-off analysis read the same static drop as A4-6. Release 1.2 builds the
+derivative's top with two-cut stacks, and its release run A4-11 routed in 11.4 GB and ran its ECO
+route in 13.7 GB. Release 1.0 keeps its stacks of seven cuts.
 
 Power grid
 ~~~~~~~~~~

@@ -622,3 +622,39 @@ is routed. The last column links the record of each run that decided something.
      - 3,818
      - 33,243
      - :doc:`tile_signoff`
+   * - T4-8
+     - tile, 4 networks, release 1.2's run
+     - 9d9f1b5 (clean clone)
+     - final, sign-off (PASS, recorded; release bars PASS), figures equal T4-7's
+     - +14.6
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 router
+     - 3,746
+     - 32,215
+     - :doc:`tile4_runs`
+   * - A4-11
+     - top, 4 networks, release 1.2's run
+     - 9d9f1b5 (clean clone)
+     - final, sign-off (PASS, recorded; release bars PASS); routes peak at 11.4 and 13.7 GB
+     - +12.7
+     - 0
+     - +1.0 (FF)
+     - 0
+     - 0 router
+     - 4,618
+     - 43,745
+     - :doc:`top4_runs`
+   * - A4-12
+     - top, 4 networks, trial of the branch's own wire values in the tree stage's repairs
+     - 9d9f1b5 with a tree-stage change (not committed)
+     - global route (stopped there: hold at FF -62.0 ps on the ``in_data`` paths)
+     - -41.5
+     - -105.3
+     - -62.0 (FF)
+     - 0
+     - not routed
+     - not read
+     - not read
+     - :doc:`top4_runs`

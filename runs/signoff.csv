@@ -21,20 +21,20 @@ angora_aut4,bench_cycles,8216
 angora_aut4,bench_latency_cycles,4
 angora_aut4,bench_networks,4
 angora_aut4,bench_rows_per_cycle,3.99951
-angora_aut4,cell_area_um2,4613.46
+angora_aut4,cell_area_um2,4617.87
 angora_aut4,core_area_um2,71337.5
 angora_aut4,die_area_um2,73753.8
 angora_aut4,excepted_endpoints,4
 angora_aut4,exceptions,8
-angora_aut4,hold_slack_ns,0.000168
+angora_aut4,hold_slack_ns,0.001008
 angora_aut4,max_delays_ns,5.47
 angora_aut4,period_ns,0.943
-angora_aut4,power_mw,200.537
+angora_aut4,power_mw,200.345
 angora_aut4,rows_per_network_cycle,0.999877
-angora_aut4,setup_slack_ns,0.0068
+angora_aut4,setup_slack_ns,0.012655
 angora_aut4,synth_cells,8692
 angora_aut4,timed_endpoints,51856
-angora_aut4,wire_length_um,301631
+angora_aut4,wire_length_um,295165
 angora_tile,bench_cycles,8210
 angora_tile,bench_latency_cycles,3
 angora_tile,bench_networks,3

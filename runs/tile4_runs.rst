@@ -298,3 +298,31 @@ in a folder of its own) both passed, with the figures of T4-6::
 
    Cells of the routed tile of T4-7 by unit, drawn by ``make pictures VARIANT=4`` and recorded with
    the release run's top as A4-6.
+
+T4-8: the tile of release 1.2's run
+-----------------------------------
+
+T4-8 is the tile of the derivative's release run at 9d9f1b5, one
+``make signoff4 SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder, on a new
+machine. Release 1.2 changes no file that the tile's stages read, and every stage read T4-7's
+figures::
+
+    flow: mid cut: at most 44.8% of free horizontal tracks, congestion map mean 75.5% and highest 97.1%
+    flow: 14_eco_resized at SS: setup WNS 14.8 ps, hold WNS 27.3 ps
+    flow: 14_eco_resized at FF: setup WNS 50.9 ps, hold WNS 1.7 ps
+    flow: 0 routing violations, see reports/14_eco_drc.rpt
+
+The detailed route took 13 minutes and the ECO 14 minutes. The recorded sign-off passed with
+T4-7's figures, so ``runs/signoff.csv`` kept its rows for the tile::
+
+    figures: ... power_mw=20.78 period_ns=0.943 setup_slack_ns=0.014551 hold_slack_ns=0.002191 ...
+    SIGNOFF PASS angora_tile4: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The release bar run (``signoff run signoff/angora_tile4.toml --release``, in a folder of its own)
+passed with 28 checks. The databases of T4-7 were on the machine that this run replaced, so the DEFs
+were not compared byte for byte. The cell count by kind (``scripts/cell_kinds.tcl`` on the final
+database) equals T4-7's in every kind.
+
+.. figure:: pictures/angora_tile4_layout_A4-11.png
+
+   The routed tile of T4-8 (125.3 x 53.7 um), recorded with the release run's top as A4-11.

@@ -31,12 +31,13 @@ settings whose release 1.0 values keep the scripts' behaviour (see the specifica
 *Four-network derivative*). Release 1.0's rebuild at release 1.1's commit is
 run R3 (see *Release 1.1*).
 
-The four-network derivative is **signed off** as release 1.1. Its release run (T4-7 and A4-6) is
-one `make signoff4 SIGNOFF_FLAGS=--record` in a fresh clone with an empty build folder, with every
-stage reading the files of commit 83b0e60. It gave `SIGNOFF PASS angora_tile4` (27 checks) and
-`SIGNOFF PASS angora_aut4` (29 checks), both recorded in `runs/signoff.csv`, and every project
-check, the eight IR maps and the hand-off views passed on the same build. Sign-off's release bars
-(`--release`, each in a folder of its own) passed at both levels (28 and 30 checks).
+The four-network derivative is **signed off** as release 1.2, at commit 9d9f1b5. Its release run
+(T4-8 and A4-11) is one `make signoff4 SIGNOFF_FLAGS=--record` in a fresh clone of that commit with
+an empty build folder. It gave `SIGNOFF PASS angora_tile4` (27 checks) and `SIGNOFF PASS angora_aut4`
+(29 checks), both recorded in `runs/signoff.csv`, and every project check, the eight IR maps and the
+hand-off views passed on the same build. Sign-off's release bars (`--release`, each in a folder of
+its own) passed at both levels (28 and 30 checks). Release 1.1 (commit 83b0e60) signed off the same
+design with the earlier flow settings of the derivative's top (see *Release 1.2*).
 
 Three margins of A13 are small, and a change to the flow or the design should watch them:
 
@@ -50,33 +51,33 @@ Three margins of A13 are small, and a change to the flow or the design should wa
 Each figure names the run and the commit that made it. The runs are recorded in
 [Runs](runs/index.rst).
 
-| Target | Limit | Release 1.0 (A13, 32c1c90) | Release 1.1, four-network derivative (T4-7 and A4-6, 83b0e60, unless named) |
+| Target | Limit | Release 1.0 (A13, 32c1c90) | Release 1.2, four-network derivative (T4-8 and A4-11, 9d9f1b5, unless named) |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with the release bars | SIGNOFF PASS, 27 checks, recorded; 28 with the release bars |
 | Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF PASS, 29 checks, recorded; 30 with the release bars |
 | Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | +14.6 ps (func, SS) |
 | Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | +2.2 ps (FF) |
-| Setup, top, all modes and corners | >= 0 | +23.0 ps (func, SS); output setup +116.6 ps | +6.8 ps (func, SS); A4-5, before the swap stage's setup step, read -1.8 ps |
-| Hold, top, all modes and corners | >= 0 | +5.1 ps (func, FF); shift +5.7 ps | +0.2 ps (FF) |
-| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 52.2 ps | passes at both levels |
-| Clock-pin slew at SS, TT and FF (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 57.6 / 52.2 / 50.9 ps | tile 54.2 / 45.3 / 42.0 ps; top 51.1 / 41.6 / 41.3 ps |
-| Port skew | at most 47.15 ps | tile 16.7 ps; top 42.75 ps | passes at both levels (top 39.3 ps in the flow) |
+| Setup, top, all modes and corners | >= 0 | +23.0 ps (func, SS); output setup +116.6 ps | +12.7 ps (func, SS), `out_ready` into tile 1 |
+| Hold, top, all modes and corners | >= 0 | +5.1 ps (func, FF); shift +5.7 ps | +1.0 ps (FF) |
+| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 52.2 ps | tile 45.3 ps; top 40.2 ps |
+| Clock-pin slew at SS, TT and FF (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 57.6 / 52.2 / 50.9 ps | tile 54.2 / 45.3 / 42.0 ps; top 51.7 / 41.0 / 40.6 ps |
+| Port skew | at most 47.15 ps | tile 16.7 ps; top 42.75 ps | tile 35.6 ps; top 39.0 ps |
 | Flat timing across both levels | >= 0 | setup +152.8 ps (SS, func), hold +13.7 ps (FF) | passes |
-| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | in_ready 577.5 of 600 ps, in_data 170.9 of 200 ps, tiles -13.2 to +9.9 ps from the top's mean | out_ready 521.3 of 540 ps, in_data 178.7 of 200 ps, rst_n 122.8 of 155 ps, in_ready 589.2 of 660 ps, tiles -6.9 to +11.1 ps |
-| Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | passes |
-| Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | passes; A4-3 read VDD 1.83%, VSS 1.90% |
+| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | in_ready 577.5 of 600 ps, in_data 170.9 of 200 ps, tiles -13.2 to +9.9 ps from the top's mean | in_ready 644.5 of 660 ps, out_ready 508.4 of 540 ps, in_data 176.0 of 200 ps, rst_n 133.3 of 155 ps, tiles -8.6 to +8.9 ps |
+| Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | 0.23% VDD, 0.24% VSS |
+| Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | VDD 1.81%, VSS 1.89% |
 | IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | worst 1.35% (VDD, placement 0), tile part at most 0.30% |
 | DRC and LVS | clean | clean at both levels (DRC on sign-off's sample of windows) | clean at both levels (DRC on sign-off's sample of windows) |
-| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | 0, 31.328, 62.656, 93.984, 25.312, 56.640, 87.968, 19.296 um (pitch 131.328 um) (A4-3 to A4-6) |
+| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | 0, 31.328, 62.656, 93.984, 25.312, 56.640, 87.968, 19.296 um (pitch 131.328 um) (A4-3 to A4-11) |
 | Tile cells, synthesised | nearest 22,000 over 3 to 5 networks | 20,994 at 3 networks (21,244 after the address reset) | 26,696 (T4-1) |
 | Tile utilization and aspect | 52% at the scan swap, 2.4 | 52.4%, 2.33 (113.292 x 48.6 um) | 52.0%, 2.39 (125.28 x 53.73 um) (T4-1) |
 | Outline | release 1.0: tile 5,450 to 5,560 um2, top at most 68,000 um2; derivative: tile 6,600 to 6,900 um2, top at most 77,000 um2 | 5,506 um2; 67,315 um2 | 6,731 um2; 73,754 um2 |
 | Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; all 64 chains of the cluster shift | tile 8 of at most 462; top 8 of at most 462; all 72 chains of the cluster shift |
-| SLVT share | at most 25% of cells | tile 0.0%, top 0.2% | tile 0.0%, top 0.2% |
+| SLVT share | at most 25% of cells | tile 0.0%, top 0.2% | tile 0.0%, top 0.4% |
 | Latency, input pins to output pins | at most 4 cycles | 4 (top), 3 (tile) | 4 (top), 3 (tile), benches at commit c79158d |
 | Rows per network per cycle | at least 0.999 | 0.99988 | 0.99988; four rows per cycle per tile |
-| Coverage, lines and branches | 90% | 100% at both levels | passes at both levels |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | passes at both levels |
+| Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | 30 of 30, 20 of 20 at both levels |
 
 The table below gives the bump-to-cell IR drop of the eight tile placements at 1.25 times the
 workload's power (run A13, `make ir-maps`). The maps and the full table are in `runs/ir_maps/`.
@@ -130,8 +131,8 @@ and the four-network cluster, signed off by the release run T4-7 and A4-6 (one
 `make signoff4 SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder) and by
 `signoff run signoff/NAME.toml --release` at both levels on the same build. Later commits change
 documents and run records, and add three trial settings of the top (the spaced tile clock branch,
-band stacks of two cuts and early-register buffers at their group's centre), which neither
-product's make target uses yet. With their defaults, the stages that read them write databases
+band stacks of two cuts and early-register buffers at their group's centre), which release 1.2
+takes for the derivative. With release 1.0's values, the stages that read them write databases
 equal byte for byte to A13's and A4-6's (tree, grid and global route compared; the ECO's change
 keeps the same computation at its default and was not run).
 
@@ -146,34 +147,48 @@ keeps the same computation at its default and was not run).
 | Route memory | the derivative top's detailed route peaked at 32.3 GB and its ECO at 37.8 GB (A13: 42.6 and 34.0 GB), so two top routes still cannot run side by side. With the band stacks of two cuts (a trial setting) the trials A4-9 and A4-10 routed in at most 11.4 and 13.6 GB |
 | Open items | `signoff/pending` is empty; the margins and finding below stand |
 
-The derivative's margins are thin: hold +0.2 ps at FF at the top and +2.2 ps in the tile, setup
-+6.8 ps at the top, and `out_ready` 3.7 ps inside its budget. Setup at the top closes only in the
-swap stage. The ECO reads setup about 13 ps better than the routed result on the path from
-`cfg_tiles` to the register behind `cfg_ready`, where its hold repair adds delay (as finding D2
-warns), and the swap stage's setup step takes one of that path's hold buffers to SLVT after
-routing (A4-5 failed sign-off by 1.8 ps on that path before the step existed). The top's tree stage
-still estimates the tile branches' delay below their routed delay (finding F5 of the design
-review), and the ECO and the swap stage correct the tile offsets after routing. The cause is the
-coupling between the branch's long wires. A spacing rule on them brought the routed branch within
-8.2 ps of the estimate on the trial route A4-8, whose ECO route was then stopped by the machine's
-memory limit at 49 GB. Every violation that route carried into the router's stubborn iterations lay
-on the M3 pad of a band rail's via stack. With stacks of two cuts, trial A4-9 routed in 11.4 and
-13.5 GB and passed sign-off, but failed the project's clock-slew check at SS (64.1 ps) on a buffer
-that the global route put at one end of a wide group of early registers. Trial A4-10 puts those
-buffers at their group's centre and passed every project check, the IR maps and every design check
-of sign-off. Its sign-off run failed only the comparison with release 1.1's recorded figures (wire
-length 2.1% shorter), and it was not recorded. The three settings (`TOP_TILE_BRANCH=spaced`,
-`TOP_RAIL_STACK_CUTS=2`, `TOP_SKEW_BUFFER_PLACE=centre`) are therefore not yet in the derivative's
-make target. A clean, recorded run with them is the next step, and until then finding F5 stays open.
+Release 1.1's margins were thin (hold +0.2 ps at FF at the top, setup +6.8 ps at the top,
+`out_ready` 3.7 ps inside its budget), its top's tree stage estimated the tile branches 24 to 66 ps
+below their routed delay (finding F5 of the design review), and its top's routes peaked at 32.3 and
+37.8 GB. Release 1.2 builds the same design with the top settings that the trials A4-8 to A4-10
+found for these. The trials ran at commits e876913, 5a4b2cf and be840f2 (see
+[Runs](runs/index.rst)).
 
-The derivative top's 4,704 hold buffers on the `in_data` paths into the tiles come from the tree
-stage's hold repair, which times the tile branch with M5 wire values and so sees the tiles 31 ps
-later against the top's registers than the balance placed them. Those sampled after routing are not
-needed for hold, and one of them lies on the `in_data` pin with the least setup margin (+6.3 ps in
-A4-6). They have not been removed.
+## Release 1.2
 
-The figures of this section come from the runs named in it. The trials A4-8 to A4-10 ran at commits
-e876913, 5a4b2cf and be840f2 (see [Runs](runs/index.rst)).
+Release 1.2 is the design and flow at commit 9d9f1b5. Its derivative's top takes three settings that
+release 1.1 did not use: the spaced tile clock branch (`TOP_TILE_BRANCH=spaced`), band via stacks
+of two cuts (`TOP_RAIL_STACK_CUTS=2`) and early-register buffers at their group's centre
+(`TOP_SKEW_BUFFER_PLACE=centre`). The RTL, the constraints, the tile's flow and release 1.0's
+settings are those of release 1.1. The release run T4-8 and A4-11 ran on a new machine, after a
+first start in an earlier session was ended by a machine restart during the top's detailed route.
+
+| Item | State in release 1.2 |
+|---|---|
+| `angora_tile4` | signed off with `SIGNOFF PASS` (27 checks, recorded) and the release bars passed (28 checks), with T4-7's figures |
+| `angora_aut4` | signed off with `SIGNOFF PASS` (29 checks, recorded) and the release bars passed (30 checks) |
+| Project checks of the derivative | pass: scan shift of all 72 chains, four-state reset, flat timing, tile budgets against the top, clock-pin slew, measurements |
+| IR maps of the derivative's eight placements | pass, worst 1.35% against 3%, tile part at most 0.30% (maps and table in `runs/ir_maps4/`, written by `make record-ir-maps VARIANT=4 RUN=A4-11`) |
+| Hand-off views of the derivative | built by `make handoff VARIANT=4` (28 files in `build/handoff4`), constraints read back within 0.0010 ps |
+| Tile clock branch (finding F5) | the routed tile flops stand within 5.3 ps of the tree stage's estimate (release 1.1: 24 to 66 ps later). The ECO still puts a buffer in front of five tile pins, because the top's own registers route 18 ps later than the tree stage has them |
+| Route memory (finding F1) | the top's detailed route peaked at 11.4 GB and its ECO route at 13.7 GB (release 1.1: 32.3 and 37.8 GB), so two of the derivative's top routes fit the machine's 47 GB together. None were run side by side. Release 1.0's top still routes in up to 42.6 GB and must run alone |
+| Release 1.0 in this commit | not rebuilt. The commits after 83b0e60 change release 1.0's build only through scripts whose release 1.0 values were shown to write A13's tree, grid and global-route databases byte for byte. The ECO's change was not run at its release 1.0 value. Run R3 at 83b0e60 is release 1.0's last rebuild |
+| Open items | `signoff/pending` is empty; the margins and the weakness below stand |
+
+The derivative's margins stay thin. Hold at FF is met by 1.0 ps at the top and 2.2 ps at the tile.
+The top's path from tile 0's `in_ready` pin takes 644.5 ps of its 660 ps budget, 0.5 ps inside the
+allowance. Setup at the top (+12.7 ps) closes only in the swap stage, because the ECO ends at
+-22.5 ps and the swap stage then takes seven clock buffers above the latest port registers to SLVT.
+
+The derivative top's 4,705 hold buffers on the `in_data` paths into the tiles stay. They come from
+the tree stage's hold repair, which times the tile branch with M5 wire values and so sees the tiles
+late. Trial A4-12 (9d9f1b5 with a tree-stage change that was not committed) timed the branch with
+its own values in that repair, which then put 28 buffers on those paths. The global route then found
+them up to 62 ps short of hold at FF, where the tile's view asks for 65 ps of hold behind its clock
+pin, and its repair left them failing, so the trial was stopped at global route. One of the buffers
+lies on the `in_data` pin with the least setup margin (9.0 ps inside its budget in A4-11).
+
+The figures of this section come from the runs named in it (see [Runs](runs/index.rst)).
 
 ## Tools
 
