@@ -161,7 +161,7 @@ release 1.1 did not use: the spaced tile clock branch (`TOP_TILE_BRANCH=spaced`)
 of two cuts (`TOP_RAIL_STACK_CUTS=2`) and early-register buffers at their group's centre
 (`TOP_SKEW_BUFFER_PLACE=centre`). The RTL, the constraints, the tile's flow and release 1.0's
 settings are those of release 1.1. The release run T4-8 and A4-11 ran on a new machine, after a
-first start in an earlier session was ended by a machine restart during the top's detailed route.
+first start of the same run on the previous machine was ended by a restart during the top's detailed route.
 
 | Item | State in release 1.2 |
 |---|---|
