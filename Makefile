@@ -244,7 +244,7 @@ include checks/checks.mk
 
 CHECK_RUN = openroad -exit -no_splash -threads 2
 
-.PHONY: check-floorplan check-floorplan-bad check-floorplan-top
+.PHONY: check-floorplan check-floorplan-bad
 check-floorplan: $(TILE)/8_detail_place.odb
 	CHECK_DB=$< CHECK_LEVEL=angora_tile CHECK_LIMITS=signoff/$(TILE_LEVEL).limits.toml CHECK_STAGE=stitched $(CHECK_RUN) checks/floorplan.tcl | grep '^check:'
 
@@ -257,9 +257,6 @@ check-floorplan-bad: $(TILE)/8_detail_place.odb
 		echo "check-floorplan-bad: the check passed a damaged tile"; exit 1; fi
 	@grep '^check: FAIL' $(CHECK_BUILD)/floorplan_bad.log
 	@echo "check-floorplan-bad: the check failed on the damaged tile, as it must"
-
-check-floorplan-top: $(TOP)/3_2_detail_place.odb
-	CHECK_DB=$< CHECK_LEVEL=angora_aut CHECK_LIMITS=signoff/$(TOP_LEVEL).limits.toml CHECK_STAGE=placed $(CHECK_RUN) checks/floorplan.tcl | grep '^check:'
 
 # ---------------------------------------------------------------- sign-off
 

@@ -11,7 +11,7 @@ proc fail {message} {
     exit 1
 }
 
-foreach path [list $::env(CHECK_DB) $::env(CHECK_SPEF) $::env(TILE_VIEWS)/angora_tile_SS.lib $::env(TILE_SDC)] {
+foreach path [list $::env(CHECK_DB) $::env(CHECK_SPEF) $::env(TILE_VIEWS)/angora_tile_SS.lib $::env(TILE_SDC) $::env(TILE_SHIFT_SDC)] {
     if {![file readable $path]} { fail "missing input $path" }
 }
 
@@ -20,8 +20,8 @@ set handle [open $::env(TILE_SDC)]
 set tile_sdc [read $handle]
 close $handle
 set budgets {}
-# Skip the scan ports, because scan_en is held at 0 in the functional mode at both levels and shift
-# runs at 10 ns.
+# Skip the scan ports, which are used only in the shift mode. scan_en is judged in that mode below, and
+# scan_in and scan_out are not judged.
 foreach {line command value ports} [regexp -all -inline -line {^(set_input_delay|set_output_delay) \S+ -max (\S+) \[get_ports \{?(.+?)\}?\]$} $tile_sdc] {
     foreach port $ports {
         set port [string map {{[*]} {}} $port]
@@ -31,6 +31,15 @@ foreach {line command value ports} [regexp -all -inline -line {^(set_input_delay
 }
 if {[dict size $budgets] != 9} { fail "[dict size $budgets] port budgets read from $::env(TILE_SDC), 9 expected" }
 puts "$tag [dict size $budgets] tile port budgets read from $::env(TILE_SDC)"
+
+# Read the scan_en budget of the shift mode
+set handle [open $::env(TILE_SHIFT_SDC)]
+set shift_sdc [read $handle]
+close $handle
+if {![regexp -line {^set_input_delay \S+ -max (\S+) \[get_ports scan_en\]$} $shift_sdc -> scan_budget]} {
+    fail "no scan_en budget read from $::env(TILE_SHIFT_SDC)"
+}
+puts "$tag scan_en budget of $scan_budget ps read from $::env(TILE_SHIFT_SDC)"
 
 # Time the top at SS
 # Read the parasitics before the constraints. The port budgets count from a register that is chosen
@@ -94,6 +103,45 @@ foreach tile $tiles {
     }
 }
 unset_case_analysis [get_ports test_mode]
+
+# Measure the top share of the scan_en budget in the shift mode
+# The implementation constraints time scan_en against scan_clk at the shift mode's budget, so its
+# arrival at each tile pin counts from the mean arrival of scan_clk at the top flops.
+set_case_analysis 1 [get_ports test_mode]
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "angora_tile"} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+}
+if {![llength $arrivals]} { fail "scan_clk reaches no top flop" }
+set scan_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "%s top flops at %.1f ps late mean on scan_clk" $tag $scan_mean]
+set scan_worst {}
+set scan_pins 0
+foreach tile $tiles {
+    foreach pin [get_pins -of_objects [get_cells $tile]] {
+        if {[get_property $pin lib_pin_name] ne "scan_en"} continue
+        set times [lsearch -all -inline -not [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]] {}]
+        if {![llength $times]} continue
+        incr scan_pins
+        set share [expr {[tcl::mathfunc::max {*}$times] - $scan_mean}]
+        set margin [expr {$scan_budget - $share - $allowance}]
+        if {$scan_worst eq "" || $margin < [lindex $scan_worst 0]} {
+            set scan_worst [list $margin $share [get_full_name $pin]]
+        }
+    }
+}
+unset_case_analysis [get_ports test_mode]
+if {$scan_pins != [llength $tiles]} {
+    puts "$tag scan_en: $scan_pins of [llength $tiles] tile pins timed in shift: FAIL"
+    incr failures
+} else {
+    lassign $scan_worst margin share pin
+    set verdict [expr {$margin >= 0 ? "pass" : "FAIL"}]
+    if {$verdict ne "pass"} { incr failures }
+    puts [format "%s %-10s top takes %6.1f ps of the %5.0f ps budget in shift, margin %+6.1f ps at %s: %s" $tag scan_en $share $scan_budget $margin $pin $verdict]
+}
 
 foreach port [lsort [dict keys $budgets]] {
     if {![dict exists $worst $port]} {

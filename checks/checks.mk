@@ -148,19 +148,26 @@ BOUNDARY = TILE_VIEWS=$(TILE_VIEWS) TOP_TILE_REFERENCE=$(TOP_TILE_REFERENCE) BOU
 
 check-boundary:
 	@mkdir -p $(CHECK_BUILD)
-	$(BOUNDARY) CHECK_DB=$(CHECK_TOP_DB) CHECK_SPEF=$(CHECK_TOP_SPEF) TILE_SDC=$(TILE_FUNC_SDC) \
+	$(BOUNDARY) CHECK_DB=$(CHECK_TOP_DB) CHECK_SPEF=$(CHECK_TOP_SPEF) TILE_SDC=$(TILE_FUNC_SDC) TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) \
 		$(CHECK_OPENROAD) checks/boundary.tcl | grep '^boundary:'
 
-# Cut the tile out_ready budget to 450 ps, less than the 470 ps budget of the top
+# Cut the tile out_ready budget to 450 ps, less than the 470 ps budget of the top, and in a second run
+# the tile scan_en budget of the shift mode to 5,000 ps, the top's own
 check-boundary-bad:
 	@mkdir -p $(CHECK_BUILD)/bad
 	sed 's/-max [0-9]* \[get_ports {out_ready\[\*\]}\]/-max 450 [get_ports {out_ready[*]}]/' $(TILE_FUNC_SDC) \
 		> $(CHECK_BUILD)/bad/angora_tile_func.sdc
 	@grep -q 'max 450' $(CHECK_BUILD)/bad/angora_tile_func.sdc
 	@if $(BOUNDARY) CHECK_DB=$(CHECK_TOP_DB) CHECK_SPEF=$(CHECK_TOP_SPEF) TILE_SDC=$(CHECK_BUILD)/bad/angora_tile_func.sdc \
-		$(CHECK_OPENROAD) checks/boundary.tcl | grep '^boundary:'; then \
+		TILE_SHIFT_SDC=$(TILE_SHIFT_SDC) $(CHECK_OPENROAD) checks/boundary.tcl | grep '^boundary:'; then \
 		echo "checks: the boundary check passed a cut out_ready budget"; exit 1; \
 	else echo "checks: the boundary check failed on a cut out_ready budget, as it must"; fi
+	sed 's/-max [0-9]* \[get_ports scan_en\]/-max 5000 [get_ports scan_en]/' $(TILE_SHIFT_SDC) > $(CHECK_BUILD)/bad/angora_tile_shift.sdc
+	@grep -q 'max 5000 \[get_ports scan_en\]' $(CHECK_BUILD)/bad/angora_tile_shift.sdc
+	@if $(BOUNDARY) CHECK_DB=$(CHECK_TOP_DB) CHECK_SPEF=$(CHECK_TOP_SPEF) TILE_SDC=$(TILE_FUNC_SDC) \
+		TILE_SHIFT_SDC=$(CHECK_BUILD)/bad/angora_tile_shift.sdc $(CHECK_OPENROAD) checks/boundary.tcl | grep '^boundary:'; then \
+		echo "checks: the boundary check passed a cut scan_en budget"; exit 1; \
+	else echo "checks: the boundary check failed on a cut scan_en budget, as it must"; fi
 
 # ---------------------------------------------------------------- clock slew
 
@@ -208,8 +215,50 @@ check-measures-bad:
 		echo "checks: the measurements passed a damaged tile"; exit 1; \
 	else echo "checks: the measurements failed on a damaged tile, as it must"; fi
 
+# ---------------------------------------------------------------- top floorplan
+
+# Check the tile row, orientation, channels and bump offsets of the top
+.PHONY: check-floorplan-top check-floorplan-top-bad
+check-floorplan-top:
+	CHECK_DB=$(CHECK_TOP_DB) CHECK_LEVEL=angora_aut CHECK_LIMITS=signoff/$(TOP_LEVEL).limits.toml CHECK_STAGE=placed \
+		$(CHECK_OPENROAD) checks/floorplan.tcl | grep '^check:'
+
+# Turn one tile, lift another off the row and widen a channel in a copy of the top
+check-floorplan-top-bad:
+	@mkdir -p $(CHECK_BUILD)/bad
+	CHECK_DB=$(CHECK_TOP_DB) CHECK_BAD_DB=$(CHECK_BUILD)/bad/floorplan_top.odb $(CHECK_OPENROAD) checks/floorplan_top_bad.tcl | grep '^bad:'
+	@if CHECK_DB=$(CHECK_BUILD)/bad/floorplan_top.odb CHECK_LEVEL=angora_aut CHECK_LIMITS=signoff/$(TOP_LEVEL).limits.toml CHECK_STAGE=placed \
+		$(CHECK_OPENROAD) checks/floorplan.tcl > $(CHECK_BUILD)/bad/floorplan_top.log; then \
+		echo "checks: the floorplan check passed a damaged top"; exit 1; fi
+	@grep '^check: FAIL' $(CHECK_BUILD)/bad/floorplan_top.log
+	@for item in tile_orientation tile_row channel; do \
+		grep -q "^check: FAIL $$item:" $(CHECK_BUILD)/bad/floorplan_top.log || { echo "checks: the floorplan check missed the damaged $$item"; exit 1; }; \
+	done
+	@echo "checks: the floorplan check failed on the damaged top, as it must"
+
+# ---------------------------------------------------------------- top flow checks
+
+# Run the checks of the top's global placement without the reset's bound, with a constraint that
+# matches nothing, a free tile and a cell off its supply, and require each of the five to fail
+.PHONY: check-flow-top-bad
+check-flow-top-bad:
+	@mkdir -p $(CHECK_BUILD)/bad
+	grep -v 'rst_n' constraints/angora_aut_func.sdc > $(CHECK_BUILD)/bad/angora_aut_func.sdc
+	echo 'set_false_path -from [get_ports no_such_port]' >> $(CHECK_BUILD)/bad/angora_aut_func.sdc
+	sed 's|constraints/angora_aut_func.sdc|$(CHECK_BUILD)/bad/angora_aut_func.sdc|' flow/angora_aut/angora_aut.sdc > $(CHECK_BUILD)/bad/angora_aut.sdc
+	@grep -q '$(CHECK_BUILD)/bad/angora_aut_func.sdc' $(CHECK_BUILD)/bad/angora_aut.sdc
+	$(TOP_ENV) FLOW_SDC=$(CHECK_BUILD)/bad/angora_aut.sdc CHECK_DB=$(TOP)/3_1_global_place.odb \
+		$(CHECK_OPENROAD) tests/cases/top_flow_checks_bad.tcl > $(CHECK_BUILD)/bad/top_flow_checks.log
+	@grep -E '^(damage|flow: check)' $(CHECK_BUILD)/bad/top_flow_checks.log
+	@for item in "constraints match" check_setup "port delays" "supply pins" macros; do \
+		grep -q "^flow: check $$item: FAIL" $(CHECK_BUILD)/bad/top_flow_checks.log \
+			|| { echo "checks: the top's flow check '$$item' passed a damaged input"; exit 1; }; \
+	done
+	@echo "checks: each flow check of the top failed on its damaged input, as it must"
+
 # ---------------------------------------------------------------- all
 
 .PHONY: checks checks-bad
-checks: check-scan check-xprop check-flat-timing check-boundary check-clock-slew check-measures
-checks-bad: check-scan-bad check-xprop-bad check-flat-timing-bad check-boundary-bad check-clock-slew-bad check-measures-bad
+checks: check-scan check-xprop check-flat-timing check-boundary check-clock-slew check-measures check-floorplan-top
+checks-bad: check-scan-bad check-xprop-bad check-flat-timing-bad check-boundary-bad check-clock-slew-bad check-measures-bad \
+	check-floorplan-top-bad check-flow-top-bad

@@ -42,4 +42,4 @@ if [ $failed -ne 0 ]; then
     echo "flat: FAIL $FLAT_LABEL: $failed of ${#runs[@]} corner and mode runs"
     exit 1
 fi
-echo "flat: PASS $FLAT_LABEL: setup at SS and hold at SS and FF across the tile boundary in both modes"
+echo "flat: PASS $FLAT_LABEL: setup at SS and hold at SS and FF across the tile boundary in both modes, and from scan_en in shift"

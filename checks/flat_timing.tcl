@@ -24,7 +24,7 @@ file mkdir $work
 
 # Read the corner libraries
 # Drop the condition on the falling arc of the clock gate in a copy of each sequential library.
-# Otherwise OpenSTA passes no rising edge through a gate whose SE is held at 1 in shift mode, and the
+# Otherwise OpenSTA passes no rising edge through a gate whose ENA or SE is held at 1, and the
 # registers behind it go untimed.
 # A few output pins in the combinational libraries of the kit have a timing group, which sta reports
 # and skips.
@@ -161,6 +161,79 @@ foreach {direction pins} [list "top to tile" $into "tile to top" $out_of] {
         puts [format "%s %s %s: slack %.1f ps, %s -> %s: %s" $tag $direction $check $slack $from $to $verdict]
         if {$verdict eq "FAIL"} { incr failures }
         report_checks {*}$registers -through $pins -path_delay $delay -group_path_count 3 -format full_clock -digits 1 >> $report
+    }
+}
+
+# Time scan_en from the top's pin in the shift mode
+# The port budgets above stand at the clock source. The sign-off of the top counts the scan_en budget
+# from the mean clock arrival at the top's flops, so with propagated clocks it is set again from that
+# mean here, the latest arrival for the maximum and the earliest for the minimum. Its paths end at
+# every flop and clock gate of the top and of the tiles.
+if {$mode eq "shift"} {
+    set written $work/shift_as_read.sdc
+    write_sdc -no_timestamp $written
+    set handle [open $written]
+    set budget {}
+    foreach line [split [read $handle] "\n"] {
+        if {![regexp {^set_input_delay (\S+) .*-clock \[get_clocks \{scan_clk\}\].*\[get_ports \{scan_en\}\]} $line -> value]} continue
+        foreach side {max min} {
+            if {[string first "-$side" $line] >= 0 || ([string first "-max" $line] < 0 && [string first "-min" $line] < 0)} {
+                dict set budget $side $value
+            }
+        }
+    }
+    close $handle
+    if {![dict exists $budget max] || ![dict exists $budget min]} {
+        fail "no scan_en budget against scan_clk in constraints/angora_aut_shift.sdc"
+    }
+    set late {}
+    set early {}
+    foreach pin [all_registers -clock_pins] {
+        if {![regexp {^(DFF|SDF)} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set name [get_full_name $pin]
+        set inside 0
+        foreach tile $tiles {
+            if {[string first "$tile/" $name] == 0} { set inside 1 }
+        }
+        if {$inside} continue
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+    set late_mean 0.0
+    set early_mean 0.0
+    if {$::env(FLAT_CLOCKS) eq "propagated"} {
+        set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+        set early_mean [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+    }
+    set_input_delay -clock scan_clk -max [expr {[dict get $budget max] + $late_mean}] [get_ports scan_en]
+    set_input_delay -clock scan_clk -min [expr {[dict get $budget min] + $early_mean}] [get_ports scan_en]
+    puts [format "%s scan_en at %s to %s ps from the top flops' mean, %.1f ps early and %.1f ps late" \
+        $tag [dict get $budget min] [dict get $budget max] $early_mean $late_mean]
+
+    set tile_scan_pins [get_pins -quiet [lmap tile $tiles { string cat $tile /scan_en }]]
+    if {[llength $tile_scan_pins] != [llength $tiles]} {
+        fail "[llength $tile_scan_pins] tile scan_en pins found, [llength $tiles] expected"
+    }
+    set scan_ends [concat [all_registers -data_pins] $enables [get_pins -quiet -hierarchical */SE]]
+    foreach {label through} [list "scan_en to every end" {} "scan_en into the tiles" [list -through $tile_scan_pins]] {
+        foreach {check delay} {setup max hold min} {
+            set paths [find_timing_paths -from [get_ports scan_en] {*}$through -to $scan_ends -path_delay $delay \
+                -group_path_count 1 -sort_by_slack]
+            set judged [expr {!($check eq "setup" && $corner eq "FF")}]
+            if {[llength $paths] == 0} {
+                puts "$tag $label $check: no constrained path"
+                if {$judged} { incr failures }
+                continue
+            }
+            set path [lindex $paths 0]
+            set slack [get_property $path slack]
+            set to [get_full_name [get_property $path endpoint]]
+            set verdict [expr {!$judged ? "reported" : ($slack >= 0 ? "ok" : "FAIL")}]
+            puts [format "%s %s %s: slack %.1f ps, scan_en -> %s: %s" $tag $label $check $slack $to $verdict]
+            if {$verdict eq "FAIL"} { incr failures }
+            report_checks -from [get_ports scan_en] {*}$through -to $scan_ends -path_delay $delay -group_path_count 3 \
+                -format full_clock -digits 1 >> $report
+        }
     }
 }
 

@@ -11,9 +11,10 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Select the test clock at the root mux and hold every flop in shift, as the tester does for the pattern load.
+# Select the test clock at the root mux, as the tester does for the pattern load and the capture.
+# scan_en stays free, so that its paths from the pin to every flop and clock gate of the top and the
+# tiles are timed, for the change between the last shift edge and the capture edge.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -11,9 +11,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# Hold every flop in shift and every clock gate open, as the tester does for the whole pattern load.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -26,8 +23,13 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 200 [get_ports {rst_n in_data[*] in_cfg in_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n in_data[*] in_cfg in_valid}]
 
+# Scan enable from the top's pin, which the tester sets at half the test period, and 500 ps for the
+# top's buffers and wire to the tile (Timing budgets of the tile)
+set_input_delay {*}$outside -max 5500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
 # Every other port meets a top pin at half the test period
-set_input_delay {*}$outside -max 5000 [get_ports {out_ready[*] scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {out_ready[*] scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 5000 [get_ports {out_ready[*] scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {out_ready[*] scan_in[*]}]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

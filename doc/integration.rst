@@ -193,17 +193,17 @@ Clock          Source                          Period      Uncertainty         D
                                                            hold
 =============  ==============================  ==========  ==================  ========
 
-=========  =============  ===========  =================  =========
+=========  =============  ===========  =================  ==================
 Mode       ``test_mode``  ``scan_en``  Clock at the root  Timed
-=========  =============  ===========  =================  =========
+=========  =============  ===========  =================  ==================
 func       0              0            ``clk``            yes
 shift      1              1            ``scan_clk``       yes
-capture    1              0            ``scan_clk``       no
-=========  =============  ===========  =================  =========
+capture    1              0            ``scan_clk``       in the shift mode
+=========  =============  ===========  =================  ==================
 
 The clock mux at the root, in the middle of the south band, is an AO22x2 with an INVx2 on
 ``test_mode``, not a glitch-free switch. Hold ``test_mode`` static, and change it only while both
-clocks are stopped. The tiles have one clock pin, and the test clock reaches them on ``clk``.
+clocks are stopped low. The tiles have one clock pin, and the test clock reaches them on ``clk``.
 
 The clock tree of the top is balanced against the flops in the tiles, and your tree ends at the
 ``clk`` pin of the cluster. At SS the clock reaches the flops of the top 554.6 ps after that pin on
@@ -212,12 +212,14 @@ arrival at the port registers, from which the port budgets count, is 519.2 ps at
 TT and 319.7 ps at FF (run A13).
 
 ``rst_n`` is asynchronous. It passes a two-flop synchronizer on the root clock and then one reset
-stage per tile slot. It must be low at two successive rising edges of the root clock. Counting the
+stage per tile slot. It must be low at three successive rising edges of the root clock. Counting the
 first edge that samples it low as edge 1, the handshakes close after edge 3 and the control
 registers of the top and the tiles clear at edge 4. Counting the first edge that samples it high as
 edge e, the first transfer can complete at edge e + 3. All networks are disabled after reset, and
 you must send a configuration packet before the first limb. The edges are listed in the
-specification (*Reset*).
+specification (*Reset*). The top's reset values hold from edge 3 of a reset. After power-up,
+``in_ready``, ``cfg_ready`` and ``out_valid`` are unknown until edge 3 of the first reset, which
+needs the clock running, and the neighbours must not transfer before then.
 
 
 Scan
@@ -241,8 +243,13 @@ tiles        edge, ``scan_out`` over it on the north edge
 Shift runs on ``scan_clk`` at 10 ns with ``test_mode`` and ``scan_en`` high. The SDFH flops have
 only an inverted output. A chain of odd length therefore returns its pattern inverted, and a chain
 of even length (top chains 2, 5 and 7) returns it as loaded. The project's scan check shifted 760
-cycles through all 64 chains of run A13 and found each chain whole and inverting as stated. Capture
-is not timed.
+cycles through all 64 chains of run A13 and found each chain whole and inverting as stated.
+
+The shift mode's timing leaves ``scan_en`` free, so it covers the change of ``scan_en`` between the
+last shift edge and the capture edge and back, and the capture paths on ``scan_clk``. Capture has
+no timing mode of its own. ``scan_en`` may change from the mean clock arrival after a rising edge
+of ``scan_clk`` on, and it must be settled 5,000 ps after that arrival, half the test period ahead
+of the next edge, as the port budgets below give.
 
 
 Port budgets

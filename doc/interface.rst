@@ -144,7 +144,7 @@ and ``out_ready``, bits [448(kN+n)+447:448(kN+n)] of ``out_data`` and bits
      - in
      - asynchronous
      -
-     - reset, active low, at least 2 cycles long
+     - reset, active low, at least 3 cycles long
    * - ``test_mode``
      - 1
      - in
@@ -154,7 +154,7 @@ and ``out_ready``, bits [448(kN+n)+447:448(kN+n)] of ``out_data`` and bits
    * - ``scan_en``
      - 1
      - in
-     - ``clk``
+     - ``scan_clk``
      -
      - scan shift enable, and the test enable of every clock gate
    * - ``in_data``
@@ -236,6 +236,11 @@ and ``out_ready``, bits [448(kN+n)+447:448(kN+n)] of ``out_data`` and bits
      - 0 in the RTL
      - chain outputs, in the order of ``scan_in``
 
+The top's reset values hold from edge 3 of a reset, as the specification's *Reset* numbers
+the edges. After power-up, ``in_ready``, ``cfg_ready`` and ``out_valid`` are unknown until
+edge 3 of the first reset, which needs the clock running, and the neighbours must not
+transfer before then.
+
 The output registers of the tiles reach the output pins of the top through port buffers
 only. ``in_ready`` and ``out_valid`` come from registers through gates, and ``cfg_ready``
 comes straight from its flop. No input of the top reaches an output without passing a
@@ -286,7 +291,9 @@ Registers seen at the ports
      - 1
      - 0 during reset
      - drives ``cfg_ready``, and loads the next state of every pending flag and of the
-       reset stage in every cycle
+       reset stage in every cycle. It takes the flags' next state without their reset, so
+       at a clearing edge it loads a flag that the same edge clears. The minimum reset
+       of 3 cycles therefore gives two clearing edges
    * - ``in_ready`` flop
      - tile
      - 1

@@ -211,7 +211,9 @@ the half before. Back-to-back limbs therefore keep each link busy. A packet betw
 limbs takes one beat. For two limbs with one packet between them, each link delivers 8,192
 rows in 8,193 cycles, counted from its first output row to its last. The tile then
 delivers 3 x 8,192 / 8,193 = 2.9996 rows per cycle, or 0.99988 per network, against the
-required minimum of 0.999 rows per network per cycle.
+required minimum of 0.999 rows per network per cycle. At the top's pins the figure holds
+when the packet is accepted in the same cycle as the first limb's last row, and each cycle
+by which it is later costs one more cycle.
 
 Register enables
 ~~~~~~~~~~~~~~~~
@@ -336,7 +338,9 @@ stage. The stage is copied for each tile slot and placed beside the slot's input
 Each slot has a block copy, which forces its ``in_ready`` low, and a reset copy, which
 resets both the input register and the tile. The ``cfg_ready`` flop at the middle loads
 the synchronizer's output together with the next state of every pending flag. It therefore
-also falls with the stage. All of these load from the synchronizer on the same edge, and
+also falls with the stage. It takes the pending flags' next state without their reset, so
+at a clearing edge it loads a flag that the same edge clears. That is why the minimum
+reset length below is 3 cycles. All of these load from the synchronizer on the same edge, and
 the top and all tiles clear together at the next edge. The top's ``out_valid`` pins are
 the tiles' ``out_valid`` through buffers, and each tile ANDs its O valid flops with its
 reset copy. All handshakes are therefore closed in the cycle before the clearing edge.
@@ -359,9 +363,12 @@ e + 2      the reset stage rises and the handshakes open in the cycle that follo
 e + 3      the first edge at which a transfer can complete
 =========  ==============================================================================
 
-The minimum reset length at the top is 2 clock cycles, that is, ``rst_n`` low at two
+The minimum reset length at the top is 3 clock cycles, that is, ``rst_n`` low at three
 successive rising edges. ``rst_n`` is asynchronous. The first sample can resolve either
-way, and the second is then certain to see it low.
+way, and the next two then see it low. Two low samples give two clearing edges, so the
+pending flags are already clear at the last one, and ``cfg_ready`` is high after edge
+e + 2 as the table gives. With a single clearing edge, a packet that was pending before the
+reset holds ``cfg_ready`` low for one more cycle after the stage rises.
 
 At the tile
 ~~~~~~~~~~~
@@ -390,14 +397,20 @@ Clock          Source                                      Period      Uncertain
 Mode       ``test_mode``  ``scan_en``  Clock at the root   Timed
 =========  =============  ===========  ==================  =========================
 func       0              0            ``clk``             yes
-shift      1              1            ``scan_clk``        yes
-capture    1              0            ``scan_clk``        no
+shift      1              1            ``scan_clk``        yes, ``scan_en`` free
+capture    1              0            ``scan_clk``        in the shift mode
 =========  =============  ===========  ==================  =========================
 
 The clock mux at the top's root selects ``scan_clk`` while ``test_mode`` is high
 (``clk_root = test_mode ? scan_clk : clk``, built from kit cells). The tiles have a single
 clock pin, and the test clock arrives at a tile on ``clk``. Setup is closed at SS and hold
 at SS and FF, in both timed modes.
+
+The functional mode holds ``scan_en`` at 0. The shift mode holds only ``test_mode``, so its
+timing covers the paths from the ``scan_en`` pin to the scan enable of every flop and the
+test enable of every clock gate, at the top and in the tiles, and the capture paths on
+``scan_clk`` as well. ``test_mode`` changes only while both clocks are stopped low, and no mode
+times it.
 
 Clock gates
 ~~~~~~~~~~~
@@ -805,9 +818,9 @@ port buffer or gate on that path.
      - 200 ps input
    * - ``scan_en``
      - the ``scan_en`` pin
-     - 470 ps input
-     - see below
-     - 200 ps input
+     - 5,000 ps input, shift
+     - 500 ps
+     - 5,500 ps input, shift
    * - ``out_ready``
      - the ``out_ready`` pins
      - 470 ps input
@@ -824,14 +837,18 @@ port buffer or gate on that path.
      - 130 ps
      - 600 ps output
 
-These budgets are set in ``signoff/angora_tile.toml`` and
-``constraints/angora_tile_func.sdc``. In the functional mode ``scan_in`` takes the budget
-of ``in_data`` and ``scan_out`` that of ``out_data``.
+These budgets are set in ``signoff/angora_tile.toml``, ``constraints/angora_tile_func.sdc``
+and, for ``scan_en``, ``constraints/angora_tile_shift.sdc``. In the functional mode
+``scan_in`` takes the budget of ``in_data`` and ``scan_out`` that of ``out_data``.
 
 The allowance for the registered inputs is the top flop's clock-to-output and the route
-from the south band to the tile's pin. ``scan_en`` reaches the tile from the top's pin,
-and its tile budget of 200 ps does not follow from the top's. The flat timing across both
-levels therefore covers ``scan_en`` into the clock gates of the tiles. The paths to watch
+from the south band to the tile's pin. ``scan_en`` reaches every tile from the top's pin in
+the middle of the south band, through the top's buffers and up to half the die's length of
+wire, and its allowance of 500 ps covers them. The shift mode times it at both levels.
+``make check-boundary`` measures the top's share in that mode, and the flat timing across
+both levels covers the paths from the top's pin to the flops and clock gates of the tiles.
+The tile's functional constraints give ``scan_en`` 200 ps against ``clk``. Only the tile's
+own flow and its timing views use that budget, because they leave ``scan_en`` free. The paths to watch
 are the row trunks into the funnels, the lane-shift fan-out, and the paths from
 ``out_ready`` to the tile's clock-gate enables and to ``in_ready``. Each of the 600 ps
 budgets leaves 313 ps inside the tile after the 30 ps setup uncertainty.

@@ -17,7 +17,7 @@ sdc = ["constraints/angora_tile_shift.sdc"]
 
 # Tile budgets, derived from the top's in the specification (Timing budgets of the tile)
 [[timing.port]]
-name = ["in_data*", "in_cfg", "in_valid", "rst_n", "scan_en", "scan_in*"]
+name = ["in_data*", "in_cfg", "in_valid", "rst_n", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 0.200]
 driver = "BUFx4_ASAP7_75t_L"
@@ -49,6 +49,21 @@ load_ff = 4.0
 name = ["in_data*", "in_cfg", "in_valid", "rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# The functional mode holds scan_en at 0, and the shift mode times it from the top's pin, at half the
+# test period plus 500 ps for the top's buffers and wire
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 5.500]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 

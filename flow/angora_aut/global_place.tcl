@@ -1,6 +1,7 @@
 # Angora cluster global placement
 
 source flow/angora_aut/session.tcl
+source flow/common/checks.tcl
 
 load_top_stage $::env(BUILD_DIR)/2_3_grid.odb
 set block [ord::get_db_block]
@@ -62,8 +63,18 @@ dict for {name insts} $members {
 }
 progress "$moved fenced cells moved into their fences"
 
-# Repair slew, capacitance and long wires
+# Checks that stop the flow
+# Registers with two clocks are not counted, because clk and scan_clk reach every register through the
+# root mux. The grid is checked without supply pins, because the top is fed at its bumps.
 estimate_parasitics -placement
+check_constraints_matched
+check_timing_setup {-no_input_delay -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks}
+check_port_delays
+check_supply_pins -dont_require_terminals
+check_macros
+finish_checks 3_1_global_place
+
+# Repair slew, capacitance and long wires
 repair_design
 
 # Repair setup at the slow corner

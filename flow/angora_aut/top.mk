@@ -112,7 +112,7 @@ $(TOP)/reports/check_tile_straps.log: $(TOP)/2_3_grid.odb $(TOP_FLOW)/check_tile
 	mv $@.partial $@
 
 $(eval $(call top_stage,3_1_global_place,global_place,$(TOP)/2_3_grid.odb $(TOP)/reports/check_tile_straps.log,\
-	$(TOP)/stamps/setting_TOP_FENCE_ENTRY))
+	flow/common/checks.tcl $(TOP)/stamps/setting_TOP_FENCE_ENTRY))
 $(eval $(call top_stage,3_1_scan,scan,$(TOP)/3_1_global_place.odb,flow/common/scan.tcl flow/common/pins.tcl))
 $(eval $(call top_stage,3_2_detail_place,detail_place,$(TOP)/3_1_scan.odb,))
 

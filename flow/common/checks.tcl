@@ -25,15 +25,47 @@ proc check_constraints_matched {} {
     check_result "constraints match" $problems
 }
 
+# Check whether a set_max_delay bounds the paths from a port or to a pin
+# check_setup reports an input without an input delay, and an endpoint that only such an input
+# reaches, even where a set_max_delay bounds the path, as the top's asynchronous reset has.
+proc path_delay_bounded {kind name} {
+    if {$kind eq "port"} {
+        set port [get_ports -quiet $name]
+        if {$port eq ""} { return 0 }
+        set paths [find_timing_paths -from $port -path_delay max]
+    } else {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} { return 0 }
+        set paths [find_timing_paths -to $pin -path_delay max]
+    }
+    return [expr {[llength $paths] > 0 && [get_property [lindex $paths 0] slack] < 1e30}]
+}
+
 # Check for unconstrained endpoints, unclocked registers and missing port delays
-proc check_timing_setup {} {
-    tee -quiet -variable ::setup_report {check_setup -verbose}
+# A level can name the checks of check_setup to run. An item that a set_max_delay bounds passes.
+proc check_timing_setup {{checks {}}} {
+    tee -quiet -variable ::setup_report [list check_setup -verbose {*}$checks]
     set problems 0
-    foreach line [split $::setup_report "\n"] {
-        if {[string trim $line] ne ""} {
-            puts $line
-            incr problems
+    set section ""
+    set items 0
+    foreach line [concat [split $::setup_report "\n"] [list "Warning: end"]] {
+        if {[string trim $line] eq ""} continue
+        if {[regexp {^Warning: (.*)$} $line -> heading]} {
+            if {$section ne "" && $items == 0} { incr problems }
+            set section $heading
+            set items 0
+            if {$heading ne "end"} { puts $line }
+            continue
         }
+        incr items
+        set item [string trim $line]
+        if {([string match "*missing set_input_delay*" $section] && [path_delay_bounded port $item])
+            || ([string match "*unconstrained endpoint*" $section] && [path_delay_bounded pin $item])} {
+            puts "$line (bounded by a set_max_delay)"
+            continue
+        }
+        puts $line
+        incr problems
     }
     check_result "check_setup" $problems
 }
@@ -55,17 +87,22 @@ proc check_port_delays {} {
     set problems 0
     foreach {kind ports} [list input [all_inputs -no_clocks] output [all_outputs]] {
         foreach port $ports {
-            if {![dict exists $delays $kind,[get_full_name $port]]} {
-                puts "no $kind delay on [get_full_name $port]"
-                incr problems
+            set name [get_full_name $port]
+            if {[dict exists $delays $kind,$name]} continue
+            if {$kind eq "input" && [path_delay_bounded port $name]} {
+                puts "no input delay on $name, which a set_max_delay bounds"
+                continue
             }
+            puts "no $kind delay on $name"
+            incr problems
         }
     }
     check_result "port delays" $problems
 }
 
 # Check that each supply pin is on a supply net of its kind, and each supply net is in one piece
-proc check_supply_pins {} {
+# A level that is fed at bumps instead of supply pins passes -dont_require_terminals.
+proc check_supply_pins {{grid_options {}}} {
     set problems 0
     foreach inst [[ord::get_db_block] getInsts] {
         foreach iterm [$inst getITerms] {
@@ -80,7 +117,7 @@ proc check_supply_pins {} {
     }
     # Check the grid alone, because the cells are not yet on their rows.
     foreach net {VDD VSS} {
-        if {[catch {check_power_grid -net $net -floorplanning} message]} {
+        if {[catch {check_power_grid -net $net -floorplanning {*}$grid_options} message]} {
             puts $message
             incr problems
         }
