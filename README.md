@@ -208,7 +208,7 @@ The ASAP7 kit comes with the flow's platform.
 | `make tile-views` | the tile's LEF abstract and a Liberty view for each corner, each corner in a separate session |
 | `make top-final` | top with the tile's views to its routed database, its ECO stages, netlist and parasitics |
 | `make top-gds` | the top's GDS with the tile's layout in it |
-| `make checks` | the project's checks: scan shift through all chains, four-state reset, flat timing across both levels, the tile's port budgets against the top, clock-pin slew at SS, TT and FF, SLVT share, utilization, clocks and chain lengths (`make checks-bad` runs each on a bad input) |
+| `make checks` | the project's checks: scan shift through all chains, four-state reset, flat timing across both levels (with `scan_en` from the top's pin in the shift mode), the tile's port budgets against the top (with `scan_en` in the shift mode), clock-pin slew at SS, TT and FF, SLVT share, utilization, clocks and chain lengths, and the top's floorplan (eight tiles, R0, one row, channels of at most 10 um, eight bump offsets). `make checks-bad` runs each on a bad input, and also the flow checks of the top's global placement |
 | `make ir-maps` | the bump-to-cell IR maps of the eight tile placements at 1.25 times the workload's power (`make ir-maps-bad` runs it on a bad input) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, or `build/handoff4/` with `VARIANT=4` (see below) |
 | `make pictures` | the pictures of the tile by unit, of the top by group and of both routed layouts, under `build/` (`make record-pictures RUN=name` copies them to `runs/pictures/`) |
