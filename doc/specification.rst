@@ -1233,7 +1233,6 @@ Setting                    Release 1.0  Derivative    Read by
                                                       check
 ``TOP_READY_HOLD``         repaired     free          top global route and ECO
 ``TOP_SKEW_CLIMB``         0            1             top swap stage
-``TOP_SETUP_SWAP``         0            1             top swap stage
 ``TOP_SKEW_BUFFER_PLACE``  first        centre        top global route and ECO
 =========================  ===========  ============  =======================================
 
@@ -1258,11 +1257,13 @@ input net, and the joined net is routed again.
 view of each corner writes beside it, instead of by its latest register. ``TOP_READY_HOLD``
 keeps hold buffers off the paths from the ``out_ready`` ports to the tiles. ``TOP_SKEW_CLIMB``
 lets the swap stage take clock buffers above the latest port registers to SLVT.
-``TOP_SETUP_SWAP`` lets the same stage take data path cells of a routed setup path that still fails
-to SLVT, where their outputs keep 30 ps of hold slack at SS.
 
-Both products set ``TOP_HOLD_MEND`` to 1. It gives each hold endpoint that the top ECO's repair
-leaves a delay cell of its own, and takes the data pins of registers clocked through a net that the
+Both products set ``TOP_HOLD_MEND`` and ``TOP_SETUP_SWAP`` to 1. ``TOP_SETUP_SWAP`` lets the swap
+stage take data path cells of a routed setup path that still fails to SLVT, where their outputs
+keep 30 ps of hold slack at SS. ``TOP_HOLD_MEND`` gives each hold endpoint that the top ECO's
+repair leaves a delay cell of its own, and takes the data pins of registers clocked through a net that the
 ECO made to 12 ps, because such a net has no extracted wire in the ECO's session. Release 1.0 built
-without it up to release 1.2. With ``scan_en`` timed in the flow its ECO left scan inputs of tile
-2's input register at -2.9 ps of hold at FF, and the swap stage ended at -6.7 ps (run A14).
+without both up to release 1.2. With ``scan_en`` timed in the flow its ECO left scan inputs of tile
+2's input register at -2.9 ps of hold at FF, and the swap stage ended at -6.7 ps (run A14). With the
+mend, the swap stage read -7.1 ps of setup on the path from ``cfg_tiles[7]`` to the ``cfg_ready``
+flop, which carries three hold buffers and a mend cell (run A15).

@@ -80,6 +80,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "the cluster reset is asynchronous to clk and passes the two-flop reset synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the cluster reset is asynchronous to scan_clk as well, and the shift mode leaves scan_en free, so the same synchronizer's first flop takes it on its data input"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
