@@ -23,9 +23,9 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 200 [get_ports {rst_n in_data[*] in_cfg in_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n in_data[*] in_cfg in_valid}]
 
-# Scan enable from the top's pin, which the tester sets at half the test period, and 500 ps for the
-# top's buffers and wire to the tile (Timing budgets of the tile)
-set_input_delay {*}$outside -max 5500 [get_ports scan_en]
+# Scan enable from the top's pin, which the tester sets at half the test period, and 2,000 ps for the
+# top's buffer tree to the tile (Timing budgets of the tile)
+set_input_delay {*}$outside -max 7000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Every other port meets a top pin at half the test period

@@ -819,8 +819,8 @@ port buffer or gate on that path.
    * - ``scan_en``
      - the ``scan_en`` pin
      - 5,000 ps input, shift
-     - 500 ps
-     - 5,500 ps input, shift
+     - 2,000 ps
+     - 7,000 ps input, shift
    * - ``out_ready``
      - the ``out_ready`` pins
      - 470 ps input
@@ -843,8 +843,10 @@ and, for ``scan_en``, ``constraints/angora_tile_shift.sdc``. In the functional m
 
 The allowance for the registered inputs is the top flop's clock-to-output and the route
 from the south band to the tile's pin. ``scan_en`` reaches every tile from the top's pin in
-the middle of the south band, through the top's buffers and up to half the die's length of
-wire, and its allowance of 500 ps covers them. The shift mode times it at both levels.
+the middle of the south band, through a buffer tree that also drives the scan enables of the
+top's flops. The top's global route repairs that tree for slew alone, because 5 ns of the test
+period are left to it, and it takes 1.6 ns to the farthest tile (run A4-13). The allowance
+of 2,000 ps covers it. The shift mode times it at both levels.
 ``make check-boundary`` measures the top's share in that mode, and the flat timing across
 both levels covers the paths from the top's pin to the flops and clock gates of the tiles.
 The tile's functional constraints give ``scan_en`` 200 ps against ``clk``. Only the tile's

@@ -60,7 +60,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 # The functional mode holds scan_en at 0, and the shift mode times it from the top's pin, at half the
-# test period plus 500 ps for the top's buffers and wire
+# test period plus 2,000 ps for the top's buffer tree
 [[timing.port]]
 name = ["scan_en"]
 modes = ["func"]
@@ -70,7 +70,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["scan_en"]
 modes = ["shift"]
-input_ns = [0.0, 5.500]
+input_ns = [0.0, 7.000]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
