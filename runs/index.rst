@@ -658,3 +658,87 @@ is routed. The last column links the record of each run that decided something.
      - not read
      - not read
      - :doc:`top4_runs`
+   * - S8
+     - top, 3 networks, on the placed tile's views
+     - 8089d53's changes before commit
+     - tree stage (stopped there: hold repair at its buffer limit on views with no tile insertion delay)
+     - +10.3 after setup repair
+     - 0
+     - -132.2 before hold repair
+     - not routed
+     - not routed
+     - not read
+     - not read
+     - :doc:`scan_enable_runs`
+   * - T8
+     - tile, 3 networks, release 1.3's run
+     - 64054b3, then 367a12b (clean clone)
+     - final, sign-off (PASS, recorded), figures equal A13's but the shift mode's timed endpoints
+     - +8.96
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 router
+     - 3,115
+     - 26,704
+     - :doc:`scan_enable_runs`
+   * - A14
+     - top, 3 networks
+     - 8089d53 (T8's clone)
+     - swap stage (stopped: hold at FF -6.7 ps on tile 2's scan inputs)
+     - +5.9
+     - 0
+     - -6.7 (FF)
+     - 0
+     - 0 router
+     - not read
+     - not read
+     - :doc:`scan_enable_runs`
+   * - A15
+     - top, 3 networks, A14 from the ECO with the hold mend
+     - b126e98 (T8's clone)
+     - swap stage (stopped: setup -7.1 ps into the ``cfg_ready`` flop)
+     - -7.1
+     - -7.1
+     - +6.3 (FF)
+     - 0
+     - 0 router
+     - not read
+     - not read
+     - :doc:`scan_enable_runs`
+   * - A16
+     - top, 3 networks, release 1.3's run, A15 from the swap stage
+     - 0140327, sign-off at 367a12b (T8's clone)
+     - final, sign-off (FAIL: one slew pin, 330.2 against 320 ps); project checks fail ``in_ready`` budget and clock slew at SS
+     - +9.3
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 router
+     - 3,825
+     - 33,266
+     - :doc:`scan_enable_runs`
+   * - T4-9
+     - tile, 4 networks, release 1.3's run
+     - 64054b3, then 367a12b (clean clone)
+     - final, sign-off (PASS, recorded), figures equal T4-8's but the shift mode's timed endpoints
+     - +14.6
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 router
+     - 3,746
+     - 32,215
+     - :doc:`scan_enable_runs`
+   * - A4-13
+     - top, 4 networks, release 1.3's run
+     - 8089d53 to global route, 367a12b from the sign-off (T4-9's clone)
+     - final, sign-off (PASS, recorded); every project check passes
+     - +5.9
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0 router
+     - 4,627
+     - 43,865
+     - :doc:`scan_enable_runs`

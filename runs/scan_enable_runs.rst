@@ -1,0 +1,260 @@
+Release 1.3: scan_en timed in the shift mode
+============================================
+
+Up to release 1.2 every signed-off mode held ``scan_en`` constant (0 in ``func``, 1 in
+``shift``, at both levels). Its input delays reached no path, the tile's ``scan_en`` budget of
+200 ps in ``func`` judged nothing, and the top's implementation constraints cut every
+``scan_en`` path (a false path to ``clk`` and exclusive clock groups). No stage or check bounded
+the path from the ``scan_en`` pin to the scan enable of the flops and the test enable of the clock
+gates. The top's floorplan check ran in no target, and the top's global placement ran none of the
+flow checks that stop the tile's.
+
+Commit 8089d53 leaves ``scan_en`` free in the ``shift`` mode at both levels, gives the tile a
+``scan_en`` budget of 5,500 ps in that mode, times ``scan_en`` against ``scan_clk`` in the top's
+implementation constraints, judges the top's share of that budget in ``make check-boundary``,
+times the pin into every flop and clock gate of both levels in ``make check-flat-timing``, runs
+the top's floorplan check from ``make checks`` and runs the flow checks in the top's global
+placement. The rebuilds below then needed three more commits: b126e98 turns on the ECO's hold mend
+for release 1.0's top (A14), 0140327 its setup swap (A15) and lists the reset's crossing in the
+shift mode (A4-13), and 367a12b raises the tile's ``scan_en`` budget to 7,000 ps (A4-13).
+
+S8: the change on a placed tile's views
+---------------------------------------
+
+S8 ran release 1.0's top in the working copy with the change, on views written from the placed
+tile (``TOP_TILE_ODB=build/angora_tile/8_detail_place.odb``, insertion delay 0). The first start
+of the global placement failed its new checks on three items::
+
+    Warning: There are 3683 register/latch pins with multiple clocks.
+    Warning: There is 1 unconstrained endpoint.
+      reset_synchronizer/sample_q$_DFF_P_/D
+    no input delay on rst_n
+    [ERROR PSM-0025] VDD does not contain any terminals
+    [ERROR FLW-0940] 3 flow checks failed; the database is kept as 3_1_global_place_failed.odb
+
+Every register has both clocks behind the root mux, which the constraints make exclusive. The
+asynchronous ``rst_n`` has a ``set_max_delay`` of 470 ps instead of an input delay (OpenSTA times
+it: 432.1 ps of slack to the synchronizer), and the top is fed at its bumps, so its grid has no
+supply pins. The shared checks now pass an input or endpoint that a ``set_max_delay`` bounds, and
+the top leaves out the count of registers with two clocks and checks its grid with
+``-dont_require_terminals``. The second start passed all five. ``make check-flow-top-bad`` then
+failed each of them on its damaged input (no bound on the reset, a constraint that matches
+nothing, a free tile, a cell off VDD)::
+
+    flow: check constraints match: FAIL, 2 found
+    flow: check check_setup: FAIL, 2 found
+    flow: check port delays: FAIL, 1 found
+    flow: check supply pins: FAIL, 1 found
+    flow: check macros: FAIL, 1 found
+
+The top's floorplan check passed on S8's placement (channel 7.956 um, offsets as in A13) and
+failed on a copy with tile 3 turned to MY, tile 5 lifted by 2 um and tile 7 moved 12 um east::
+
+    check: FAIL tile_orientation: every tile R0
+    check: FAIL tile_row: every tile on one row
+    check: FAIL channel: widest channel 19.956 um, at most 10
+
+The tree stage showed that the flow now sees ``scan_en``, and that its net has no buffer tree
+before the global route. The scan stage hangs 3,679 scan enables of the top on the port
+buffer of ``scan_en`` after the global placement's net repair, so the tree stage read::
+
+    flow: after the tree, slow corner: setup WNS -13553.9 ps, TNS -27189127.8 ps; hold WNS -132.2 ps, TNS -445630.5 ps
+    flow: after setup repair, slow corner: setup WNS 10.3 ps, TNS 0.0 ps; hold WNS -132.2 ps, TNS -445630.5 ps
+
+Its hold repair then stopped at the buffer limit (``RSZ-0060``), on views whose tile flops stand
+at the tile's clock pin, and S8 was stopped there. The flat timing check on the placed databases
+(``make check-flat-timing-estimate``) failed ``scan_en`` setup at SS by 17.5 ns on the same
+unbuffered net, and placed its budget from a mean of the unpropagated clock arrivals. With ideal
+clocks the check now counts the budget from the clock source.
+
+T8 and A14: release 1.0 at 8089d53
+----------------------------------
+
+T8 and A14 ran in a fresh clone with an empty build folder. The tile's stages ran at 64054b3, whose
+tile inputs equal 8089d53's except the shared flow checks. The clone was then brought to 8089d53
+and ``make signoff SIGNOFF_FLAGS=--record`` started. The tile's global placement ran again for its
+changed checks, wrote the same database, and no later tile stage ran again.
+
+The top's tree stage read ``scan_en``'s unbuffered net as S8 did, and its setup repair sized and
+cloned its driver (27 cells resized, 5 cloned, no buffer). The global route's net repair then gave
+the net its buffers::
+
+    flow: after the tree, slow corner: setup WNS -13519.5 ps, TNS -27081490.9 ps; hold WNS -105.8 ps, TNS -222172.6 ps
+    flow: after legalization, slow corner: setup WNS 5.5 ps, TNS 0.0 ps; hold WNS 31.4 ps, TNS 0.0 ps
+    flow: after global route, slow corner: setup WNS -4456.6 ps, TNS -4318384.1 ps; hold WNS 30.2 ps, TNS 0.0 ps
+    flow: after repair at global route, slow corner: setup WNS -38.9 ps, TNS -97.5 ps; hold WNS 32.1 ps, TNS 0.0 ps
+
+The tree stage added 9,095 hold buffers (A8: 8,615). The detailed route took 51 minutes with no
+violation and peaked at 40.0 GB, the first 26 minutes beside T4-9's. The ECO ended with hold at
+FF at -2.9 ps, and the swap stage at -6.7 ps, on scan inputs of tile 2's input register, whose
+flops are clocked 56 ps apart at FF::
+
+    flow: after the repairs, fast corner: setup WNS 144.5 ps, TNS 0.0 ps; hold WNS -2.9 ps, TNS -3.4 ps
+    flow: func mode, fast corner: hold WNS -6.7 ps, TNS -22.5 ps after 1 swaps
+
+    tiles[2].input_stage/row_q[376]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  318.9  312.2   -6.7 (VIOLATED)
+
+Release 1.0's ECO had its hold mend off (``TOP_HOLD_MEND`` = 0), which the derivative has used
+since A4-4 for the same kind of endpoint. A14 was stopped before the top's sign-off. Its tile's
+sign-off had already passed with A13's figures (below).
+
+A15: A14 from the ECO with the hold mend
+----------------------------------------
+
+A15 continued A14's clone at b126e98, where both products set ``TOP_HOLD_MEND`` to 1. Only the
+top's ECO and later stages ran again. The ECO gave 18 endpoints a delay cell and ended at +6.3 ps
+of hold at FF, but the swap stage's extracted timing read -7.1 ps of setup on a path that the ECO
+had read with margin::
+
+    flow: 18 hold endpoints given a delay cell (17 pins clocked through nets of this ECO under 12.0 ps), 0 left to the repair
+    flow: after the repairs, fast corner: setup WNS 144.5 ps, TNS 0.0 ps; hold WNS 6.3 ps, TNS 0.0 ps
+    flow: setup at the slow corner: setup WNS -7.1 ps, TNS -7.1 ps
+
+    steering/ready_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1409.6 1416.6   -7.1 (VIOLATED)
+
+The path runs from ``cfg_tiles[7]`` through three hold buffers of 49 to 81 ps and a mend cell of
+26.9 ps into the ``cfg_ready`` flop, which is clocked 31 ps ahead of the mean. Release 1.0's swap
+stage had its setup swap off (``TOP_SETUP_SWAP`` = 0), which the derivative has used since release
+1.1. A15's top sign-off was stopped before its verdict, and its tile's sign-off passed again.
+
+A16: A15 from the swap stage with the setup swap
+------------------------------------------------
+
+A16 continued the same clone with ``make signoff SIGNOFF_FLAGS=--record`` at 0140327, where both
+products set ``TOP_SETUP_SWAP`` to 1, and the clone was brought to 367a12b (the tile's ``scan_en``
+budget, below) before the tile's sign-off started. Only the swap stage and later stages of the top
+ran again. The swap stage took one data path cell to SLVT::
+
+    flow: func mode, fast corner: hold WNS 6.3 ps, TNS 0.0 ps after 0 swaps
+    flow: setup at the slow corner: setup WNS 9.3 ps, TNS 0.0 ps
+
+T4-9 and A4-13: the derivative at 8089d53
+-----------------------------------------
+
+T4-9 and A4-13 ran in a second fresh clone with an empty build folder, in the same way: the tile at
+64054b3, the top's stages up to global route at 8089d53, the detailed route beside A14's early
+iterations and the ECO beside A14's ECO (each as the job that the kernel stops first), and then
+``make signoff4 SIGNOFF_FLAGS=--record`` at b126e98, which changes nothing that the derivative
+reads. The tile's global placement again wrote the same database.
+
+The derivative's tree stage left ``scan_en`` at -582.7 ps, since its setup repair resized 16 cells
+and cloned 5, and the global route's repair again buffered the net::
+
+    flow: after legalization, slow corner: setup WNS -567.3 ps, TNS -188769.4 ps; hold WNS 15.6 ps, TNS 0.0 ps
+    flow: after global route, slow corner: setup WNS -5258.9 ps, TNS -4553834.1 ps; hold WNS 3.0 ps, TNS 0.0 ps
+    flow: after repair at global route, slow corner: setup WNS -8.8 ps, TNS -12.6 ps; hold WNS -2.6 ps, TNS -2.6 ps
+    flow: after repair at global route, fast corner: setup WNS 147.5 ps, TNS 0.0 ps; hold WNS -29.8 ps, TNS -937.6 ps
+
+The detailed route took 26 minutes with no violation and peaked at 11.4 GB, the ECO route 32 minutes
+at 16.5 GB. The machine's use, sampled every 30 seconds, read at most 39 GB while both products
+routed side by side. The ECO put a buffer
+in front of six tile pins and ended at +10.3 ps of setup and +3.8 ps of hold at FF. The swap stage
+took three cells for hold and none for setup::
+
+    flow: func mode, fast corner: hold WNS 1.2 ps, TNS 0.0 ps after 3 swaps
+    flow: shift mode, fast corner: hold WNS 1.8 ps, TNS 0.0 ps after 0 swaps
+    flow: setup at the slow corner: setup WNS 5.9 ps, TNS 0.0 ps
+
+The tiles' flops stand 8.2 ps before to 6.4 ps after the top's mean.
+
+A16's sign-off and checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile passed with A13's figures, and the shift mode now times ``scan_en``. Only its count of
+exceptions (2 to 1, the case analysis on ``scan_en``) and of timed endpoints (15,662 to 18,889)
+changed in ``runs/signoff.csv``::
+
+    setup/shift/SS pass 3.9042 ns (at least 0), scan_en to networks[1].link.row_gate.gate_cell/SE
+    SIGNOFF PASS angora_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top failed one item::
+
+    setup/func/SS pass 0.009309 ns (at least 0), cfg_tiles[7] to steering/ready_q$_DFF_P_/D
+    hold/func/FF pass 0.006259 ns (at least 0), tiles[2].input_stage/row_q[348]$_DFF_P_/QN to tiles[2].input_stage/row_q[376]$_DFF_P_/SI
+    setup/shift/SS pass 2.941 ns (at least 0), scan_en to tiles[0].rotation_tile/scan_en
+    fail slew/func/SS: 1 pins over; worst wire24469/A 0.3302 ns (at most 0.32)
+    SIGNOFF FAIL angora_aut (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``wire24469`` is a BUFx24 of the ``scan_en`` tree at x = 806.5 um, driven by a BUFx2 (SLVT) at
+x = 644.1 um, and it drives 37 scan enables of tile 7's input register. A threshold swap does not
+help (the SLVT BUFx24 has the larger input capacitance), and a larger driver needs the ECO route
+again, about 35 minutes at up to 38.7 GB, which this release did not run. Of the project's checks,
+two failed::
+
+    boundary: in_ready   top takes  621.5 ps of the   600 ps budget, margin  -36.5 ps at tiles[7].rotation_tile/in_ready: FAIL
+    clock slew angora_aut SS: worst 60.5 ps at tiles[3].input_stage/row_q[437]$_DFF_P_/CLK over 3692 clock pins, limit 60 ps; 90.7 ps at wire15217/A anywhere in the tree: FAIL
+
+A13 read 577.5 ps and 57.6 ps there. The ``in_ready`` path from tile 7 ends at the ``cfg_ready``
+flop, whose input now carries the hold buffers and the mend cell of the ``cfg_tiles`` paths; it was
+not traced further. The scan shift (64 chains), four-state reset, flat timing (with ``scan_en``:
+setup +2,890 ps at SS, hold +41.4 ps at FF), ``scan_en``'s tile budget (6,423.6 of 7,000 ps), the
+measurements, the top's floorplan check, the eight IR maps (worst 1.569%, as A13) and the hand-off
+views (28 files, read back within 0.0010 ps) passed. The three misses stand in ``signoff/pending``.
+
+A4-13's first sign-off, and the second
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ``make signoff4`` at b126e98 passed the tile and every check of the top but one::
+
+    fail unlisted/shift: 1 crossings with no [[crossing]] entry: rst_n (asynchronous) to reset_synchronizer.sample_q (scan_clk)
+
+With ``scan_en`` free in the shift mode, the synchronizer's first flop takes ``rst_n`` on its data
+input there too. Both tops now list the reset's crossing for the shift mode (0140327). The same
+run's boundary check failed the tile's ``scan_en`` budget::
+
+    boundary: scan_en    top takes 6601.2 ps of the  5500 ps budget in shift, margin -1116.2 ps at tiles[0].rotation_tile/scan_en: FAIL
+
+The global route's net repair builds the ``scan_en`` tree for slew alone, since the shift mode
+leaves 5 ns of the test period to it, and the tree reaches tile 0 1.6 ns after the pin. The tile's
+budget became 7,000 ps (367a12b). Every other check, the IR maps and the hand-off views passed.
+
+The second ``make signoff4 SIGNOFF_FLAGS=--record`` at 367a12b ran on the same layout, with nothing
+rebuilt, and passed everything::
+
+    setup/func/SS pass 0.005894 ns (at least 0), out_ready[18] to tiles[4].rotation_tile/out_ready[2]
+    hold/func/FF pass 0.00116 ns (at least 0), in_valid[1] to tiles[1].input_stage/full_q$_SDFFE_PN0P_/D
+    setup/shift/SS pass 2.6796 ns (at least 0), scan_en to tiles[2].input_stage/row_q[84]$_DFF_P_/SE
+    SIGNOFF PASS angora_tile4: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS angora_aut4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    flat: PASS final, 6_final.odb and 6_final.odb: setup at SS and hold at SS and FF across the tile boundary in both modes, and from scan_en in shift
+    boundary: scan_en    top takes 6601.2 ps of the  7000 ps budget in shift, margin +383.8 ps at tiles[0].rotation_tile/scan_en: pass
+    boundary: in_ready   top takes  639.4 ps of the   660 ps budget, margin   +5.6 ps at tiles[0].rotation_tile/in_ready: pass
+    check: PASS channel: widest channel 6.048 um, at most 10
+    ir maps: PASS: 16 rails within the limits, table in build/ir_maps4/maps/ir_maps.csv
+    handoff: 28 files in build/handoff4
+
+The tile's recorded figures equal T4-8's except the exceptions and timed endpoints (18,500 to
+22,207). On the same build ``make check-boundary-bad`` failed both damaged budgets::
+
+    boundary: scan_en    top takes 6601.2 ps of the  5000 ps budget in shift, margin -1616.2 ps at tiles[0].rotation_tile/scan_en: FAIL
+    checks: the boundary check failed on a cut scan_en budget, as it must
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (A13) and 1.2 (A4-11)
+     - Release 1.3 (A16 and A4-13)
+   * - ``scan_en`` in the signed-off modes
+     - held at 0 or 1, no path timed
+     - free in ``shift``: setup +2,941 and +2,680 ps at SS, timed into every tile flop and clock gate
+   * - tile's ``scan_en`` budget
+     - 200 ps in ``func``, judging nothing
+     - 7,000 ps in ``shift``; the top takes 6,423.6 and 6,601.2 ps
+   * - top setup, hold at FF
+     - +23.0 / +5.1 ps; +12.7 / +1.0 ps
+     - +9.3 / +6.3 ps; +5.9 / +1.2 ps
+   * - top floorplan check
+     - in no target
+     - in ``make checks``, passes (channels 7.956 and 6.048 um)
+   * - sign-off of the top
+     - PASS, PASS
+     - FAIL (one slew pin), PASS
+
+Not run or not checked: the three-network top's fixes for its three misses; ``scan_in`` and
+``scan_out`` budgets of the shift mode against the top; sign-off's release bars (``--release``) on
+these builds; DRC on the whole die (sign-off's seeded sample only). ``check-floorplan-top-bad`` and
+``check-flow-top-bad`` ran on S8's placement and on A4-13's.

@@ -8,187 +8,153 @@ configuration packets into the stream of each tile, places the tiles in one row 
 grid from the bumps down to the tiles. Both levels are built in ASAP7 at a 943 ps core clock
 (SS, 0.63 V, 100 C).
 
-The repository builds two products from the same RTL. Release 1.0 (`angora_tile`, `angora_aut`,
-`make signoff`) has three networks per tile. The four-network derivative (`angora_tile4`,
-`angora_aut4`, `make signoff4`) rotates every row by four indices at once, so that a limb's four
-rotations take one pass instead of two.
+The repository builds two products from the same RTL. The three-network cluster (`angora_tile`,
+`angora_aut`, `make signoff`), first released as release 1.0, has three networks per tile. The
+four-network derivative (`angora_tile4`, `angora_aut4`, `make signoff4`) rotates every row by four
+indices at once, so that a limb's four rotations take one pass instead of two.
 
 ![Routed tile](runs/pictures/angora_tile_layout_A13.png)
 
-The routed tile of release 1.0 (run A13, drawn by `make pictures`) measures 113.3 x 48.6 um. The input pins are on the south
+The routed three-network tile (run A13, drawn by `make pictures`; T8 rebuilt the same layout)
+measures 113.3 x 48.6 um. The input pins are on the south
 edge and the three output groups on the north edge. The 12 x 12 um keep-out in the southwest
 corner is crossed only by M6 straps.
 
 ## Status
 
-Release 1.0 (three networks) is **signed off**. Run A13 is one `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout at commit 32c1c90 with an empty build folder. It built both levels from RTL
-to GDS with their ECO stages and gave `SIGNOFF PASS angora_tile` (27 checks) and
-`SIGNOFF PASS angora_aut` (29 checks), both recorded in `runs/signoff.csv`. Every check of the
-project passed on the same build, and so did the IR maps of the eight placements, the hand-off views
-and sign-off's release bars (`--release`, 28 and 30 checks). The derivative's flow changes are
-settings whose release 1.0 values keep the scripts' behaviour (see the specification's
-*Four-network derivative*). Release 1.0's rebuild at release 1.1's commit is
-run R3 (see *Release 1.1*).
+Release 1.3 times `scan_en` in the shift mode at both levels, checks the top's floorplan in
+`make checks`, and runs the flow checks in the top's global placement, for both products. Both
+products were built again from empty build folders and ran `make signoff` at commit 367a12b
+(runs T8 and A16 for three networks, T4-9 and A4-13 for four networks, recorded in
+[Release 1.3](runs/scan_enable_runs.rst)). The builds began at earlier commits, and each stage whose
+inputs changed ran again at the later ones. Later commits change only documents, run records and
+`signoff/pending`. The four-network cluster is signed off. The three-network top is not.
 
-The four-network derivative is **signed off** as release 1.2, at commit 9d9f1b5. Its release run
-(T4-8 and A4-11) is one `make signoff4 SIGNOFF_FLAGS=--record` in a fresh clone of that commit with
-an empty build folder. It gave `SIGNOFF PASS angora_tile4` (27 checks) and `SIGNOFF PASS angora_aut4`
-(29 checks), both recorded in `runs/signoff.csv`, and every project check, the eight IR maps and the
-hand-off views passed on the same build. Sign-off's release bars (`--release`, each in a folder of
-its own) passed at both levels (28 and 30 checks). Release 1.1 (commit 83b0e60) signed off the same
-design with the earlier flow settings of the derivative's top (see *Release 1.2*).
+| Level | Release 1.3 |
+|---|---|
+| `angora_tile` (three networks) | **signed off**: `SIGNOFF PASS angora_tile`, 27 checks, recorded, with A13's figures |
+| `angora_aut` (three networks) | **not signed off**: `SIGNOFF FAIL angora_aut`, 28 checks pass and `electrical` fails on one pin (below) |
+| `angora_tile4` (four networks) | **signed off**: `SIGNOFF PASS angora_tile4`, 27 checks, recorded, with T4-8's figures |
+| `angora_aut4` (four networks) | **signed off**: `SIGNOFF PASS angora_aut4`, 29 checks, recorded |
 
-Three margins of A13 are small, and a change to the flow or the design should watch them:
+The three-network top misses the slew limit on one pin: the input of a BUFx24 in the `scan_en`
+buffer tree reads 330.2 ps at SS against 320 ps (A16), because a BUFx2 drives it over 162 um of
+wire. The tree is built by the global route's net repair, and a larger driver needs the top's ECO
+route again (about 35 minutes at up to 38.7 GB), which this release did not run. Two project checks
+also miss on that build: the top takes 621.5 ps of the tile's 600 ps `in_ready` budget at tile 7
+(A13: 577.5 ps), and one clock pin of the top reads 60.5 ps of slew at SS against 60 ps (A13:
+57.6 ps). All three stand in `signoff/pending`. Every other check of sign-off and of the project
+passed on that build: scan shift, four-state reset, flat timing, measurements, the floorplan check,
+the eight IR maps and the hand-off views. On the four-network build every check passed.
+The last signed-off build of the three-network cluster is A13 (release 1.0, commit 32c1c90), whose
+constraints held `scan_en` constant in every mode.
 
-- Tile 7's flops stand 13.2 ps ahead of the top's mean at SS, 1.8 ps inside the 15 ps allowance
-  that the tile's port budgets assume. The ECO still estimates the tile branch 14 to 20 ps later than
-  it routes, and the swap stage corrects the rest by one level of the top's trunk.
-- The worst clock pin of the top reads 57.6 ps of slew at SS against 60 ps, after the swap stage
-  took its leaf buffer to SLVT.
-- Hold at FF is met by 5.1 ps at the top and 5.8 ps at the tile.
+The margins of release 1.3 are thin and a change to the flow or the design should watch them:
 
-Each figure names the run and the commit that made it. The runs are recorded in
-[Runs](runs/index.rst).
+- Setup at the tops: +9.3 ps (A16, `cfg_tiles[7]` to the `cfg_ready` flop) and +5.9 ps (A4-13,
+  `out_ready[18]` into tile 4).
+- Hold at FF: +6.3 ps at the three-network top, +1.2 ps at the four-network top, +5.8 ps and
+  +2.2 ps in the tiles.
+- Tile budgets against the tops: see the table; at four networks `in_ready` holds by 5.6 ps and `in_data` by 3.8 ps beyond the 15 ps allowance, and at three networks `in_ready` misses (above).
 
-| Target | Limit | Release 1.0 (A13, 32c1c90) | Release 1.2, four-network derivative (T4-8 and A4-11, 9d9f1b5, unless named) |
+Each figure names the run that made it. The runs are recorded in [Runs](runs/index.rst).
+
+| Target | Limit | Three networks (T8 and A16, 367a12b) | Four networks (T4-9 and A4-13, 367a12b) |
 |---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 28 with the release bars | SIGNOFF PASS, 27 checks, recorded; 28 with the release bars |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks; 30 with the release bars | SIGNOFF PASS, 29 checks, recorded; 30 with the release bars |
-| Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +4,549 ps | +14.6 ps (func, SS) |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | SIGNOFF PASS, 27 checks, recorded |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: `electrical`, slew 330.2 ps at one pin against 320 ps; 28 checks pass | SIGNOFF PASS, 29 checks, recorded |
+| Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +3,904 ps (`scan_en` to a clock gate) | +14.6 ps (func, SS) |
 | Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | +2.2 ps (FF) |
-| Setup, top, all modes and corners | >= 0 | +23.0 ps (func, SS); output setup +116.6 ps | +12.7 ps (func, SS), `out_ready` into tile 1 |
-| Hold, top, all modes and corners | >= 0 | +5.1 ps (func, FF); shift +5.7 ps | +1.0 ps (FF) |
-| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 52.2 ps | tile 45.3 ps; top 40.2 ps |
-| Clock-pin slew at SS, TT and FF (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 57.6 / 52.2 / 50.9 ps | tile 54.2 / 45.3 / 42.0 ps; top 51.7 / 41.0 / 40.6 ps |
-| Port skew | at most 47.15 ps | tile 16.7 ps; top 42.75 ps | tile 35.6 ps; top 39.0 ps |
-| Flat timing across both levels | >= 0 | setup +152.8 ps (SS, func), hold +13.7 ps (FF) | passes |
-| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | in_ready 577.5 of 600 ps, in_data 170.9 of 200 ps, tiles -13.2 to +9.9 ps from the top's mean | in_ready 644.5 of 660 ps, out_ready 508.4 of 540 ps, in_data 176.0 of 200 ps, rst_n 133.3 of 155 ps, tiles -8.6 to +8.9 ps |
+| Setup, top, all modes and corners | >= 0 | +9.3 ps (func, SS); shift +2,941 ps (`scan_en` into tile 0) | +5.9 ps (func, SS); shift +2,680 ps (`scan_en` to an input register flop) |
+| Hold, top, all modes and corners | >= 0 | +6.3 ps (FF, func and shift) | +1.2 ps (func, FF); shift +1.8 ps |
+| Slew, capacitance and fanout | Liberty and SDC limits | one pin over: 330.2 ps at SS against 320 ps | pass |
+| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 55.4 ps | tile 45.3 ps; top 42.9 ps |
+| Clock-pin slew at SS, TT and FF (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top **60.5** / 55.4 / 54.3 ps (misses at SS) | tile 54.2 / 45.3 / 42.0 ps; top 54.0 / 42.9 / 40.5 ps |
+| Port skew | at most 47.15 ps | tile 16.7 ps; top 39.2 ps | tile 35.6 ps; top 39.3 ps |
+| Flat timing across both levels, with `scan_en` from the top's pin in shift | >= 0 | passes: setup +56.7 ps (SS, func), hold +11.6 ps (FF); `scan_en` setup +2,890 ps (SS), hold +41.4 ps (FF) | passes: setup +67.9 ps (SS, func), hold +13.7 ps (FF); `scan_en` hold +32.9 ps (FF) |
+| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | **fails**: `in_ready` 621.5 of 600 ps at tile 7; `scan_en` 6,423.6 of 7,000 ps in shift; `in_data` 165.7 of 200 ps; tiles -3.3 to +14.0 ps from the top's mean | passes: `in_ready` 639.4 of 660 ps, `out_ready` 518.3 of 540 ps, `in_data` 181.2 of 200 ps, `rst_n` 126.1 of 155 ps, `scan_en` 6,601.2 of 7,000 ps in shift; tiles -8.2 to +6.4 ps |
 | Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | 0.23% VDD, 0.24% VSS |
 | Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | VDD 1.81%, VSS 1.89% |
 | IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | worst 1.35% (VDD, placement 0), tile part at most 0.30% |
 | DRC and LVS | clean | clean at both levels (DRC on sign-off's sample of windows) | clean at both levels (DRC on sign-off's sample of windows) |
-| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | 0, 31.328, 62.656, 93.984, 25.312, 56.640, 87.968, 19.296 um (pitch 131.328 um) (A4-3 to A4-11) |
-| Tile cells, synthesised | nearest 22,000 over 3 to 5 networks | 20,994 at 3 networks (21,244 after the address reset) | 26,696 (T4-1) |
-| Tile utilization and aspect | 52% at the scan swap, 2.4 | 52.4%, 2.33 (113.292 x 48.6 um) | 52.0%, 2.39 (125.28 x 53.73 um) (T4-1) |
-| Outline | release 1.0: tile 5,450 to 5,560 um2, top at most 68,000 um2; derivative: tile 6,600 to 6,900 um2, top at most 77,000 um2 | 5,506 um2; 67,315 um2 | 6,731 um2; 73,754 um2 |
+| Top floorplan: eight tiles, R0, one row, channels of at most 10 um (project check) | as stated | passes: widest channel 7.956 um | passes: widest channel 6.048 um |
+| Bump offsets of the eight tiles | eight distinct | 0, 21.248, 42.496, 63.744, 84.992, 6.240, 27.488, 48.736 um (pitch 121.248 um) | 0, 31.328, 62.656, 93.984, 25.312, 56.640, 87.968, 19.296 um (pitch 131.328 um) |
+| Tile cells, synthesised | nearest 22,000 over 3 to 5 networks | 21,244 | 26,696 |
+| Tile utilization and aspect | 52% at the scan swap, 2.4 | 52.4%, 2.33 (113.292 x 48.6 um) | 52.0%, 2.39 (125.28 x 53.73 um) |
+| Outline | three networks: tile 5,450 to 5,560 um2, top at most 68,000 um2; four networks: tile 6,600 to 6,900 um2, top at most 77,000 um2 | 5,506 um2; 67,315 um2 | 6,731 um2; 73,754 um2 |
 | Scan chains | at most 500 flops | tile 7 chains of 459; top 8 of at most 460; all 64 chains of the cluster shift | tile 8 of at most 462; top 8 of at most 462; all 72 chains of the cluster shift |
-| SLVT share | at most 25% of cells | tile 0.0%, top 0.2% | tile 0.0%, top 0.4% |
-| Latency, input pins to output pins | at most 4 cycles | 4 (top), 3 (tile) | 4 (top), 3 (tile), benches at commit c79158d |
+| SLVT share | at most 25% of cells | tile 0.0%, top 0.2% | tile 0.0%, top 0.2% |
+| Latency, input pins to output pins | at most 4 cycles | 4 (top), 3 (tile) | 4 (top), 3 (tile) |
 | Rows per network per cycle | at least 0.999 | 0.99988 | 0.99988; four rows per cycle per tile |
+| Power at the workload | reported | 159.7 mW | 200.4 mW |
 | Coverage, lines and branches | 90% | 100% at both levels | 100% at both levels |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | 30 of 30, 20 of 20 at both levels |
 
-The table below gives the bump-to-cell IR drop of the eight tile placements at 1.25 times the
-workload's power (run A13, `make ir-maps`). The maps and the full table are in `runs/ir_maps/`.
-Each figure is the worst drop at a cell of that tile, given as the part in the tile plus the part
-in the top. The limits are 3% in all and 1.5% in the tile.
+The table below gives the bump-to-cell IR drop of the eight tile placements of the three-network
+cluster at 1.25 times the workload's power (run A16, `make ir-maps`). The maps and the full table
+are in `runs/ir_maps/`, and those of the four-network cluster (A4-13) in `runs/ir_maps4/`. Each
+figure is the worst drop at a cell of that tile, given as the part in the tile plus the part in the
+top. The limits are 3% in all and 1.5% in the tile.
 
 | Placement | Bump offset | VDD | VSS |
 |---|---|---|---|
-| 0 | 0.000 um | 1.24% (0.21 + 1.02) | 1.00% (0.27 + 0.73) |
+| 0 | 0.000 um | 1.24% (0.21 + 1.03) | 1.00% (0.27 + 0.73) |
 | 1 | 21.248 um | 0.90% (0.21 + 0.69) | 0.95% (0.27 + 0.69) |
-| 2 | 42.496 um | 1.02% (0.29 + 0.73) | 0.96% (0.27 + 0.69) |
+| 2 | 42.496 um | 1.02% (0.29 + 0.73) | 0.97% (0.27 + 0.69) |
 | 3 | 63.744 um | 1.02% (0.29 + 0.73) | 0.86% (0.23 + 0.63) |
-| 4 | 84.992 um | 1.02% (0.29 + 0.74) | 0.94% (0.24 + 0.69) |
+| 4 | 84.992 um | 1.02% (0.29 + 0.74) | 0.94% (0.25 + 0.69) |
 | 5 | 6.240 um | 0.94% (0.29 + 0.65) | 0.98% (0.27 + 0.71) |
-| 6 | 27.488 um | 0.91% (0.21 + 0.69) | 0.96% (0.27 + 0.68) |
+| 6 | 27.488 um | 0.91% (0.21 + 0.70) | 0.96% (0.27 + 0.68) |
 | 7 | 48.736 um | 1.57% (0.22 + 1.35) | 1.19% (0.19 + 1.00) |
 
 These maps draw the current of each tile at the cells of that tile. The sign-off analysis of the
 top draws it at the strap pins of the tiles and reads more (1.54% and 1.67% at the workload's
-power, 1.9% and 2.1% when scaled to 1.25 times).
+power).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the design and flow at commit 32c1c90. Its figures come from run A13, one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout at that commit, with the IR maps and
-the hand-off views in it, and from `signoff run signoff/NAME.toml --release` at both levels on the
-same build. Later commits add the four-network derivative. Its flow changes are settings whose
-release 1.0 values keep the scripts' behaviour, and the guard on `NETWORKS` leaves release 1.0's
-netlists unchanged. Run R3 rebuilds release 1.0 from a fresh clone at release 1.1's commit and
-compares it with A13 (see *Release 1.1*).
+| Release | Commit | Product | Runs | State |
+|---|---|---|---|---|
+| 1.0 | 32c1c90 | three networks | A13 | signed off, with `scan_en` held constant in every mode |
+| 1.1 | 83b0e60 | four networks | T4-7, A4-6 | signed off, with `scan_en` held constant in every mode; release 1.0 rebuilt to A13's layouts (R3) |
+| 1.2 | 9d9f1b5 | four networks | T4-8, A4-11 | signed off, with `scan_en` held constant in every mode |
+| 1.3 | 367a12b | both | T8, A16, T4-9, A4-13 | four networks signed off; the three-network top misses one slew limit and two project checks |
 
-| Item | State in release 1.0 |
-|---|---|
-| `angora_tile` | signed off with `SIGNOFF PASS` (27 checks, recorded) and the release bars passed (28 checks) |
-| `angora_aut` | signed off with `SIGNOFF PASS` (29 checks, recorded) and the release bars passed (30 checks) |
-| Project checks | scan shift, four-state reset, flat timing, port budgets, clock-pin slew and measurements pass |
-| IR maps of the eight placements | pass with 1.57% at worst against 3% |
-| Hand-off views | built by `make handoff`, with the constraints read back within 0.0044 ps |
-| Open items | none, and `signoff/pending` is empty |
+Release 1.3 changes, for both products:
 
-The small margins listed under Status stand in release 1.0. DRC ran on sign-off's seeded sample
-of windows (138 of 686 at the top, 36 of 60 at the tile), not on the whole die, and did not judge
-the markers in rules that the kit's stock blocks break too (306,154 at the top and 20,445 at the
-tile, in 16 and 12 rules). The flow's error codes FLW 921, 950 and 951 are each used by more
-than one stage, so a failing stage is named by its message and log, not by the code alone.
+- The shift mode's constraints hold only `test_mode`, so sign-off times `scan_en` from its pin to
+  the scan enable of every flop and the test enable of every clock gate, and the capture paths on
+  `scan_clk`. The tile's `scan_en` budget is 7,000 ps in the shift mode (the top's 5,000 ps and
+  2,000 ps for its buffer tree), and `make check-boundary` judges the top's share of it.
+- The top's implementation constraints time `scan_en` against `scan_clk`, so every stage of the
+  top's flow sees and repairs its paths.
+- `make checks` runs the top's floorplan check, and the top's global placement stops on the same
+  flow checks as the tile's. `make checks-bad` shows each new check failing on a damaged input.
+- Both tops list the reset's crossing in the shift mode as well, where the synchronizer's first
+  flop takes `rst_n` on its data input.
+- The three-network top now mends the ECO's leftover hold endpoints and takes failing setup paths
+  to SLVT in the swap stage (`TOP_HOLD_MEND` and `TOP_SETUP_SWAP`), as the four-network top did
+  since release 1.1. Its A14 and A15 builds missed hold at FF by 6.7 ps and setup by 7.1 ps
+  without them.
+- The documents give the top's minimum reset of three cycles and why, the handshake outputs
+  before edge 3 of a reset and after power-up, the throughput at the top's pins, the settling
+  window of `scan_en` in shift, and that `test_mode` changes only with both clocks stopped low.
 
-## Release 1.1
+Open items of release 1.3:
 
-Release 1.1 is the design and flow at commit 83b0e60. It holds release 1.0's cluster, unchanged,
-and the four-network cluster, signed off by the release run T4-7 and A4-6 (one
-`make signoff4 SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder) and by
-`signoff run signoff/NAME.toml --release` at both levels on the same build. Later commits change
-documents and run records, and add three trial settings of the top (the spaced tile clock branch,
-band stacks of two cuts and early-register buffers at their group's centre), which release 1.2
-takes for the derivative. With release 1.0's values, the stages that read them write databases
-equal byte for byte to A13's and A4-6's (tree, grid and global route compared; the ECO's change
-keeps the same computation at its default and was not run).
-
-| Item | State in release 1.1 |
-|---|---|
-| `angora_tile4` | signed off with `SIGNOFF PASS` (27 checks, recorded) and the release bars passed (28 checks) |
-| `angora_aut4` | signed off with `SIGNOFF PASS` (29 checks, recorded) and the release bars passed (30 checks) |
-| Project checks of the derivative | pass: scan shift of all 72 chains, four-state reset, flat timing, tile budgets against the top, clock-pin slew, measurements |
-| IR maps of the derivative's eight placements | pass, worst 1.35% against 3%, tile part at most 0.30% (maps and table in `runs/ir_maps4/`, written by `make record-ir-maps VARIANT=4 RUN=A4-6`) |
-| Hand-off views of the derivative | built by `make handoff VARIANT=4` (28 files in `build/handoff4`), constraints read back within 0.0039 ps |
-| Release 1.0 in this commit | rebuilt in run R3, a fresh clone with an empty build folder started at 95d3b41 and brought to 83b0e60 (stages rerun where their inputs' content changed). The tile's DEFs, netlist and views equal A13's byte for byte, and its sign-off gives `SIGNOFF PASS angora_tile` (28 checks) with A13's figures. The top's detailed route ran again after a first start was stopped by the machine's memory limit (peak 42.6 GB). The top's final DEF and netlist equal A13's byte for byte, its GDS holds the same layout, and its sign-off gives `SIGNOFF PASS angora_aut` (30 checks) with every figure equal to A13's record. Neither sign-off was recorded. Release 1.0 therefore still gives its released results |
-| Route memory | the derivative top's detailed route peaked at 32.3 GB and its ECO at 37.8 GB (A13: 42.6 and 34.0 GB), so two top routes still cannot run side by side. With the band stacks of two cuts (a trial setting) the trials A4-9 and A4-10 routed in at most 11.4 and 13.6 GB |
-| Open items | `signoff/pending` is empty; the margins and finding below stand |
-
-Release 1.1's margins were thin (hold +0.2 ps at FF at the top, setup +6.8 ps at the top,
-`out_ready` 3.7 ps inside its budget), its top's tree stage estimated the tile branches 24 to 66 ps
-below their routed delay (finding F5 of the design review), and its top's routes peaked at 32.3 and
-37.8 GB. Release 1.2 builds the same design with the top settings that the trials A4-8 to A4-10
-found for these. The trials ran at commits e876913, 5a4b2cf and be840f2 (see
-[Runs](runs/index.rst)).
-
-## Release 1.2
-
-Release 1.2 is the design and flow at commit 9d9f1b5. Its derivative's top takes three settings that
-release 1.1 did not use: the spaced tile clock branch (`TOP_TILE_BRANCH=spaced`), band via stacks
-of two cuts (`TOP_RAIL_STACK_CUTS=2`) and early-register buffers at their group's centre
-(`TOP_SKEW_BUFFER_PLACE=centre`). The RTL, the constraints, the tile's flow and release 1.0's
-settings are those of release 1.1. The release run T4-8 and A4-11 ran on a new machine, after a
-first start of the same run on the previous machine was ended by a restart during the top's detailed route.
-
-| Item | State in release 1.2 |
-|---|---|
-| `angora_tile4` | signed off with `SIGNOFF PASS` (27 checks, recorded) and the release bars passed (28 checks), with T4-7's figures |
-| `angora_aut4` | signed off with `SIGNOFF PASS` (29 checks, recorded) and the release bars passed (30 checks) |
-| Project checks of the derivative | pass: scan shift of all 72 chains, four-state reset, flat timing, tile budgets against the top, clock-pin slew, measurements |
-| IR maps of the derivative's eight placements | pass, worst 1.35% against 3%, tile part at most 0.30% (maps and table in `runs/ir_maps4/`, written by `make record-ir-maps VARIANT=4 RUN=A4-11`) |
-| Hand-off views of the derivative | built by `make handoff VARIANT=4` (28 files in `build/handoff4`), constraints read back within 0.0010 ps |
-| Tile clock branch (finding F5) | the routed tile flops stand within 5.3 ps of the tree stage's estimate (release 1.1: 24 to 66 ps later). The ECO still puts a buffer in front of five tile pins, because the top's own registers route 18 ps later than the tree stage has them |
-| Route memory (finding F1) | the top's detailed route peaked at 11.4 GB and its ECO route at 13.7 GB (release 1.1: 32.3 and 37.8 GB), so two of the derivative's top routes fit the machine's 47 GB together. None were run side by side. Release 1.0's top still routes in up to 42.6 GB and must run alone |
-| Release 1.0 in this commit | not rebuilt. The commits after 83b0e60 change release 1.0's build only through scripts whose release 1.0 values were shown to write A13's tree, grid and global-route databases byte for byte. The ECO's change was not run at its release 1.0 value. Run R3 at 83b0e60 is release 1.0's last rebuild |
-| Open items | `signoff/pending` is empty; the margins and the weakness below stand |
-
-The derivative's margins stay thin. Hold at FF is met by 1.0 ps at the top and 2.2 ps at the tile.
-The top's path from tile 0's `in_ready` pin takes 644.5 ps of its 660 ps budget, 0.5 ps inside the
-allowance. Setup at the top (+12.7 ps) closes only in the swap stage, because the ECO ends at
--22.5 ps and the swap stage then takes seven clock buffers above the latest port registers to SLVT.
-
-The derivative top's 4,705 hold buffers on the `in_data` paths into the tiles stay. They come from
-the tree stage's hold repair, which times the tile branch with M5 wire values and so sees the tiles
-late. Trial A4-12 (9d9f1b5 with a tree-stage change that was not committed) timed the branch with
-its own values in that repair, which then put 28 buffers on those paths. The global route then found
-them up to 62 ps short of hold at FF, where the tile's view asks for 65 ps of hold behind its clock
-pin, and its repair left them failing, so the trial was stopped at global route. One of the buffers
-lies on the `in_data` pin with the least setup margin (9.0 ps inside its budget in A4-11).
-
-The figures of this section come from the runs named in it (see [Runs](runs/index.rst)).
+- The three-network top's three misses above (`signoff/pending`): one data slew pin, the
+  `in_ready` budget at tile 7 and one clock pin's slew at SS. They need changes to the top's ECO or
+  swap stage, and the slew pin another ECO route, which this release did not run.
+- The `scan_en` tree of both tops is built by the global route's net repair alone. The tree
+  stage's timing repair sees the net unbuffered (-13.5 ns at three networks, -582.7 ps left at four
+  networks, both repaired at global route), and the tree takes 1.6 ns to the farthest tile.
+- The tile's `scan_in` and `scan_out` budgets of the shift mode (half the test period) do not
+  include the top's part of those paths, and `make check-boundary` does not judge them.
+- The four-network top's hold buffers on the `in_data` paths into the tiles stay (4,705 in A4-11;
+  A4-13's count was not read), as in release 1.2 (trial A4-12 in [Runs](runs/index.rst)).
+- Sign-off's release bars (`--release`) were not run on the builds of release 1.3.
+- DRC ran on sign-off's seeded sample of windows, not on the whole die, and did not judge the
+  markers in rules that the kit's stock blocks break too.
 
 ## Tools
 
@@ -201,7 +167,7 @@ The ASAP7 kit comes with the flow's platform.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, for release 1.0 and then for the derivative: model self-test, sign-off's function checks (lock, design, bench, mutants, coverage) at both levels, the tile through detailed placement with its floorplan and scan check and a run of that check on a damaged copy, the top through synthesis, and the early sign-off run of each level |
+| `make ci` | the test command, for the three-network cluster and then for the derivative: model self-test, sign-off's function checks (lock, design, bench, mutants, coverage) at both levels, the tile through detailed placement with its floorplan and scan check and a run of that check on a damaged copy, the top through synthesis, and the early sign-off run of each level |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each level, the project's checks, the IR maps and the hand-off views (`SIGNOFF_FLAGS=--record` records both runs) |
 | `make signoff4` | the same for the four-network derivative; `VARIANT=4` on any other target builds the derivative in its own folders |
 | `make tile-final` | tile from RTL to the routed database, its ECO stage, GDS, netlist and parasitics |
@@ -215,7 +181,7 @@ The ASAP7 kit comes with the flow's platform.
 | `make record-ir-maps RUN=name` | writes the current IR maps and their table to `runs/ir_maps/` (`runs/ir_maps4/` for the derivative) under the run's name |
 | `make cell-kinds` | each level's final cells by kind, with what feeds and what takes each hold buffer |
 | `make ir-trial VARIANT=4` | a trial IR analysis of the placed top, with the tiles at their workload's power and the top's cells at a vectorless estimate |
-| `make check-floorplan` | floorplan and scan check of the placed tile |
+| `make check-floorplan` | floorplan and scan check of the placed tile (`make checks` runs the top's) |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
 
