@@ -474,6 +474,20 @@ in runs A9 and A10, on scan enable pins of row flops that the trim had not touch
 last stage before fill therefore corrects the offset by threshold swaps alone (see *Hold
 after routing*).
 
+The buffer that the global route puts in front of an early group stands at the group's
+centre in the derivative and at its first flop in release 1.0 (``TOP_SKEW_BUFFER_PLACE``).
+Where a clock pin reads more than 57 ps of slew at SS on the extracted wires, the ECO moves
+the buffer that drives it to the centre of its sinks. In run A16 a BUFx8 at the west end of
+31 row flops of tile 3 gave the far flops 64.9 ps, and 60.5 ps after the swap stage took
+it to SLVT.
+
+The ECO also splits each signal net whose loads read more than 288 ps of slew at SS on the
+extracted wires, 10% inside the 320 ps limit of the PDK's Liberty. A buffer of the driver's
+size goes halfway between the driver and the slow loads. The net repair that follows cannot
+do this itself, because it sees no wire on a net that it has just made. In run A16 it put a
+BUFx2 beside a BUFx24 of the ``scan_en`` tree whose load stood 172 um away, and that load
+read 330.2 ps at sign-off.
+
 Hold after routing
 ~~~~~~~~~~~~~~~~~~
 
@@ -888,11 +902,20 @@ tiles, and had 117.6 ps of hold slack at FF. The ``in_ready`` buffer came from t
 repair and sat ahead of the fork to the input register's full flag, which is the endpoint
 that needed the delay. The ECO now resizes each hold buffer within three cells of a tile
 pin to the fastest of BUFx2, HB1xp67, HB2xp67 and HB3xp67 that leaves 20 ps of hold slack
-at both corners, through the buffer or, for a tile input, at the tile pin. During its hold
-repair it marks the nets from the ``in_ready`` pin of each tile to the ports as not to be
-touched, so that the full flag's delay goes past the fork. On A11's routed database the
-``in_data`` buffer went from 89.6 to 31.0 ps at SS, and no hold buffer went onto an
-``in_ready`` net.
+at both corners, through the buffer or, for a tile input, at the tile pin. On A11's routed
+database the ``in_data`` buffer went from 89.6 to 31.0 ps at SS.
+
+The ``in_ready`` pin of each tile reaches the ``in_ready`` port, the full and pending flags
+and the row clock gate of its input register, and the ``cfg_ready`` flag of the steering.
+During its hold repair the ECO marks every net on these paths as not to be touched, and a
+hold buffer that an earlier stage left on one of them becomes a BUFx2. An endpoint among
+them that the repair leaves short of hold gets a delay cell on each failing path, in front
+of the first cell input past the port buffer that lies off these nets, so that the delay
+slows only the paths from that startpoint. In run A16 a hold buffer of the tree stage
+(77 ps at SS) and a delay cell of the ECO (27 ps), both in front of the ``cfg_ready`` flag,
+made the top take 621.5 ps of tile 7's 600 ps budget. A single delay cell on the flag's
+merged configuration input also slowed the broadcast from the far tiles, whose setup
+margin is about 10 ps.
 
 The scan chains of the input registers take the next flop's scan input from the net
 between a register and its tile pin, often ahead of the inverter, and the hold buffer that

@@ -66,6 +66,53 @@ dict for {key sinks} $early {
 }
 progress [format "mean register arrival %.1f ps at SS, %d early groups" $mean [dict size $early]]
 
+# Move a clock buffer to the centre of its sinks where one of them reads more than 57 ps of slew at SS
+# With TOP_SKEW_BUFFER_PLACE at first, the global route puts the buffer in front of a group of early
+# flops at the group's first flop. In run A16 such a BUFx8 stood at the west end of 31 row flops, whose
+# far end read 64.9 ps on the extracted wires and 60.5 ps after the swap stage took it to SLVT, against
+# the 60 ps limit of the project's clock slew check. Nets of a moved buffer count as nets of this ECO, so
+# the hold mend below gives its registers the same guard as those behind a new clock buffer.
+set clock_sinks [all_registers -clock_pins]
+foreach pin [get_pins -quiet -hierarchical */CLK] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend clock_sinks $pin }
+}
+set slow_leaves {}
+foreach pin $clock_sinks {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "angora_tile"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 57.0} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    dict set slow_leaves [$net getName] [list $net [$driver getInst] $slew]
+}
+set moved {}
+dict for {name entry} $slow_leaves {
+    lassign $entry net buffer slew
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    lassign [$buffer getLocation] old_x old_y
+    set distance [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}]
+    if {$distance <= 5.0} {
+        progress [format "%s: %.1f ps of clock slew, driver %s already within 5 um of its sinks' centre" $name $slew [$buffer getName]]
+        continue
+    }
+    $buffer setLocation $x $y
+    dict set moved [$buffer getName] 1
+    dict unset routed_nets $name
+    progress [format "%s: %.1f ps of clock slew, %s moved %.1f um to the centre of %d sinks" $name $slew [$buffer getName] \
+        $distance [llength $xs]]
+}
+progress "[dict size $moved] clock buffers moved to the centre of their sinks"
+
 # Speed up hold buffers on the tile port paths
 # The repair at global route ran before the tiles were aligned, and the aligned clocks can leave hold
 # slack to spare. In run A11 a hold buffer left by that repair, between an input register and the
@@ -189,41 +236,100 @@ foreach entry $hold_paths {
 }
 progress "$resized hold buffers on the tile port paths made faster"
 
-# Nets from a tile output through logic to a top port, within depth cells
-proc port_path_nets {net depth} {
-    if {[llength [$net getBTerms]] > 0} { return [list $net] }
-    if {$depth == 0} { return {} }
-    set found {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || [$inst isBlock] || [[$inst getMaster] isSequential]} continue
-        foreach output [$inst getITerms] {
-            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-            set found [concat $found [port_path_nets [$output getNet] [expr {$depth - 1}]]]
+# Nets that a tile's in_ready pin reaches through logic, within depth cells
+proc ready_cone_nets {start depth} {
+    set found [list $start]
+    set frontier [list $start]
+    set seen [dict create [$start getName] 1]
+    for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isOutputSignal] || [$inst isBlock] || [[$inst getMaster] isSequential]} continue
+                foreach output [$inst getITerms] {
+                    set out [$output getNet]
+                    if {![$output isOutputSignal] || $out eq "NULL" || [dict exists $seen [$out getName]]} continue
+                    dict set seen [$out getName] 1
+                    lappend found $out
+                    lappend next $out
+                }
+            }
         }
+        set frontier $next
     }
-    if {[llength $found] > 0} { lappend found $net }
-    return [lsort -unique $found]
+    return $found
 }
+
+# Split the nets whose loads read more than 288 ps of slew at SS on the extracted wires
+# The net repair below keeps 10% under the 320 ps limit of the PDK Liberty, but it sees no wire on a net
+# that it makes itself (EST-0027). In run A16 it put a BUFx2 beside a BUFx24 of the scan_en tree whose
+# load stood 172 um away, and that pin read 330 ps at sign-off. Such a net gets a buffer halfway between
+# its driver and the slow loads, of the driver's size where the driver is a buffer.
+set slew_splits 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set slow {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [sta_pin $iterm] slew_max]
+        if {$slew ne "" && $slew > 288.0} { lappend slow [list $iterm $slew] }
+    }
+    if {[llength $slow] == 0} continue
+    set driver_master [[[$driver getInst] getMaster] getName]
+    set master [expr {[regexp {^BUF} $driver_master] ? [regsub {_ASAP7_75t_SL$} $driver_master _ASAP7_75t_L] : "BUFx8_ASAP7_75t_L"}]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set xs [lmap entry $slow { lindex [[lindex $entry 0] getAvgXY] 1 }]
+    set ys [lmap entry $slow { lindex [[lindex $entry 0] getAvgXY] 2 }]
+    set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu}]
+    set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu}]
+    set worst [tcl::mathfunc::max {*}[lmap entry $slow { lindex $entry 1 }]]
+    insert_buffer -buffer_cell $master -net [$net getName] \
+        -load_pins [lmap entry $slow { string cat [[[lindex $entry 0] getInst] getName] / [[[lindex $entry 0] getMTerm] getName] }] \
+        -location [list $x $y] -buffer_name slew_split -net_name slew_split_net
+    incr slew_splits
+    progress [format "%s: %d loads at up to %.1f ps of slew, a %s at %.1f %.1f um" [$net getName] [llength $slow] $worst \
+        [lindex [split $master _] 0] $x $y]
+}
+progress "$slew_splits nets split for slew"
 
 # Repair slew, hold and setup against the extracted wires
 repair_design -slew_margin 10 -cap_margin 10
 set split [split_clock_leaves 60]
 progress "$split leaf buffers added"
 
-# Keep hold buffers off the paths from the tile in_ready pins to the top ports
-# These paths are the top share of the in_ready budget of each tile. They fork to the full flag of the
-# input register, which is the endpoint that needs the delay, and in run A11 a hold buffer ahead of the
-# fork took 90 ps of that share at SS.
+# Keep hold buffers off the paths from the tile in_ready pins
+# These paths are the top share of the in_ready budget of each tile. They end at the in_ready port,
+# the full and pending flags of the input register, its row clock gate and the cfg_ready flag. In run
+# A11 a hold buffer ahead of the fork to the full flag took 90 ps of that share at SS. In run A16 a hold
+# buffer of the tree stage and a delay cell of the hold mend in front of the cfg_ready flag took 85 ps,
+# and tile 7's share came to 621.5 ps of 600 ps. A hold buffer already on these nets becomes a BUFx2, and
+# the hold repair then puts the delay on the other inputs of the logic.
 set protected {}
 foreach tile [tiles_in_order] {
     set pin [$tile findITerm in_ready]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { utl::error FLW 986 "[$tile getName] has no in_ready net" }
-    set protected [concat $protected [port_path_nets [$pin getNet] 6]]
+    set protected [concat $protected [ready_cone_nets [$pin getNet] 16]]
 }
 set protected [lsort -unique $protected]
-if {[llength $protected] == 0} { utl::error FLW 987 "no path from a tile's in_ready pin to a port" }
 set outputs [llength $protected]
+if {$outputs <= [llength [tiles_in_order]]} { utl::error FLW 987 "the tiles' in_ready pins reach no logic" }
+set ready_cone {}
+set quickened 0
+foreach net $protected {
+    dict set ready_cone [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {(^|/)hold(_mend)?\d+$} [[$driver getInst] getName]]} continue
+    set name [[$driver getInst] getName]
+    set old [[[$driver getInst] getMaster] getName]
+    if {$old eq "BUFx2_ASAP7_75t_L"} continue
+    set delay [buffer_delay $name]
+    replace_cell $name BUFx2_ASAP7_75t_L
+    incr quickened
+    progress [format "%s: %s to BUFx2 on an in_ready path, %.1f to %.1f ps at SS" $name [lindex [split $old _] 0] $delay [buffer_delay $name]]
+}
 
 # Keep hold buffers off the registered tile inputs that have 15 ps of hold slack
 # Each path runs from an input register through buffers and inverters to the tile pin, and any other
@@ -253,7 +359,7 @@ foreach net [ready_port_nets] {
 }
 set protected [lsort -unique $protected]
 foreach net $protected { $net setDoNotTouch 1 }
-progress "$outputs nets from the tiles' in_ready pins to the ports and [expr {[llength $protected] - $outputs}] nets into the tiles' inputs kept free of hold buffers"
+progress "$outputs nets from the tiles' in_ready pins ($quickened hold buffers made faster) and [expr {[llength $protected] - $outputs}] nets into the tiles' inputs kept free of hold buffers"
 repair_hold
 foreach net $protected { $net setDoNotTouch 0 }
 
@@ -269,7 +375,11 @@ repair_timing -setup -setup_margin 10 -repair_tns 100
 # The hold repair leaves a few endpoints in each round (RSZ-0064). In run A4-3 it left the fast corner
 # at -10.2 ps on scan inputs of tile 1's input register, and sign-off failed them by 5.9 ps. The
 # smallest delay cell that brings the pin to 3 ps of hold slack is kept, and only where the pin keeps
-# 20 ps of setup slack. Ports and pins without a net are left to the repair.
+# 20 ps of setup slack. An endpoint on an in_ready path gets a cell on each of its failing paths, off
+# the in_ready paths, in front of the input with the most setup slack. In a trial on run A16's routed
+# database, one cell in front of the last gate of the cfg_ready flag's input also slowed the
+# configuration broadcast from the far tiles, and it stopped at -0.1 ps of hold at FF. Ports and pins
+# without a net are left to the repair.
 # A net made by this ECO has no extracted wire in this session, so a register clocked through one reads
 # its clock too soon. In run A4-4 a scan input behind an ECO clock buffer read 9.1 ps of hold slack here
 # and 1.5 ps routed, and seven such pins failed sign-off at FF by up to 4.6 ps. Every data pin of a
@@ -290,9 +400,38 @@ if {$::env(TOP_HOLD_MEND)} {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
             lappend left [get_full_name $pin]
-        } else {
-            dict set targets $iterm 3.0
+            continue
         }
+        if {![dict exists $ready_cone [[$iterm getNet] getName]]} {
+            dict set targets $iterm 3.0
+            continue
+        }
+
+        # Put the delay of each failing path on the cell input with the most setup slack past the port
+        # buffer, off the in_ready paths, so that it slows no path that has little to spare
+        set branches 0
+        foreach branch_path [find_timing_paths -path_delay min -to $pin -slack_max 0.0 -group_path_count 50 \
+                -endpoint_path_count 50 -unique_paths_to_endpoint] {
+            set best ""
+            set best_slack ""
+            foreach point [get_property $branch_path points] {
+                set point_pin [get_property $point pin]
+                set point_iterm [sta::sta_to_db_pin $point_pin]
+                if {$point_iterm eq "NULL" || $point_iterm eq "" || ![$point_iterm isInputSignal]} continue
+                set point_net [$point_iterm getNet]
+                if {[[$point_iterm getInst] isBlock] || $point_net eq "NULL" || [llength [$point_net getBTerms]] > 0} continue
+                if {[dict exists $ready_cone [$point_net getName]]} continue
+                set setup [get_property $point_pin slack_max]
+                if {$setup eq "" || ($best ne "" && $setup <= $best_slack)} continue
+                set best $point_iterm
+                set best_slack $setup
+            }
+            if {$best ne ""} {
+                dict set targets $best 3.0
+                incr branches
+            }
+        }
+        if {$branches == 0} { lappend left [get_full_name $pin] }
     }
 
     # Add the data pins of registers clocked through a net of this ECO
@@ -304,6 +443,7 @@ if {$::env(TOP_HOLD_MEND)} {
             if {![$clock_iterm isInputSignal] || [$inst isBlock] || ![[$inst getMaster] isSequential]} continue
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+                if {[dict exists $ready_cone [[$iterm getNet] getName]]} continue
                 set slack [get_property [sta_pin $iterm] slack_min]
                 if {$slack eq "" || $slack >= $guard} continue
                 dict set targets $iterm $guard
@@ -340,20 +480,20 @@ if {$::env(TOP_HOLD_MEND)} {
 }
 report_corner_slack "after the repairs"
 
-# Legalize only the new and resized cells
+# Legalize only the new, resized and moved cells
 set held {}
 set changed 0
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && ![dict exists $moved $name]} {
         $inst setPlacementStatus FIRM
         lappend held $inst
     } else {
         incr changed
     }
 }
-progress "$changed new or resized cells to legalize"
+progress "$changed new, resized or moved cells to legalize"
 detailed_placement
 
 # Revert resized cells that legalization moved more than 10 um
@@ -377,7 +517,7 @@ if {[llength $reverted] > 0} {
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Reroute the nets of the new and resized cells and of any pin within 2 um of one
+# Reroute the nets of the new, resized and moved cells and of any pin within 2 um of one
 # A pin next to a moved cell can lose its access point while its old wire stays. Only the tile pins near
 # a changed cell are counted, because in run A9 the buffers in front of the tile clock pins brought in
 # all tile pins, and 93 changed cells rerouted 20,945 nets in 35 minutes and 38 GB.
@@ -385,7 +525,7 @@ set halo [expr {2 * $dbu}]
 set boxes {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && ![dict exists $moved $name]} continue
     set box [$inst getBBox]
     lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
