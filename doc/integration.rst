@@ -354,16 +354,14 @@ Four clusters draw about 640 mW on this workload.
 Open items
 ----------
 
-The figures of these notes come from run A13, the build of release 1.0. The three-network cluster
-of release 1.3 (run A16), which times ``scan_en`` in the shift mode, is not signed off: one pin of
-the ``scan_en`` buffer tree reads 330.2 ps of slew at SS against 320 ps, the top takes 621.5 ps of
-the tile's 600 ps ``in_ready`` budget, and one clock pin reads 60.5 ps of slew at SS against 60 ps.
-The README lists its figures. Three margins of run A13 are small. Tile 7's flops stand
-13.2 ps ahead of the top's flops at SS, 1.8 ps inside the 15 ps allowance that the tile's port
-budgets assume. The worst clock pin of the top reads 57.6 ps of slew at SS against 60 ps. Hold
-at FF is met by 5.1 ps at the top and 5.8 ps at the tile. A cluster built again with another
-tool version or seed can miss any of them, so read the project's boundary and clock slew checks
-on every new build.
+The figures of these notes come from run A13, the build of release 1.0, unless they name another
+run. Release 1.4's three-network cluster (run A17) times ``scan_en`` in the shift mode and is signed
+off, and the README lists its figures. Three margins
+of A17 are small. The top takes 582.2 ps of tile 7's 600 ps ``in_ready`` budget, 2.8 ps inside the
+15 ps allowance. Tile 6's flops stand 13.3 ps after the top's flops at SS, 1.7 ps inside the same allowance. Setup at the top is met
+by 8.6 ps and hold at FF by 8.2 ps at the top and 5.8 ps at the tile. A cluster built again with
+another tool version or seed can miss any of them, so read the project's boundary and clock slew
+checks on every new build.
 
 
 Four-network cluster

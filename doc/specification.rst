@@ -911,7 +911,7 @@ During its hold repair the ECO marks every net on these paths as not to be touch
 hold buffer that an earlier stage left on one of them becomes a BUFx2. An endpoint among
 them that the repair leaves short of hold gets a delay cell on each failing path, in front
 of the first cell input past the port buffer that lies off these nets, so that the delay
-slows only the paths from that startpoint. In run A16 a hold buffer of the tree stage
+slows only the paths from that startpoint. In run A16 a hold buffer of an earlier stage
 (77 ps at SS) and a delay cell of the ECO (27 ps), both in front of the ``cfg_ready`` flag,
 made the top take 621.5 ps of tile 7's 600 ps budget. A single delay cell on the flag's
 merged configuration input also slowed the broadcast from the far tiles, whose setup

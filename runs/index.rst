@@ -742,3 +742,39 @@ is routed. The last column links the record of each run that decided something.
      - 4,627
      - 43,865
      - :doc:`scan_enable_runs`
+   * - A17 trials
+     - top, 3 networks, ECO on A16's routed database up to legalization, no route
+     - uncommitted variants of 2f1a6db
+     - ECO estimate only: hold at FF -0.1, -7.9 and +3.0 ps for the three rules of the hold mend
+     - +14.1
+     - 0
+     - +3.0 (FF)
+     - not run
+     - not run
+     - not read
+     - not read
+     - :doc:`scan_enable_runs`
+   * - A17
+     - top, 3 networks, release 1.4's run, A16 from the ECO
+     - 2f1a6db, sign-off at f501780 (A16's clone)
+     - final, sign-off (PASS, recorded); every project check passes
+     - +8.6
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0 router
+     - 3,827
+     - 33,273
+     - :doc:`scan_enable_runs`
+   * - A4-14
+     - top, 4 networks, release 1.4's run, A4-13 from the ECO
+     - 2f1a6db (A4-13's clone)
+     - final, sign-off (PASS, recorded); every project check passes
+     - +5.5
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0 router
+     - 4,628
+     - 43,870
+     - :doc:`scan_enable_runs`

@@ -258,3 +258,127 @@ Not run or not checked: the three-network top's fixes for its three misses; ``sc
 ``scan_out`` budgets of the shift mode against the top; sign-off's release bars (``--release``) on
 these builds; DRC on the whole die (sign-off's seeded sample only). ``check-floorplan-top-bad`` and
 ``check-flow-top-bad`` ran on S8's placement and on A4-13's.
+
+A17 and A4-14: the top's ECO mends A16's three misses
+-----------------------------------------------------
+
+A16's three misses came from the top's ECO stage, and the same causes were at work in the
+derivative, below its limits:
+
+- The slew pin. Before the ECO, a BUFx24 of the ``scan_en`` tree drove another BUFx24 172 um away,
+  whose input read 295.0 ps at SS on the extracted wires. The ECO's net repair (``repair_design
+  -slew_margin 10``) took that as a violation and put a BUFx2 10 um from the driver. The repair
+  sees no wire on a net that it has just made (``EST-0027``), so the BUFx2 looked sufficient, and
+  the routed pin read 330.2 ps. The derivative's ECO found two such nets (289.1 and 306.1 ps).
+- The ``in_ready`` share. The cfg_ready flag's input carried a hold buffer of an earlier stage
+  (HB4xp67, 77 ps at SS) and the ECO's delay cell (HB1xp67, 27 ps). Both were put in front of the
+  flag's data pin for the short ``cfg_tiles`` paths, so they also delayed the path from each tile's
+  ``in_ready`` pin. The ECO kept hold buffers off the ``in_ready`` nets to the ports alone.
+- The clock pin. With ``TOP_SKEW_BUFFER_PLACE`` at ``first``, the global route's buffer in front
+  of an early group of 30 row flops of tile 3 stood at the group's west end, 33 um from its far
+  flops, and the ECO read 62.2 ps at SS there.
+
+Commit 2f1a6db changes the ECO of both products. A signal net whose loads read more than 288 ps
+at SS on the extracted wires gets a buffer of its driver's size halfway to the slow loads before
+the net repair runs. A clock buffer whose sinks read more than 57 ps at SS moves to their centre.
+The hold repair leaves every net that a tile's ``in_ready`` pin reaches alone (87 nets at three
+networks, 95 at four), a hold buffer already on them becomes a BUFx2, and the hold mend puts the
+delay of an endpoint on those nets in front of the input with the most setup slack on each of its
+failing paths.
+
+Three trials ran the ECO up to its legalization on A16's routed database, without routing. The
+first put one delay cell in front of the last gate of the flag's input, which also slowed the
+broadcast from the far tiles. Its setup floor of 20 ps stopped it at HB1xp67, and hold at FF
+ended at -0.1 ps. The second put the cell on the first input of each path, which for
+``cfg_tiles[5]`` is the port buffer's output, shared with the setup-critical broadcast to tile 5's
+pending flag, and it left -7.9 ps. The third chose the input with the most setup slack and
+closed the ECO's estimate at +3.0 ps of hold at FF and +14.1 ps of setup at SS, with the path from
+tile 7's ``in_ready`` pin to the flag at 530.5 ps (595.0 ps in A16). Only the third rule was
+committed (2f1a6db).
+
+A17 continued A16's clone from the ECO at 2f1a6db, and A4-14 continued A4-13's. Only the ECO and
+later stages ran again. Both ECO routes ended without a violation::
+
+    A17   flow: 3 nets split for slew
+          flow: route_clock_skew_net24434: 62.2 ps of clock slew, route_clock_skew24435 moved 16.5 um to the centre of 30 sinks
+          flow: hold18891: HB4xp67 to BUFx2 on an in_ready path, 77.2 to 23.0 ps at SS
+          flow: after the repairs, fast corner: setup WNS 144.5 ps, TNS 0.0 ps; hold WNS 3.0 ps, TNS 0.0 ps
+    A4-14 flow: 2 nets split for slew
+          flow: after the repairs, fast corner: setup WNS 146.7 ps, TNS 0.0 ps; hold WNS 3.8 ps, TNS 0.0 ps
+
+The ECO routes took 35.7 minutes at a peak of 29.3 GB (A17) and 36.0 minutes at 14.9 GB
+(A4-14). They overlapped for about 15 minutes, with A4-14's jobs at an OOM score of 1,000, and
+the machine's use, sampled every 30 seconds, read at most 39 GB. A17's swap stage made no slew
+swap (no clock pin over 57 ps) and no setup swap, and ended at +8.6 ps of setup at SS and +8.2 ps
+of hold at FF. A4-14's took three cells for hold at FF (+0.2 to +3.9 ps) and ended at +5.5 ps of
+setup.
+
+The first ``make signoff`` on A17 was stopped during the top's sign-off, whose electrical check
+failed only because ``signoff/pending`` still listed the slew pin, which no longer failed::
+
+    fail pending/slew/func/SS: nothing fails under the pending row angora_aut:electrical:slew/func/SS: remove the row
+
+``make check-boundary`` and ``make check-clock-slew`` passed on the same build, so commit f501780 emptied
+``signoff/pending``, and ``make signoff SIGNOFF_FLAGS=--record`` ran again at f501780 with nothing
+rebuilt. ``make signoff4 SIGNOFF_FLAGS=--record`` ran at 2f1a6db, whose derivative inputs equal
+f501780's::
+
+    setup/func/SS pass 0.008566 ns (at least 0), cfg_tiles[5] to tiles[5].input_stage/pending_q$_SDFFE_PN0P_/D
+    hold/func/FF pass 0.008161 ns (at least 0), tiles[3].input_stage/row_q[208]$_DFF_P_/QN to tiles[3].input_stage/row_q[264]$_DFF_P_/SI
+    slew/func/SS 0 pins over; worst tiles[0].input_stage/_1038_/A2 0.2645 ns (at most 0.32)
+    SIGNOFF PASS angora_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS angora_aut: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    boundary: in_ready   top takes  582.2 ps of the   600 ps budget, margin   +2.8 ps at tiles[7].rotation_tile/in_ready: pass
+    clock slew angora_aut SS: worst 55.3 ps at tiles[3].input_stage/row_q[377]$_DFF_P_/CLK over 3692 clock pins, limit 60 ps; 86.9 ps at tile_clock_1_1_buffer/A anywhere in the tree: PASS
+
+    setup/func/SS pass 0.005468 ns (at least 0), out_ready[18] to tiles[4].rotation_tile/out_ready[2]
+    hold/func/FF pass 0.003857 ns (at least 0), in_valid[1] to tiles[1].input_stage/full_q$_SDFFE_PN0P_/D
+    SIGNOFF PASS angora_tile4: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS angora_aut4: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every project check, the eight IR maps and the hand-off views passed on both builds. In A4-14
+the ``in_ready`` share fell from 639.4 to 597.0 ps of 660 ps. In A17 the routed path from tile 7's
+``in_ready`` pin to the flag came to 555.3 ps at SS, 25 ps more than the trial's estimate, mostly on the two repeaters of the 415 um route from tile 7
+to the steering in the middle, whose second stage is driven through 130 um of wire. That route now
+sets the 2.8 ps margin. The configuration broadcast into the flag has the same narrow window as
+before: the flag's clock arrives 25 ps before the mean at SS and 78 ps after the port reference at
+FF, because its clock path has more wire than the mean's, so the hold delay of the short
+``cfg_tiles`` paths costs setup of the long ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A16 (three networks)
+     - A17 (three networks)
+     - A4-13 (four networks)
+     - A4-14 (four networks)
+   * - sign-off of the top
+     - FAIL: slew 330.2 ps at one pin
+     - PASS, worst slew 264.5 ps
+     - PASS, worst slew not read
+     - PASS, worst slew 286.1 ps
+   * - setup, top (SS)
+     - +9.3 ps
+     - +8.6 ps
+     - +5.9 ps
+     - +5.5 ps
+   * - hold, top (FF)
+     - +6.3 ps
+     - +8.2 ps
+     - +1.2 ps
+     - +3.9 ps
+   * - ``in_ready`` share, worst tile
+     - 621.5 of 600 ps (FAIL)
+     - 582.2 of 600 ps
+     - 639.4 of 660 ps
+     - 597.0 of 660 ps
+   * - clock-pin slew at SS, top
+     - 60.5 ps (FAIL)
+     - 55.3 ps
+     - 54.0 ps
+     - 51.9 ps
+
+Not run: sign-off's release bars (``--release``) on A17 and A4-14, DRC on the whole die (sign-off's
+seeded sample only), and ``make checks-bad`` on these builds (their damaged inputs do not involve
+the ECO).

@@ -3,38 +3,38 @@ angora_aut,bench_cycles,8216
 angora_aut,bench_latency_cycles,4
 angora_aut,bench_networks,3
 angora_aut,bench_rows_per_cycle,2.99963
-angora_aut,cell_area_um2,3825.34
+angora_aut,cell_area_um2,3826.71
 angora_aut,core_area_um2,65071.6
 angora_aut,die_area_um2,67314.7
 angora_aut,excepted_endpoints,4
 angora_aut,exceptions,7
-angora_aut,hold_slack_ns,0.006259
+angora_aut,hold_slack_ns,0.008161
 angora_aut,max_delays_ns,5.47
 angora_aut,period_ns,0.943
-angora_aut,power_mw,159.701
+angora_aut,power_mw,159.697
 angora_aut,rows_per_network_cycle,0.999877
-angora_aut,setup_slack_ns,0.009309
+angora_aut,setup_slack_ns,0.008566
 angora_aut,synth_cells,8364
 angora_aut,timed_endpoints,48060
-angora_aut,wire_length_um,249629
+angora_aut,wire_length_um,249606
 angora_aut4,bench_cycles,8216
 angora_aut4,bench_latency_cycles,4
 angora_aut4,bench_networks,4
 angora_aut4,bench_rows_per_cycle,3.99951
-angora_aut4,cell_area_um2,4627.28
+angora_aut4,cell_area_um2,4628.32
 angora_aut4,core_area_um2,71337.5
 angora_aut4,die_area_um2,73753.8
 angora_aut4,excepted_endpoints,4
 angora_aut4,exceptions,7
-angora_aut4,hold_slack_ns,0.00116
+angora_aut4,hold_slack_ns,0.003857
 angora_aut4,max_delays_ns,5.47
 angora_aut4,period_ns,0.943
-angora_aut4,power_mw,200.359
+angora_aut4,power_mw,200.36
 angora_aut4,rows_per_network_cycle,0.999877
-angora_aut4,setup_slack_ns,0.005894
+angora_aut4,setup_slack_ns,0.005468
 angora_aut4,synth_cells,8692
 angora_aut4,timed_endpoints,55564
-angora_aut4,wire_length_um,298660
+angora_aut4,wire_length_um,298717
 angora_tile,bench_cycles,8210
 angora_tile,bench_latency_cycles,3
 angora_tile,bench_networks,3

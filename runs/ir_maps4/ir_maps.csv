@@ -1,9 +1,9 @@
-# Written by flow/angora_aut/ir_summary.tcl for run A4-13 at 1.25 times the peak workload's power and 0.70 V; do not edit
+# Written by flow/angora_aut/ir_summary.tcl for run A4-14 at 1.25 times the peak workload's power and 0.70 V; do not edit
 placement,instance,bump_offset_um,rail,worst_pct,worst_mv,tile_part_pct,top_part_pct,worst_cell,x_um,y_um,tile_worst_pct,top_worst_pct,result
 0,tiles[0].rotation_tile,0.000,VDD,1.352,9.46,0.213,1.139,clock_leaf_5,6.210,58.050,0.293,1.167,pass
 0,tiles[0].rotation_tile,0.000,VSS,1.068,7.47,0.304,0.764,clock_driver_71,75.816,56.160,0.304,0.824,pass
 1,tiles[1].rotation_tile,31.328,VDD,0.996,6.97,0.277,0.718,clock_driver_71,207.144,56.430,0.293,0.800,pass
-1,tiles[1].rotation_tile,31.328,VSS,0.972,6.81,0.257,0.715,clock_driver_17,186.408,56.160,0.304,0.771,pass
+1,tiles[1].rotation_tile,31.328,VSS,0.972,6.80,0.257,0.715,clock_driver_17,186.408,56.160,0.304,0.771,pass
 2,tiles[2].rotation_tile,62.656,VDD,1.001,7.00,0.277,0.723,clock_driver_71,338.472,56.430,0.293,0.769,pass
 2,tiles[2].rotation_tile,62.656,VSS,0.977,6.84,0.294,0.684,clock_leaf_55,279.126,54.000,0.304,0.721,pass
 3,tiles[3].rotation_tile,93.984,VDD,1.031,7.22,0.293,0.738,clock_leaf_20,416.340,54.810,0.293,0.781,pass

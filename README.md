@@ -22,57 +22,57 @@ corner is crossed only by M6 straps.
 
 ## Status
 
-Release 1.3 times `scan_en` in the shift mode at both levels, checks the top's floorplan in
-`make checks`, and runs the flow checks in the top's global placement, for both products. Both
-products were built again from empty build folders and ran `make signoff` at commit 367a12b
-(runs T8 and A16 for three networks, T4-9 and A4-13 for four networks, recorded in
-[Release 1.3](runs/scan_enable_runs.rst)). The builds began at earlier commits, and each stage whose
-inputs changed ran again at the later ones. Later commits change only documents, run records and
-`signoff/pending`. The four-network cluster is signed off. The three-network top is not.
+Release 1.4 signs off both products. It changes only the top's ECO stage, in both products, so
+that release 1.3's three misses on the three-network top are mended at their cause: the ECO splits
+signal nets whose loads read more than 288 ps of slew at SS on the extracted wires, moves a clock
+buffer to the centre of its sinks where one of them reads more than 57 ps at SS, and keeps hold
+delay off every path from a tile's `in_ready` pin. Both tops were rebuilt from their release 1.3
+routed databases (runs A16 and A4-13, each built from an empty build folder) from the ECO stage on,
+and `make signoff SIGNOFF_FLAGS=--record` ran at commit f501780 (A17, three networks) and
+`make signoff4 SIGNOFF_FLAGS=--record` at 2f1a6db (A4-14, four networks), whose inputs for the
+derivative equal f501780's. The runs are recorded in
+[Release 1.3](runs/scan_enable_runs.rst). Later commits change only documents and run records.
 
-| Level | Release 1.3 |
+| Level | Release 1.4 |
 |---|---|
 | `angora_tile` (three networks) | **signed off**: `SIGNOFF PASS angora_tile`, 27 checks, recorded, with A13's figures |
-| `angora_aut` (three networks) | **not signed off**: `SIGNOFF FAIL angora_aut`, 28 checks pass and `electrical` fails on one pin (below) |
+| `angora_aut` (three networks) | **signed off**: `SIGNOFF PASS angora_aut`, 29 checks, recorded (A17) |
 | `angora_tile4` (four networks) | **signed off**: `SIGNOFF PASS angora_tile4`, 27 checks, recorded, with T4-8's figures |
-| `angora_aut4` (four networks) | **signed off**: `SIGNOFF PASS angora_aut4`, 29 checks, recorded |
+| `angora_aut4` (four networks) | **signed off**: `SIGNOFF PASS angora_aut4`, 29 checks, recorded (A4-14) |
 
-The three-network top misses the slew limit on one pin: the input of a BUFx24 in the `scan_en`
-buffer tree reads 330.2 ps at SS against 320 ps (A16), because a BUFx2 drives it over 162 um of
-wire. The tree is built by the global route's net repair, and a larger driver needs the top's ECO
-route again (about 35 minutes at up to 38.7 GB), which this release did not run. Two project checks
-also miss on that build: the top takes 621.5 ps of the tile's 600 ps `in_ready` budget at tile 7
-(A13: 577.5 ps), and one clock pin of the top reads 60.5 ps of slew at SS against 60 ps (A13:
-57.6 ps). All three stand in `signoff/pending`. Every other check of sign-off and of the project
-passed on that build: scan shift, four-state reset, flat timing, measurements, the floorplan check,
-the eight IR maps and the hand-off views. On the four-network build every check passed.
-The last signed-off build of the three-network cluster is A13 (release 1.0, commit 32c1c90), whose
-constraints held `scan_en` constant in every mode.
+Every project check passed on both builds: scan shift through all chains, four-state reset, flat
+timing, the tile budgets against the top, clock-pin slew at SS, TT and FF, measurements and the
+top's floorplan, as well as the eight IR maps and the hand-off views. `signoff/pending` is empty.
 
-The margins of release 1.3 are thin and a change to the flow or the design should watch them:
+The margins of release 1.4 are thin and a change to the flow or the design should watch them:
 
-- Setup at the tops: +9.3 ps (A16, `cfg_tiles[7]` to the `cfg_ready` flop) and +5.9 ps (A4-13,
+- Setup at the tops: +8.6 ps (A17, `cfg_tiles[5]` to tile 5's pending flag) and +5.5 ps (A4-14,
   `out_ready[18]` into tile 4).
-- Hold at FF: +6.3 ps at the three-network top, +1.2 ps at the four-network top, +5.8 ps and
+- Hold at FF: +8.2 ps at the three-network top, +3.9 ps at the four-network top, +5.8 ps and
   +2.2 ps in the tiles.
-- Tile budgets against the tops: see the table; at four networks `in_ready` holds by 5.6 ps and `in_data` by 3.8 ps beyond the 15 ps allowance, and at three networks `in_ready` misses (above).
+- Tile budgets against the tops: at three networks `in_ready` holds by 2.8 ps beyond the 15 ps
+  allowance, set by the route from tile 7 to the steering in the middle; at four networks
+  `in_data` holds by 4.4 ps and `out_ready` by 6.6 ps.
+- The configuration broadcast into the `cfg_ready` flag of the three-network top has a narrow
+  window: the flag's clock arrives 25 ps before the mean at SS and 78 ps after the port reference
+  at FF, so the hold delay of the short `cfg_tiles` paths costs setup of the long ones.
 
 Each figure names the run that made it. The runs are recorded in [Runs](runs/index.rst).
 
-| Target | Limit | Three networks (T8 and A16, 367a12b) | Four networks (T4-9 and A4-13, 367a12b) |
+| Target | Limit | Three networks (T8 and A17, f501780) | Four networks (T4-9 and A4-14, 2f1a6db) |
 |---|---|---|---|
 | Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded | SIGNOFF PASS, 27 checks, recorded |
-| Sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: `electrical`, slew 330.2 ps at one pin against 320 ps; 28 checks pass | SIGNOFF PASS, 29 checks, recorded |
+| Sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded | SIGNOFF PASS, 29 checks, recorded |
 | Setup, tile, all modes and corners, extracted, 5% OCV | >= 0 | +8.96 ps (func, SS); shift +3,904 ps (`scan_en` to a clock gate) | +14.6 ps (func, SS) |
 | Hold, tile, all modes and corners | >= 0 | +5.8 ps (FF) | +2.2 ps (FF) |
-| Setup, top, all modes and corners | >= 0 | +9.3 ps (func, SS); shift +2,941 ps (`scan_en` into tile 0) | +5.9 ps (func, SS); shift +2,680 ps (`scan_en` to an input register flop) |
-| Hold, top, all modes and corners | >= 0 | +6.3 ps (FF, func and shift) | +1.2 ps (func, FF); shift +1.8 ps |
-| Slew, capacitance and fanout | Liberty and SDC limits | one pin over: 330.2 ps at SS against 320 ps | pass |
-| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 55.4 ps | tile 45.3 ps; top 42.9 ps |
-| Clock-pin slew at SS, TT and FF (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top **60.5** / 55.4 / 54.3 ps (misses at SS) | tile 54.2 / 45.3 / 42.0 ps; top 54.0 / 42.9 / 40.5 ps |
-| Port skew | at most 47.15 ps | tile 16.7 ps; top 39.2 ps | tile 35.6 ps; top 39.3 ps |
-| Flat timing across both levels, with `scan_en` from the top's pin in shift | >= 0 | passes: setup +56.7 ps (SS, func), hold +11.6 ps (FF); `scan_en` setup +2,890 ps (SS), hold +41.4 ps (FF) | passes: setup +67.9 ps (SS, func), hold +13.7 ps (FF); `scan_en` hold +32.9 ps (FF) |
-| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | **fails**: `in_ready` 621.5 of 600 ps at tile 7; `scan_en` 6,423.6 of 7,000 ps in shift; `in_data` 165.7 of 200 ps; tiles -3.3 to +14.0 ps from the top's mean | passes: `in_ready` 639.4 of 660 ps, `out_ready` 518.3 of 540 ps, `in_data` 181.2 of 200 ps, `rst_n` 126.1 of 155 ps, `scan_en` 6,601.2 of 7,000 ps in shift; tiles -8.2 to +6.4 ps |
+| Setup, top, all modes and corners | >= 0 | +8.6 ps (func, SS); shift +2,933 ps (`scan_en` into tile 0) | +5.5 ps (func, SS); shift +2,708 ps (`scan_en` to an input register flop) |
+| Hold, top, all modes and corners | >= 0 | +8.2 ps (FF, func and shift) | +3.9 ps (func, FF); shift +4.5 ps |
+| Slew, capacitance and fanout | Liberty and SDC limits | pass: worst slew 264.5 ps at SS against 320 ps | pass: worst slew 286.1 ps at SS |
+| Clock-pin slew, sign-off's register pins at TT | at most 60 ps | tile 33.9 ps; top 46.3 ps | tile 45.3 ps; top 40.3 ps |
+| Clock-pin slew at SS, TT and FF (project check) | at most 60 ps | tile 42.1 / 33.9 / 30.5 ps; top 55.3 / 46.3 / 44.1 ps | tile 54.2 / 45.3 / 42.0 ps; top 51.9 / 41.0 / 40.6 ps |
+| Port skew | at most 47.15 ps | tile 16.7 ps; top 38.0 ps | tile 35.6 ps; top 38.1 ps |
+| Flat timing across both levels, with `scan_en` from the top's pin in shift | >= 0 | passes: setup +96.7 ps (SS, func), hold +11.2 ps (FF); `scan_en` setup +2,883 ps (SS), hold +41.6 ps (FF) | passes: setup +115.7 ps (SS, func), hold +17.5 ps (FF); `scan_en` setup +2,708 ps (SS), hold +27.8 ps (FF) |
+| Tile port budgets against the top (project check) | share and 15 ps allowance within each budget | passes: `in_ready` 582.2 of 600 ps at tile 7, `in_data` 165.4 of 200 ps, `scan_en` 6,430.7 of 7,000 ps in shift; tiles -4.3 to +13.3 ps from the top's mean | passes: `in_ready` 597.0 of 660 ps, `out_ready` 518.4 of 540 ps, `in_data` 180.6 of 200 ps, `rst_n` 120.7 of 155 ps, `scan_en` 6,571.8 of 7,000 ps in shift; tiles -7.7 to +6.9 ps |
 | Static IR drop, tile | 0.4% at the workload's power | 0.23% VDD, 0.22% VSS | 0.23% VDD, 0.24% VSS |
 | Static IR drop, top | 2.0% at the workload's power | VDD 1.54%, VSS 1.67% | VDD 1.81%, VSS 1.89% |
 | IR drop, bump to cell, eight placements | 3% at 1.25 x peak, 1.5% in the tile | worst 1.57% (VDD, placement 7), tile part at most 0.29% | worst 1.35% (VDD, placement 0), tile part at most 0.30% |
@@ -91,8 +91,8 @@ Each figure names the run that made it. The runs are recorded in [Runs](runs/ind
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 at both levels | 30 of 30, 20 of 20 at both levels |
 
 The table below gives the bump-to-cell IR drop of the eight tile placements of the three-network
-cluster at 1.25 times the workload's power (run A16, `make ir-maps`). The maps and the full table
-are in `runs/ir_maps/`, and those of the four-network cluster (A4-13) in `runs/ir_maps4/`. Each
+cluster at 1.25 times the workload's power (run A17, `make ir-maps`). The maps and the full table
+are in `runs/ir_maps/`, and those of the four-network cluster (A4-14) in `runs/ir_maps4/`. Each
 figure is the worst drop at a cell of that tile, given as the part in the tile plus the part in the
 top. The limits are 3% in all and 1.5% in the tile.
 
@@ -118,9 +118,22 @@ power).
 | 1.0 | 32c1c90 | three networks | A13 | signed off, with `scan_en` held constant in every mode |
 | 1.1 | 83b0e60 | four networks | T4-7, A4-6 | signed off, with `scan_en` held constant in every mode; release 1.0 rebuilt to A13's layouts (R3) |
 | 1.2 | 9d9f1b5 | four networks | T4-8, A4-11 | signed off, with `scan_en` held constant in every mode |
-| 1.3 | 367a12b | both | T8, A16, T4-9, A4-13 | four networks signed off; the three-network top misses one slew limit and two project checks |
+| 1.3 | 367a12b | both | T8, A16, T4-9, A4-13 | four networks signed off; the three-network top missed one slew limit and two project checks |
+| 1.4 | f501780 | both | T8, A17, T4-9, A4-14 | both products signed off, with `scan_en` timed in the shift mode |
 
-Release 1.3 changes, for both products:
+Release 1.4 changes the top's ECO stage of both products:
+
+- A signal net whose loads read more than 288 ps of slew at SS on the extracted wires gets a
+  buffer of its driver's size halfway to the slow loads before the net repair runs, because the
+  net repair sees no wire on the nets that it makes (A16: 330.2 ps at one `scan_en` pin).
+- A clock buffer whose sinks read more than 57 ps of slew at SS moves to the centre of its sinks
+  (A16: 60.5 ps at SS on a group of row flops whose buffer stood at the group's first flop).
+- The hold repair leaves every net from a tile's `in_ready` pin alone, to the flags and the clock
+  gate of the input register and to the `cfg_ready` flag as well as to the ports. A hold buffer
+  already there becomes a BUFx2, and the hold mend puts the delay of an endpoint on those nets on
+  each failing path's input with the most setup slack (A16: 621.5 of 600 ps at tile 7).
+
+Release 1.3 changed, for both products:
 
 - The shift mode's constraints hold only `test_mode`, so sign-off times `scan_en` from its pin to
   the scan enable of every flop and the test enable of every clock gate, and the capture paths on
@@ -132,7 +145,7 @@ Release 1.3 changes, for both products:
   flow checks as the tile's. `make checks-bad` shows each new check failing on a damaged input.
 - Both tops list the reset's crossing in the shift mode as well, where the synchronizer's first
   flop takes `rst_n` on its data input.
-- The three-network top now mends the ECO's leftover hold endpoints and takes failing setup paths
+- The three-network top mends the ECO's leftover hold endpoints and takes failing setup paths
   to SLVT in the swap stage (`TOP_HOLD_MEND` and `TOP_SETUP_SWAP`), as the four-network top did
   since release 1.1. Its A14 and A15 builds missed hold at FF by 6.7 ps and setup by 7.1 ps
   without them.
@@ -140,19 +153,21 @@ Release 1.3 changes, for both products:
   before edge 3 of a reset and after power-up, the throughput at the top's pins, the settling
   window of `scan_en` in shift, and that `test_mode` changes only with both clocks stopped low.
 
-Open items of release 1.3:
+Open items of release 1.4:
 
-- The three-network top's three misses above (`signoff/pending`): one data slew pin, the
-  `in_ready` budget at tile 7 and one clock pin's slew at SS. They need changes to the top's ECO or
-  swap stage, and the slew pin another ECO route, which this release did not run.
 - The `scan_en` tree of both tops is built by the global route's net repair alone. The tree
   stage's timing repair sees the net unbuffered (-13.5 ns at three networks, -582.7 ps left at four
   networks, both repaired at global route), and the tree takes 1.6 ns to the farthest tile.
+- The stages before the ECO still put a hold buffer on the `in_ready` paths (one in A17 and one
+  in A4-14), which the ECO then makes fast. The three-network top's `in_ready` margin (2.8 ps) is set by the route from
+  tile 7 to the steering, whose repeaters stand about 130 um apart.
+- Release 1.0's settings still place the global route's early-group clock buffers at the group's
+  first flop (`TOP_SKEW_BUFFER_PLACE`), which the ECO corrects where the slew calls for it.
 - The tile's `scan_in` and `scan_out` budgets of the shift mode (half the test period) do not
   include the top's part of those paths, and `make check-boundary` does not judge them.
 - The four-network top's hold buffers on the `in_data` paths into the tiles stay (4,705 in A4-11;
-  A4-13's count was not read), as in release 1.2 (trial A4-12 in [Runs](runs/index.rst)).
-- Sign-off's release bars (`--release`) were not run on the builds of release 1.3.
+  later counts were not read), as in release 1.2 (trial A4-12 in [Runs](runs/index.rst)).
+- Sign-off's release bars (`--release`) were not run on the builds of releases 1.3 and 1.4.
 - DRC ran on sign-off's seeded sample of windows, not on the whole die, and did not judge the
   markers in rules that the kit's stock blocks break too.
 
