@@ -478,7 +478,7 @@ The buffer that the global route puts in front of an early group stands at the g
 centre in the derivative and at its first flop in release 1.0 (``TOP_SKEW_BUFFER_PLACE``).
 Where a clock pin reads more than 57 ps of slew at SS on the extracted wires, the ECO moves
 the buffer that drives it to the centre of its sinks. In run A16 a BUFx8 at the west end of
-31 row flops of tile 3 gave the far flops 64.9 ps, and 60.5 ps after the swap stage took
+30 row flops of tile 3 gave the far flops 64.9 ps, and 60.5 ps after the swap stage took
 it to SLVT.
 
 The ECO also splits each signal net whose loads read more than 288 ps of slew at SS on the
@@ -909,13 +909,13 @@ The ``in_ready`` pin of each tile reaches the ``in_ready`` port, the full and pe
 and the row clock gate of its input register, and the ``cfg_ready`` flag of the steering.
 During its hold repair the ECO marks every net on these paths as not to be touched, and a
 hold buffer that an earlier stage left on one of them becomes a BUFx2. An endpoint among
-them that the repair leaves short of hold gets a delay cell on each failing path, in front
-of the first cell input past the port buffer that lies off these nets, so that the delay
-slows only the paths from that startpoint. In run A16 a hold buffer of an earlier stage
-(77 ps at SS) and a delay cell of the ECO (27 ps), both in front of the ``cfg_ready`` flag,
-made the top take 621.5 ps of tile 7's 600 ps budget. A single delay cell on the flag's
-merged configuration input also slowed the broadcast from the far tiles, whose setup
-margin is about 10 ps.
+them that the repair leaves short of hold gets a delay cell on each failing path. The cell
+goes in front of the input of that path with the most setup slack, past the port buffer and
+off these nets, so that it slows no path that has little to spare. In run A16 a hold buffer
+of the tree stage (77 ps at SS) and a delay cell of the ECO (27 ps), both in front of the
+``cfg_ready`` flag, made the top take 621.5 ps of tile 7's 600 ps budget. A single delay
+cell on the flag's merged configuration input also slowed the broadcast from the far tiles,
+whose setup margin is about 10 ps. In run A17 the top took 582.2 ps.
 
 The scan chains of the input registers take the next flop's scan input from the net
 between a register and its tile pin, often ahead of the inverter, and the hold buffer that

@@ -270,7 +270,7 @@ derivative, below its limits:
   -slew_margin 10``) took that as a violation and put a BUFx2 10 um from the driver. The repair
   sees no wire on a net that it has just made (``EST-0027``), so the BUFx2 looked sufficient, and
   the routed pin read 330.2 ps. The derivative's ECO found two such nets (289.1 and 306.1 ps).
-- The ``in_ready`` share. The cfg_ready flag's input carried a hold buffer of an earlier stage
+- The ``in_ready`` share. The cfg_ready flag's input carried a hold buffer of the tree stage
   (HB4xp67, 77 ps at SS) and the ECO's delay cell (HB1xp67, 27 ps). Both were put in front of the
   flag's data pin for the short ``cfg_tiles`` paths, so they also delayed the path from each tile's
   ``in_ready`` pin. The ECO kept hold buffers off the ``in_ready`` nets to the ports alone.
@@ -379,6 +379,13 @@ FF, because its clock path has more wire than the mean's, so the hold delay of t
      - 54.0 ps
      - 51.9 ps
 
-Not run: sign-off's release bars (``--release``) on A17 and A4-14, DRC on the whole die (sign-off's
-seeded sample only), and ``make checks-bad`` on these builds (their damaged inputs do not involve
-the ECO).
+Sign-off's release bars then ran on both builds at b110a82, whose inputs equal f501780's, each
+level with its own ``--out``::
+
+    SIGNOFF PASS angora_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS angora_aut: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS angora_tile4: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS angora_aut4: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Not run: DRC on the whole die (sign-off's seeded sample only), and ``make checks-bad`` on these
+builds (their damaged inputs do not involve the ECO).

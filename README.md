@@ -43,6 +43,8 @@ derivative equal f501780's. The runs are recorded in
 Every project check passed on both builds: scan shift through all chains, four-state reset, flat
 timing, the tile budgets against the top, clock-pin slew at SS, TT and FF, measurements and the
 top's floorplan, as well as the eight IR maps and the hand-off views. `signoff/pending` is empty.
+Sign-off's release bars (`signoff run --release`, each level in its own output folder) passed at
+all four levels on the same builds, with 28 checks at each tile and 30 at each top.
 
 The margins of release 1.4 are thin and a change to the flow or the design should watch them:
 
@@ -167,7 +169,7 @@ Open items of release 1.4:
   include the top's part of those paths, and `make check-boundary` does not judge them.
 - The four-network top's hold buffers on the `in_data` paths into the tiles stay (4,705 in A4-11;
   later counts were not read), as in release 1.2 (trial A4-12 in [Runs](runs/index.rst)).
-- Sign-off's release bars (`--release`) were not run on the builds of releases 1.3 and 1.4.
+- Sign-off's release bars (`--release`) were not run on the builds of release 1.3.
 - DRC ran on sign-off's seeded sample of windows, not on the whole die, and did not judge the
   markers in rules that the kit's stock blocks break too.
 
